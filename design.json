@@ -1,0 +1,51 @@
+{
+  "top": "iqe_top",
+  "files": [
+    "rtl/iqe_pkg.sv",
+    "rtl/iqe_clock_gate.sv",
+    "rtl/iqe_sync_cell.sv",
+    "rtl/iqe_async_fifo.sv",
+    "rtl/iqe_ring_node.sv",
+    "rtl/iqe_regs.sv",
+    "rtl/iqe_sram_qctx.sv",
+    "rtl/iqe_qctx.sv",
+    "rtl/iqe_fetch.sv",
+    "rtl/iqe_sram_prefetch.sv",
+    "rtl/iqe_prefetch.sv",
+    "rtl/iqe_decode.sv",
+    "rtl/iqe_head_arb.sv",
+    "rtl/iqe_order_xbar.sv",
+    "rtl/iqe_completion.sv",
+    "rtl/iqe_sram_tag.sv",
+    "rtl/iqe_sram_walk.sv",
+    "rtl/iqe_match_way.sv",
+    "rtl/iqe_slot.sv",
+    "rtl/iqe_scan_ctrl.sv",
+    "rtl/iqe_tag_arb.sv",
+    "rtl/iqe_lookup.sv",
+    "rtl/iqe_match.sv",
+    "rtl/iqe_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "iqe_tb",
+    "files": [],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": []
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/iqe_ref_model.sv",
+  "macros": ["fakeram_256x64", "fakeram7_64x256", "fakeram7_128x64", "fakeram_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/iqe_func.sdc"]},
+  "goal": {"figure": "bench_scan_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
