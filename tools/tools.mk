@@ -1,0 +1,47 @@
+# ============================================================================
+# tools.mk
+# Commands of the team's synthesis, layout and verification tools
+# ============================================================================
+
+# ---------------------------------------------------------------- programs
+SYNTH_TOOL  := gatesyn
+LAYOUT_TOOL := laypnr
+SIM_TOOL    := poppy
+EQUIV_TOOL  := eqcheck
+
+# ---------------------------------------------------------------- synthesis
+# $(call run_synthesis,OUT_DIR)
+run_synthesis = $(SYNTH_TOOL) tools/synth.tcl $(TECH_TCL) $(1) $(THREADS) $(DESIGN_JSON) \
+                > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+
+# ---------------------------------------------------------------- layout
+# $(call run_layout,SCRIPT,LOG)
+run_layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1) \
+             > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+
+# ---------------------------------------------------------------- simulation
+# $(call run_simulation,FILE_LIST,TOP,SEED)
+run_simulation = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
+
+# ---------------------------------------------------------------- equivalence
+# $(call run_equivalence,NETLIST,STAGES_DIR,WORK_DIR)
+run_equivalence = tclsh tools/eqcheck_job.tcl $(TECH_TCL) $(1) $(2) $(3) $(THREADS) $(DESIGN_JSON) \
+                  > $(3).log 2>&1 || { tail -30 $(3).log; exit 1; }
+
+# $(call run_placed_netlist,ODB,VERILOG)
+run_placed_netlist = NETLIST_TECH=$(TECH_TCL) NETLIST_ODB=$(1) NETLIST_OUT=$(2) \
+                     $(call run_layout,tools/placed_netlist.tcl,$(2).log)
+
+# ---------------------------------------------------------------- equivalence targets
+EQUIVALENCE_TARGETS := eqcheck eqcheck-place
+
+.PHONY: $(EQUIVALENCE_TARGETS)
+
+eqcheck: $(SYNTH_NET)
+	$(call run_equivalence,$(SYNTH_NET),$(SYNTH_DIR)/stages,$(BUILD)/$(DESIGN)/eqcheck_synth)
+	@tail -2 $(BUILD)/$(DESIGN)/eqcheck_synth.log
+
+eqcheck-place: $(PLACE_ODB)
+	$(call run_placed_netlist,$(PLACE_ODB),$(PLACE_DIR)/iqe_placed.v)
+	$(call run_equivalence,$(PLACE_DIR)/iqe_placed.v,-,$(BUILD)/$(DESIGN)/eqcheck_place)
+	@tail -2 $(BUILD)/$(DESIGN)/eqcheck_place.log
