@@ -36,3 +36,10 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 [[macro]]
 name  = "fakeram_32x46"
 model = ["tb/macros/fakeram_32x46.sv"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the floorplan swaps flops for scan flops and placement stitches them; the RTL ties scan_out low"

@@ -1,0 +1,151 @@
+# ============================================================================
+# Makefile
+# Willowherb-IQE flow from technology set-up to placement
+# ============================================================================
+
+include flow/settings.mk
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+# Layout scripts; flow/layout.mk may add to these lists.
+FLOORPLAN_SCRIPTS := flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl
+PLACE_SCRIPTS     := flow/scripts/place.tcl flow/scripts/scan_stitch.tcl
+
+include flow/layout.mk
+
+.PHONY: all tech synth floorplan place early check-synth check-place ci-flow model signoff \
+        clean FORCE
+
+all: place
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage reruns when the hash of its inputs changes. The stamp file is
+# rewritten only then, so its date moves only with content.
+STAMP_INPUTS_tech      = flow/scripts/tech_setup.tcl $(FLOW_HOME)/platforms/asap7/config.mk \
+                         $(FLOW_HOME)/platforms/asap7/setRC.tcl
+STAMP_INPUTS_synth     = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FUNC) $(MARGINS) tools/synth.tcl \
+                         tools/tools.mk flow/settings.mk $(TECH_TCL)
+STAMP_INPUTS_floorplan = $(FLOORPLAN_SCRIPTS) $(SYNTH_NET) $(SYNTH_SDC) $(MARGINS) flow/settings.mk \
+                         flow/layout.mk $(TECH_TCL)
+STAMP_INPUTS_place     = $(PLACE_SCRIPTS) $(FLOOR_ODB) $(SYNTH_SDC) $(MARGINS) flow/settings.mk \
+                         flow/layout.mk $(TECH_TCL)
+STAMP_WORDS_floorplan  = $(CORE_ROWS) $(CORE_SITES) $(PLACE_DENSITY)
+STAMP_WORDS_place      = $(PLACE_DENSITY)
+
+$(STAMP_DIR)/synth.sha: $(TECH_TCL)
+$(STAMP_DIR)/floorplan.sha: $(SYNTH_NET)
+$(STAMP_DIR)/place.sha: $(FLOOR_ODB)
+
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(STAMP_WORDS_$*)'; sha256sum $(STAMP_INPUTS_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# ============================================================================
+# Technology set-up
+# ============================================================================
+
+tech: $(TECH_TCL)
+
+$(TECH_TCL): $(STAMP_DIR)/tech.sha
+	tclsh flow/scripts/tech_setup.tcl $(TECH_DIR)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(SYNTH_NET)
+
+$(SYNTH_NET): $(STAMP_DIR)/synth.sha
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(call run_synthesis,$(SYNTH_DIR))
+	cp $(SDC_FUNC) $(SYNTH_SDC)
+	cat $(SYNTH_DIR)/reports/results.rpt
+
+$(SYNTH_SDC): $(SYNTH_NET)
+
+# ============================================================================
+# Floorplan and placement
+# ============================================================================
+
+LAYOUT_ENV = FLOW_TECH=$(TECH_TCL) FLOW_MARGINS=$(MARGINS) FLOW_THREADS=$(THREADS) \
+             FLOW_SDC=$(SYNTH_SDC) FLOW_PLACE_DENSITY=$(PLACE_DENSITY)
+
+floorplan: $(FLOOR_ODB)
+
+$(FLOOR_ODB): $(STAMP_DIR)/floorplan.sha
+	rm -rf $(FLOOR_DIR)
+	mkdir -p $(FLOOR_DIR)
+	$(LAYOUT_ENV) FLOW_NETLIST=$(SYNTH_NET) FLOW_OUT=$(FLOOR_DIR) \
+	  FLOW_CORE_ROWS=$(CORE_ROWS) FLOW_CORE_SITES=$(CORE_SITES) \
+	  $(call run_layout,flow/scripts/floorplan.tcl,$(FLOOR_DIR)/floorplan.log)
+
+$(FLOOR_DEF): $(FLOOR_ODB)
+
+place: $(PLACE_ODB)
+
+$(PLACE_ODB): $(STAMP_DIR)/place.sha
+	rm -rf $(PLACE_DIR)
+	mkdir -p $(PLACE_DIR)
+	$(LAYOUT_ENV) FLOW_FLOORPLAN=$(FLOOR_ODB) FLOW_OUT=$(PLACE_DIR) \
+	  $(call run_layout,flow/scripts/place.tcl,$(PLACE_DIR)/place.log)
+
+$(PLACE_DEF): $(PLACE_ODB)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# $(call check_setup,STAGE,MODE,SDC)
+check_setup = CHECK_TECH=$(TECH_TCL) CHECK_STAGE=$(1) CHECK_MODE=$(2) CHECK_SDC=$(3) \
+              CHECK_NETLIST=$(SYNTH_NET) CHECK_DEF=$(PLACE_DEF) \
+              $(call run_layout,flow/scripts/check_setup.tcl,$(CHECK_DIR)/$(1)_$(2).log)
+
+check-synth: $(SYNTH_NET)
+	mkdir -p $(CHECK_DIR)
+	$(call check_setup,synth,func,$(SDC_FUNC))
+	$(call check_setup,synth,shift,$(SDC_SHIFT))
+	@grep -h "^check_setup:" $(CHECK_DIR)/synth_*.log
+
+check-place: $(PLACE_DEF)
+	mkdir -p $(CHECK_DIR)
+	$(call check_setup,place,func,$(SDC_FUNC))
+	$(call check_setup,place,shift,$(SDC_SHIFT))
+	@grep -h "^check_setup:" $(CHECK_DIR)/place_*.log
+
+early: $(PLACE_DEF)
+	signoff run signoff/iqe.toml --early $(PLACE_DEF)
+
+ci-flow: place
+	$(MAKE) check-synth
+	$(MAKE) check-place
+	$(MAKE) $(EQUIVALENCE_TARGETS)
+	$(MAKE) early
+
+# ============================================================================
+# Later stages
+# ============================================================================
+
+model:
+	$(MAKE) -C model
+
+# Full sign-off joins here once routing and finishing exist.
+signoff:
+	@echo "signoff: the flow ends at placement for now" >&2
+	@exit 1
+
+clean:
+	rm -rf $(TECH_DIR) $(BUILD)/$(DESIGN) $(STAMP_DIR)
