@@ -1,0 +1,38 @@
+# ============================================================================
+# layout.mk
+# Placement picture and floorplan check rules
+# ============================================================================
+
+OPENROAD        ?= openroad
+PLACE_PNG       := $(PLACE_DIR)/$(DESIGN).png
+FLOORPLAN_CHECK := $(CHECK_DIR)/floorplan.log
+
+.PHONY: picture check-floorplan
+
+# ---------------------------------------------------------------- placement picture
+# OpenROAD's renderer reads the placed DEF. The supply nets are hidden, or
+# the grid covers every cell.
+picture: $(PLACE_PNG)
+place: $(PLACE_PNG)
+
+$(PLACE_PNG): $(PLACE_DEF)
+	printf '%s\n' \
+	  'source $$::env(FLOW_TECH)' \
+	  'read_lef $$tech_lef' \
+	  'foreach lef [concat $$cell_lefs $$macro_lefs] { read_lef $$lef }' \
+	  'read_def $$::env(FLOW_DEF)' \
+	  'save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $$::env(FLOW_PNG)' \
+	  > $(PLACE_DIR)/picture.tcl
+	FLOW_TECH=$(TECH_TCL) FLOW_DEF=$(PLACE_DEF) FLOW_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit $(PLACE_DIR)/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+	test -s $@
+
+# ---------------------------------------------------------------- floorplan and scan targets
+check-floorplan: $(PLACE_DEF)
+	mkdir -p $(CHECK_DIR)
+	FLOW_TECH=$(TECH_TCL) FLOW_DEF=$(PLACE_DEF) \
+	  $(call run_layout,flow/scripts/check_floorplan.tcl,$(FLOORPLAN_CHECK))
+	@grep -h "^check_floorplan:" $(FLOORPLAN_CHECK)
+
+ci-flow: check-floorplan
