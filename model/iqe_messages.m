@@ -137,7 +137,7 @@ var
   pred_state  : array[pred_t] of pred_state_t;
 
 -- ============================================================================
--- Helpers
+-- Functions
 -- ============================================================================
 
 function matches(kind : kind_t; page : page_t) : boolean;
