@@ -9,13 +9,10 @@ package iqe_pkg;
   localparam int NUM_QUEUES   = 16;
   localparam int QUEUE_BITS   = 4;
   localparam int COUNT_BITS   = 16;
-  localparam int BUFFER_DEPTH = 8;
 
   // ---------------------------------------------------------------- tags
   localparam int TC_WAYS  = 8;
-  localparam int TC_SETS  = 256;
   localparam int WC_WAYS  = 4;
-  localparam int WC_SETS  = 64;
   localparam int GEN_BITS = 16;
   localparam int HISTORY_DEPTH = 8;
 
