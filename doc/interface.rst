@@ -159,7 +159,8 @@ The block relies on the following.
    pipeline's reset. No AXI transfer, lookup or fill crosses a core reset.
 2. The translation pipeline keeps the data of a way that it refills until
    every lookup that it issued before the fill's handshake has been
-   answered and used.
+   answered and used, and has the new data in place for every lookup that
+   it issues after the handshake.
 3. A walk must end within 65,535 predicate entries of its lookup, since the
    generation is 16 bits wide. At one predicate entry a cycle that is at
    least 77 us.
@@ -335,7 +336,9 @@ low for the 256 cycles of the clear, and STATUS.TAG_READY rises when it ends.
 The tag memories are read and written through one port, one operation a
 cycle. An accepted lookup reads its sets in the next cycle. While a scan is
 active, every fourth cycle is reserved for the scan read, so
-``xlt_req_ready`` is low in the cycle before each reserved cycle. Fills,
+``xlt_req_ready`` is low in the cycle before each reserved cycle. A lookup
+accepted just before a scan starts keeps its read, and that one reserved
+cycle is lost to the scan. Fills,
 write-backs and single-page reads take cycles that no lookup uses. When one
 of them has waited 16 cycles, ``xlt_req_ready`` is low for one cycle.
 
@@ -394,8 +397,8 @@ fill's write cycle or later clears the entry by its own read.
 6.3 Fill against write-back
 ---------------------------
 
-A translation cache fill cancels the pending write-back of its set and way,
-because the entry has already been replaced. A walk cache fill and a walk cache
+A translation cache fill cancels the pending write-back of its set and way
+in the cycle of its tag write, because the entry has then been replaced. A walk cache fill and a walk cache
 write-back of one set are carried out one after the other, each as one read
 and write, in either order.
 
@@ -432,10 +435,15 @@ when no slot and no grant in flight holds a predicate of its queue.
 8.1 Core reset alone
 --------------------
 
-While ``rst_n`` is low, every ready output and valid output of the core
-domain is low: ``axi_arvalid``, ``axi_rready``, ``axi_awvalid``,
-``axi_wvalid``, ``axi_bready``, ``xlt_req_ready``, ``xlt_rsp_valid`` and
-``xlt_fill_ready``. After it every queue is disabled with counts 0, the slots
+Every ready and valid output of the core domain (``axi_arvalid``,
+``axi_rready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``,
+``xlt_req_ready``, ``xlt_rsp_valid`` and ``xlt_fill_ready``) is driven by a
+register that the reset clears. It is low after the first rising edge of
+``clk`` that samples ``rst_n`` low, and stays low for as long as ``rst_n`` is
+low. A handshake at an edge that samples ``rst_n`` low does not count on
+either side, because the interconnect and the pipeline are reset at the same
+edge. No output is gated by ``rst_n`` directly, since the port budgets leave
+no time for a path from one port to another. After it every queue is disabled with counts 0, the slots
 are empty, the generation is 0 and the tags are cleared (section 5.1). The
 queue context memory keeps its contents. The ring node keeps forwarding
 other nodes' packets, and answers this node's requests as section 3.2 says.
@@ -446,8 +454,9 @@ enough to reset the core, and is seen by the ring side.
 8.2 Ring reset alone
 --------------------
 
-While ``ring_rst_n`` is low, ``ring_out_valid`` is low and incoming flits are
-dropped. After it the node has no packet in progress, no buffered flit and no
+After the first rising edge of ``ring_clk`` that samples ``ring_rst_n`` low,
+and for as long as it stays low, ``ring_out_valid`` is low and incoming flits
+are dropped. After it the node has no packet in progress, no buffered flit and no
 outstanding request. A register request that the core was carrying out
 completes in the core, and its response is discarded. The queues, slots and
 tags are not affected.
