@@ -146,11 +146,11 @@ module iqe_top
   ctx_completion_t        cmpl_ctx_rsp_data;
 
   // ---------------------------------------------------------------- prefetch buffer
+  logic                   buffer_write_claim;
   logic                   buffer_write_valid;
   logic [QUEUE_BITS-1:0]  buffer_write_queue;
   logic [2:0]             buffer_write_index;
   logic [127:0]           buffer_write_data;
-  logic [NUM_QUEUES-1:0]  buffer_taken;
   logic                   buffer_read_valid;
   logic [QUEUE_BITS-1:0]  buffer_read_queue;
   logic [127:0]           buffer_read_data;
@@ -160,11 +160,15 @@ module iqe_top
   logic [NUM_QUEUES-1:0]  head_valid;
   head_entry_t            head_entry [NUM_QUEUES];
   logic [NUM_QUEUES-1:0]  head_free;
+  logic [NUM_QUEUES-1:0]  head_illegal;
 
   // ---------------------------------------------------------------- grant and steering
   logic                   grant_valid;
   logic [QUEUE_BITS-1:0]  grant_queue;
-  logic                   grant_is_sync;
+  logic                   grant_stage_valid;
+  logic [QUEUE_BITS-1:0]  grant_stage_queue;
+  logic                   grant_stage_sync;
+  logic                   grant_stage_illegal;
   logic [NUM_SLOTS-1:0]   slot_busy;
   logic [NUM_SLOTS-1:0]   slot_write;
   predicate_t             slot_write_pred;
@@ -175,6 +179,7 @@ module iqe_top
   logic                   sync_ready;
   logic [QUEUE_BITS-1:0]  sync_queue;
   logic [31:0]            sync_data;
+  logic [NUM_QUEUES-1:0]  sync_slot_held;
 
   // ---------------------------------------------------------------- tag side status
   logic                   tag_clear_done;
@@ -311,6 +316,7 @@ module iqe_top
     .axi_rdata          (axi_rdata),
     .axi_rresp          (axi_rresp),
     .axi_rlast          (axi_rlast),
+    .buffer_write_claim (buffer_write_claim),
     .buffer_write_valid (buffer_write_valid),
     .buffer_write_queue (buffer_write_queue),
     .buffer_write_index (buffer_write_index),
@@ -323,9 +329,9 @@ module iqe_top
   iqe_prefetch u_prefetch (
     .clk                (clk),
     .rst_n              (rst_n),
-    .scan_en            (scan_en),
     .queue_run          (queue_run),
     .queue_head         (queue_head),
+    .write_claim        (buffer_write_claim),
     .write_valid        (buffer_write_valid),
     .write_queue        (buffer_write_queue),
     .write_index        (buffer_write_index),
@@ -334,9 +340,7 @@ module iqe_top
     .head_free          (head_free),
     .read_valid         (buffer_read_valid),
     .read_queue         (buffer_read_queue),
-    .read_data          (buffer_read_data),
-    .head_advance_valid (head_advance_valid),
-    .head_advance_queue (head_advance_queue)
+    .read_data          (buffer_read_data)
   );
 
   // ============================================================================
@@ -354,10 +358,9 @@ module iqe_top
     .head_free          (head_free),
     .head_valid         (head_valid),
     .head_entry         (head_entry),
+    .head_illegal       (head_illegal),
     .grant_valid        (grant_valid),
-    .grant_queue        (grant_queue),
-    .error_valid        (decode_error_valid),
-    .error_queue        (decode_error_queue)
+    .grant_queue        (grant_queue)
   );
 
   // ============================================================================
@@ -371,12 +374,17 @@ module iqe_top
     .rst_n              (rst_n),
     .head_valid         (head_valid),
     .head_entry         (head_entry),
+    .head_illegal       (head_illegal),
     .slot_busy          (slot_busy),
+    .slot_held          (sync_slot_held),
     .queue_active       (queue_active),
     .sync_ready         (sync_ready),
     .grant_valid        (grant_valid),
     .grant_queue        (grant_queue),
-    .grant_is_sync      (grant_is_sync)
+    .stage_valid        (grant_stage_valid),
+    .stage_queue        (grant_stage_queue),
+    .stage_sync         (grant_stage_sync),
+    .stage_illegal      (grant_stage_illegal)
   );
 
   iqe_order_xbar #(
@@ -384,17 +392,22 @@ module iqe_top
   ) u_order_xbar (
     .clk                (clk),
     .rst_n              (rst_n),
-    .scan_en            (scan_en),
-    .grant_valid        (grant_valid),
-    .grant_queue        (grant_queue),
-    .grant_is_sync      (grant_is_sync),
+    .stage_valid        (grant_stage_valid),
+    .stage_queue        (grant_stage_queue),
+    .stage_sync         (grant_stage_sync),
+    .stage_illegal      (grant_stage_illegal),
     .head_entry         (head_entry),
     .slot_busy          (slot_busy),
     .slot_write         (slot_write),
     .slot_write_pred    (slot_write_pred),
+    .slot_held          (sync_slot_held),
     .sync_valid         (sync_valid),
     .sync_queue         (sync_queue),
-    .sync_data          (sync_data)
+    .sync_data          (sync_data),
+    .head_advance_valid (head_advance_valid),
+    .head_advance_queue (head_advance_queue),
+    .error_valid        (decode_error_valid),
+    .error_queue        (decode_error_queue)
   );
 
   // ============================================================================
