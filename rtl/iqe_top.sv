@@ -6,7 +6,7 @@
 module iqe_top
   import iqe_pkg::*;
 #(
-  parameter int NUM_SLOTS = 4
+  parameter int NUM_SLOTS = 6
 ) (
   // ---------------------------------------------------------------- core clock and reset
   input  logic                     clk,

@@ -1,0 +1,39 @@
+.. ============================================================================
+.. runs.rst
+.. Table of flow runs and their outcome
+.. ============================================================================
+
+=====================
+Willowherb-IQE runs
+=====================
+
+Each run of the flow that decided something is listed below, with the commit
+it ran on. Slacks are at the SS corner with 5% derates and 35 ps setup
+uncertainty, with ideal clocks before the clock tree. A dash means that the
+stage was not reached, so the figure was not measured.
+
+============================ ========= =========== ======== ======== ====== ========== ===== ========== =========
+Run                          Commit    Stage       WNS (ps) TNS (ps) Hold   Overflow   DRC   Area (um2) Instances
+============================ ========= =========== ======== ======== ====== ========== ===== ========== =========
+synth-slots4                 275d7a6   synthesis   -33 (1)  .        .      .          .     11,543     25,327
+place-slots4-west-clock (2)  .         placement   -55.4    -162.8   .      0.10 (3)   .     .          .
+place-slots4-south-clock (2) .         placement   +30.4    0        .      0.10 (3)   .     .          .
+place-slots4                 275d7a6   placement   +78.3    0        .      0.10 (3)   .     12,421     29,841
+synth-slots6                 (4)       synthesis   -32 (1)  .        .      .          .     11,941     28,246
+place-slots6                 (4)       placement   +146.8   0        .      0.10 (3)   .     12,864     33,071
+============================ ========= =========== ======== ======== ====== ========== ===== ========== =========
+
+Notes to the table:
+
+1. The synthesis figure is its own estimate of the layout, with the 90 ps
+   synthesis margin on top of the uncertainty.
+2. Runs on the first complete RTL, before its commit, with the lookup port
+   outputs still gated by rst_n. They decided the pin placement of clk and
+   rst_n.
+3. Global placement overflow. Global routing was not run in the flow. One
+   trial global route of the placed design gave no overflow at 15% usage.
+4. The commit that sets NUM_SLOTS to 6 (see the record of the slot count).
+
+Area is the standard-cell and macro area reported by the stage, macros
+(7,964 um2) included. Hold, routing overflow and DRC are not measured before
+the clock tree and routing.
