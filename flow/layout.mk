@@ -36,3 +36,26 @@ check-floorplan: $(PLACE_DEF)
 	@grep -h "^check_floorplan:" $(FLOORPLAN_CHECK)
 
 ci-flow: check-floorplan
+
+# ---------------------------------------------------------------- small picture for the README
+# Rendered from the latest layout at a coarse resolution and committed, so
+# that the README shows the block without a build.
+LAYOUT_DEF_FOR_PICTURE ?= $(PLACE_DEF)
+README_PNG             := doc/images/iqe_layout.png
+
+.PHONY: readme-picture
+
+readme-picture: $(LAYOUT_DEF_FOR_PICTURE)
+	mkdir -p $(dir $(README_PNG))
+	printf '%s\n' \
+	  'source $$::env(FLOW_TECH)' \
+	  'read_lef $$tech_lef' \
+	  'foreach lef [concat $$cell_lefs $$macro_lefs] { read_lef $$lef }' \
+	  'read_def $$::env(FLOW_DEF)' \
+	  'save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $$::env(FLOW_PNG)' \
+	  > $(BUILD)/readme_picture.tcl
+	FLOW_TECH=$(TECH_TCL) FLOW_DEF=$(LAYOUT_DEF_FOR_PICTURE) FLOW_PNG=$(BUILD)/readme_picture.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit $(BUILD)/readme_picture.tcl > $(BUILD)/readme_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/readme_picture.log; exit 1; }
+	python3 flow/scripts/shrink_png.py $(BUILD)/readme_picture.png $(README_PNG)
+	test -s $(README_PNG)
