@@ -18,6 +18,8 @@
     "rtl/iqe_completion.sv",
     "rtl/iqe_sram_tag.sv",
     "rtl/iqe_sram_walk.sv",
+    "rtl/iqe_pred_match.sv",
+    "rtl/iqe_writeback_queue.sv",
     "rtl/iqe_match_way.sv",
     "rtl/iqe_slot.sv",
     "rtl/iqe_scan_ctrl.sv",
@@ -35,11 +37,31 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
   "bench": {
     "top": "iqe_tb",
-    "files": [],
+    "files": [
+      "tb/iqe_tb_pkg.sv",
+      "tb/iqe_axi_mem.sv",
+      "tb/iqe_ring_master.sv",
+      "tb/iqe_xlt_model.sv",
+      "tb/iqe_ref_model.sv",
+      "tb/iqe_reset_check.sv",
+      "tb/iqe_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=regs +seed=1",
+      "+test=opcodes +seed=2",
+      "+test=ordering +seed=3",
+      "+test=scan_share +seed=4",
+      "+test=sync +seed=5",
+      "+test=errors +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=ring +seed=8",
+      "+test=workload +seed=9",
+      "+test=axi_stress +seed=10"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/iqe_ref_model.sv",
