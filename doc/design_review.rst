@@ -1,0 +1,177 @@
+.. ============================================================================
+.. design_review.rst
+.. Failing cases found in the plan and their cover
+.. ============================================================================
+
+=================================
+Willowherb-IQE design review
+=================================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases through
+it. Each fault that was shown with a failing case is listed below with its
+severity, the fix that the plan or the specification now holds, and the test
+or run that covers it. Test names are those of the testbench (its runs are
+given in parentheses), and model names are the Murphi models of the ordering
+protocol. DR rows come from the first review and SR rows from a second
+review of the plan. A cover marked open has not passed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - A fill whose generation is stale is dropped and also cancels the
+       write-back of its way, so the old tag A stays valid over the
+       pipeline's new data for page B.
+     - high
+     - A fill always writes its way, with an invalid entry when it is stale.
+     - test_stale_fill (ordering), cycle model bad variant 4
+   * - DR-02
+     - Write-backs and single-page reads shared the scan's one cycle in four,
+       so a VMID-wide scan with hits under full lookup load took about 3,070
+       cycles, and fills had no share at all.
+     - high
+     - Every fourth cycle is reserved for the scan read. Other operations
+       share free cycles with a 16-cycle starvation limit, and lookup reads
+       queue no write-backs.
+     - test_scan_share (scan_share), FIGURE scan_cycles (workload)
+   * - DR-03
+     - A walk cache fill and a scan read of the same set each build a write
+       from the same old word, and the second write undoes the first.
+     - high
+     - Every walk cache write is a locked read and write whose read also
+       clears ways matching active predicates.
+     - test_walk_fill_during_scan (ordering), cycle model bad variant 3
+   * - DR-04
+     - One global generation discarded about 95% of fills at a realistic
+       predicate rate.
+     - medium
+     - The last eight predicates are kept with their numbers, and a fill is
+       invalidated only by a later matching one or by age.
+     - fill acceptance printed by test_workload (151 of 158 fills kept)
+   * - DR-05
+     - During a scan every lookup of its VMID missed, even for entries filled
+       after the scan had cleared their set, and a second fill left two
+       valid copies of one tag.
+     - medium
+     - Suppression applies only to sets that the predicate has not yet read
+       and cleared, and two matching ways report the lowest.
+     - test_fill_behind_scan, test_duplicate_way (ordering)
+   * - DR-06
+     - A ring reset moves a Gray pointer by several bits at once, so the core
+       sees a phantom entry, and a core reset shorter than a ring period can
+       go unseen.
+     - high
+     - Pointers are cleared through a request and acknowledge handshake that
+       holds until acknowledged, and ports stay not ready until it ends.
+     - test_core_reset (one-cycle reset), test_ring (ring reset alone)
+   * - DR-07
+     - AXI transfers outstanding across a core reset leave stale beats or a
+       W without its AW in the interconnect.
+     - high
+     - rst_n is also the AXI ARESETn (integration requirement).
+     - test_core_reset (reads and a completion write outstanding)
+   * - DR-08
+     - Lookups and fills across a core reset lose their answer, and a reset
+       generation can match a stale fill again.
+     - high
+     - The translation pipeline is reset with rst_n (integration
+       requirement).
+     - test_core_reset (lookups outstanding)
+   * - DR-09
+     - Tag macros are never initialized, so valid bits are unknown after
+       reset.
+     - high
+     - A 256-cycle clear of all tag macros after every core reset, with
+       lookup and fill ready low until it ends.
+     - every run checks ready low for the clear; the four-state simulation
+       is open
+   * - DR-10
+     - With scan_en held by case analysis in both modes, the scan-enable
+       network is never timed.
+     - high
+     - scan_en is held at 0 in func only and is a timed input in shift.
+     - early sign-off run in both modes (sdc, constrained); the whole
+       sign-off run is open
+   * - DR-11
+     - With axi_arready captured in a register, an accepted AR is driven
+       again in the next cycle and accepted twice.
+     - high
+     - axi_arready, axi_awready and axi_wready drive the load enables of
+       their channel's output registers.
+     - AXI protocol assertions in test_axi_stress (ready toggling every
+       cycle), run place-slots6
+   * - DR-12
+     - Four tag macros and the walk cache with their channels do not fit in
+       the east half of the south row.
+     - medium
+     - The match array takes about 130 um in the south, and the command path
+       moves west.
+     - run place-slots6 and the floorplan check
+   * - DR-13
+     - The instance count taken at synthesis leaves out what later stages
+       add, which would set NUM_SLOTS for size alone.
+     - medium
+     - The count includes those additions, estimated from the first
+       placement.
+     - record of the slot count (runs)
+   * - DR-14
+     - M2 rails and M8 straps are both horizontal, so only rails lying under
+       a strap connect.
+     - medium
+     - Rails reach vertical M9 straps through via stacks, and M8 ties the M9
+       straps over the macros.
+     - floorplan check; grid and static drop of the whole sign-off run are
+       open
+   * - DR-15
+     - A predicate written into a slot after a lookup's read cycle was never
+       compared with it, yet the rule promised suppression.
+     - medium
+     - Rule 1 covers predicates active in the compare cycle, and a sync
+       waits for lookups in flight.
+     - test_predicate_in_pipeline (ordering), cycle model
+   * - SR-1
+     - A lookup accepted after a fill's handshake but before its tag write
+       hits the old tag of that way, while the pipeline already holds the
+       new data.
+     - high
+     - From a fill's handshake until its tag write, lookups miss on that
+       fill's cache, set and way.
+     - test_fill_hides_old_tag (ordering), cycle model bad variant 1
+   * - SR-2
+     - A line read returns entries beyond the tail that still hold old
+       commands, and the decoder later takes them as the new ones.
+     - high
+     - The tail is recorded at each read, only commands below it are kept,
+       and the line is read again for the rest.
+     - test_line_reuse (errors); open while the errors run fails
+   * - SR-3
+     - The generation taken when the response register loads counts a
+       predicate that entered after the compare, so a stale fill is written
+       valid.
+     - high
+     - The generation is taken in the compare cycle, with the slot state
+       that the lookup is compared against.
+     - test_walk_hit_then_predicate (ordering), cycle model bad variant 2
+   * - SR-4
+     - A response inserted into an empty flit slot is split by another
+       node's packet that arrives in the next cycle.
+     - high
+     - A four-flit bypass buffer: a response starts only between packets
+       with the buffer empty, and passing flits wait in it.
+     - test_ring (responses inserted into passing traffic)
+   * - SR-5
+     - A register request passed to the core before a core reset never gets
+       a response, and the ring master waits forever.
+     - medium
+     - The ring node records the request and answers it with an error when
+       the core is reset.
+     - test_core_reset (request in progress answered with ERROR)

@@ -1,0 +1,347 @@
+==============================
+Willowherb-IQE design plan
+==============================
+
+1 Design
+========
+
+Willowherb-IQE is the invalidation-queue engine of the SoC's I/O memory
+management unit. Each of the SoC's eight PCIe root complexes has one. The
+block fetches invalidation commands from sixteen command queues in host
+memory, one per virtual machine, and removes the matching entries from the
+translation cache tags and walk cache tags that it keeps for the translation
+pipeline. It also answers that pipeline's tag lookups and takes its tag
+fills. The block is one flat ASAP7 level with a core clock of 850 MHz and
+twelve SRAM macros. It was planned at about 50,000 instances, and section 6
+corrects that to about 37,000. Its ports, registers and ordering
+rules are defined in the Willowherb-IQE interface specification.
+
+The units and their modules are listed below. Each SRAM is reached only
+through its wrapper, each clock gate through ``iqe_clock_gate`` and each
+synchronizer through ``iqe_sync_cell``.
+
+==================== =========================================== ============================================
+Unit                 Modules                                     Function
+==================== =========================================== ============================================
+Ring node            iqe_ring_node                               framing, pass-through, bypass buffer,
+                                                                 register requests and responses (ring_clk)
+Clock crossing       iqe_async_fifo, iqe_sync_cell               Gray-pointer FIFOs with a reset handshake
+Registers            iqe_regs                                    register decode, per-queue counts and state
+Queue context        iqe_qctx, iqe_sram_qctx                     32x46 SRAM, two words per queue, arbiter
+Fetch                iqe_fetch                                   weighted round robin, AXI line reads
+Prefetch buffer      iqe_prefetch, iqe_sram_prefetch             two 128x64 SRAMs, eight commands per queue
+Decoder              iqe_decode                                  predicates and sync markers, queue heads
+Ordering crossbar    iqe_head_arb, iqe_order_xbar                one grant a cycle, steering into a slot
+Predicate slots      iqe_slot, iqe_scan_ctrl                     NUM_SLOTS slots, scan pointer, generation
+Match array          iqe_match, iqe_tag_arb, iqe_match_way,      nine tag SRAMs, compare slices, tag port,
+                     iqe_sram_tag, iqe_sram_walk                 write-back
+Lookup port          iqe_lookup                                  request, fill and response registers
+Sync and completion  iqe_completion                              completion write on AW, W and B
+==================== =========================================== ============================================
+
+2 Clocks and modes
+==================
+
+The core clock ``clk`` is the fabric clock, a quarter of the DDR5-6800
+controller's rate, so its frequency is 850 MHz. The constraints use a period
+of 1176 ps because the sign-off limit is 1.176 ns. The configuration ring
+clock ``ring_clk`` runs at 200 MHz and is asynchronous to ``clk``. Each clock
+has one tree. Only Gray-coded pointers and handshake flags cross between the
+two domains, each through a two-flop synchronizer, and each crossing path is
+bounded to one core period.
+
+The modes are listed below.
+
+====== ========== ========== ==============================================
+Mode   clk        ring_clk   Case analysis
+====== ========== ========== ==============================================
+func   1176 ps    5.0 ns     scan_en = 0
+shift  10 ns      10 ns      none, so the scan-enable network is timed
+====== ========== ========== ==============================================
+
+Capture runs at speed in func. Core flip-flops are on eight chains and ring
+flip-flops on a ninth, so no chain crosses a clock domain and no lockup latch
+is needed. No chain ends on the first stage of a synchronizer. Every clock
+gate is an ASAP7 ICG with its SE pin on ``scan_en``.
+
+3 Resets
+========
+
+Both resets are synchronous, active low and synchronized to their clock by
+the SoC. No flip-flop has an asynchronous reset, since no ASAP7 scan
+flip-flop has one, and only control flip-flops are reset.
+
+A reset of one domain alone leaves the other consistent. Each asynchronous
+FIFO clears its pointers through a request and acknowledge handshake across
+the synchronizers. The side that stays out of reset stops reading before any
+pointer changes, and both sides keep their ports not ready until the
+acknowledge returns. The request is held until it is acknowledged, so a core
+reset of one cycle is still seen by the ring side. While the core is in
+reset, the ring node forwards other nodes' packets and answers requests for
+this node with an error. The request that was passed to the core when the
+reset came is answered with an error too.
+
+``rst_n`` is also the AXI port's ARESETn and the translation pipeline's
+reset, so no AXI transfer, lookup or fill crosses a core reset. After every
+core reset the block writes zero into all sets of the nine tag macros, all in
+parallel, for 256 cycles. Lookup and fill ready stay low until the clear is
+done, so no tag bit is unknown or left from before the reset.
+
+4 Data flow
+===========
+
+4.1 Command path
+----------------
+
+The fetch unit chooses among the running queues by weighted round robin. For
+the chosen queue it reads the ring base, size and weight from the queue
+context SRAM, then issues up to WEIGHT reads of one 64-byte line (two 256-bit
+beats, ARID equal to the queue) while the queue has commands and buffer
+space. Only one read is outstanding per queue. The tail is recorded when a
+read is issued, and only the commands below it are kept, so entries beyond the
+tail that still hold old commands are never executed. The line is read again
+later for the rest.
+
+Each 128-bit command is split over the two prefetch SRAMs at address
+{queue, index}, eight commands per queue. A head-fill arbiter reads one
+command a cycle into the decoder, which writes the decoded predicate or sync
+marker into that queue's head register. A blocked sync therefore stalls only
+its own queue.
+
+4.2 Grant and crossbar
+----------------------
+
+The ordering crossbar has a fixed latency. In cycle t the head arbiter grants
+one queue head. In cycle t+1 the granted head is ordered against the slots and
+steered into a free slot, tagged with its queue. In cycle t+2 every sync
+check sees that slot. A sync at its queue's head is granted only when no slot
+and no grant in flight holds a predicate of its queue, and the queue has had
+no predicate retire within the lookup pipeline's depth. It then passes to the
+completion unit, which reads the completion address and posts the
+completion write. Syncs of different queues do not wait for each other.
+
+4.3 Tag port
+------------
+
+Every read of the tag SRAMs serves every active predicate. The tag-port
+arbiter chooses one operation a cycle. While a scan is active, every fourth
+cycle is reserved for the scan pointer's read, and lookups take the other
+cycles. Fills, write-backs and single-page reads share the cycles that no
+lookup uses, and lookup ready is held low for one cycle whenever one of them
+has waited 16 cycles. A lookup read only suppresses hits and never queues a
+write-back.
+
+A single-page predicate reads one set of each cache. Every other predicate
+joins the shared scan pointer at its current set and retires after 256
+further scan reads. The walk cache index is the scan pointer's low six bits,
+so each scan window also covers every walk cache set. A predicate read that
+finds hits in the translation cache queues one write-back for that set, which
+writes zero into each hit way. Every walk cache write, fill or write-back, is
+a locked read followed by a write in the next free tag cycle. Its read also
+clears each way that matches an active predicate, so a walk cache
+write-back carries only the set.
+
+4.4 Lookup pipeline
+-------------------
+
+The lookup pipeline is given below. Cycle 0 is the request handshake.
+
+===== ============================================================================
+Cycle Work
+===== ============================================================================
+1     request register, tag-port arbitration, set index to the nine macros
+2     macro read, each way slice compares its tag with the lookup key and every
+      active predicate, match bits and generation registered
+3     hits dropped by the ordering rules, lowest way encoded, response register
+4     response valid at the port
+===== ============================================================================
+
+The translation pipeline allows five cycles, so one cycle is spare.
+
+4.5 Generation and fills
+------------------------
+
+The generation counts the predicates that have entered a slot. The block keeps
+the last eight entered predicates with their number. A fill writes its new tag
+unless one of them entered after the fill's lookup and matches the tag, or
+the fill is older than all eight. It then writes an invalid entry, so no old
+tag is left over the pipeline's new data. The 16-bit generation bounds a walk
+to 65,535 predicate entries, at least 77 us at one entry a cycle. From a fill's
+handshake until its tag write, lookups miss on that fill's cache, set and
+way, because the pipeline may already hold the new data.
+
+4.6 Unit details
+----------------
+
+The queue context arbiter gives the registers priority over the completion
+unit and the completion unit over the fetch unit, and answers every request
+one cycle later. The fetch unit keeps, for each read, a mask of the commands
+below the recorded tail and advances its fetch count only by those, after a
+clean return. ``axi_rready`` is high every other cycle, and each captured beat
+is written as two commands. The decoder's sixteen head registers are behind
+clock gates. A sync keeps its completion data in the predicate's VMID and
+ASID fields, which saves a register bank.
+
+The tag-port arbiter gives a lookup priority, then the reserved scan cycle
+(phase 3 of a free-running 2-bit counter), then any operation that has waited
+16 cycles, then in fixed order the locked walk cache write, the head
+write-back, a fill and a single-page read, and last a scan read in an
+otherwise idle cycle. The write-back queue holds four entries, each with the
+translation cache set and way mask, the walk cache set and the mask of slots
+whose hits it carries. When it is full, the reserved cycle serves its head
+instead of the scan. A read counts as done for the lookup rules two cycles
+after it is issued, when its write-back has been queued. The history of the
+last eight predicates is a clock-gated shift register. Each slot keeps its
+start pointer and its issued and completed read counts, from which the
+covered sets follow.
+
+Each crossing FIFO holds two entries. The request FIFO is 43 bits wide
+(write, address, data) and the response FIFO 33 bits (error, data). Two-bit
+Gray pointers and the two handshake flags of each direction cross through
+``iqe_sync_cell``. A data word is read only after the synchronized pointer
+shows it written. The ring node keeps one outstanding request record (source,
+type, address and data) and a four-flit bypass buffer whose entries are
+clock-gated.
+
+5 Memories
+==========
+
+The twelve macros are the kit's fakeram views listed below. Each has a 218 ps
+clock-to-output, 50 ps setup and 50 ps hold, and only a typical view, so it is
+derated by 10%. Each write replaces the whole word. The kit's behavioural
+models are missing or OR the write data, so the project has its own.
+
+======================================== ===== ================= ============== ==========
+Use                                      Count Master            Size (um)      Pins
+======================================== ===== ================= ============== ==========
+Translation cache tags, one way each     8     fakeram_256x64    16.72 x 42.00  west, M4
+Walk cache tags, four ways               1     fakeram7_64x256   33.25 x 46.80  west, M4
+Prefetch buffer, low and high halves     2     fakeram7_128x64   16.72 x 21.60  west, M4
+Queue context, two words per queue       1     fakeram_32x46     6.08 x 11.20   west, M4
+======================================== ===== ================= ============== ==========
+
+The macros cover 7,964 um2.
+
+6 Size
+======
+
+The first complete RTL was synthesized at four and at six slots and placed at
+both. The counts are given below, with the clock tree and hold repair
+estimated from the flip-flop count and the macro input pins.
+
+========== ============ ========= ================= =================
+NUM_SLOTS  Synthesized  Placed    Estimated final   Cell area (um2)
+========== ============ ========= ================= =================
+4          25,327       29,841    32,000 to 34,000  3,579
+6          28,246       33,071    35,500 to 37,500  3,977
+========== ============ ========= ================= =================
+
+No slot count within 2 to 6 reaches the planned 50,000, and six comes
+nearest, so NUM_SLOTS is 6. The planned size is therefore corrected to about
+37,000 instances. Each slot costs about 1,460 cells, fewer than first
+estimated, because the set bits are compared once for each slot rather than
+once for each way.
+
+The outline is derived from the synthesized cell area plus the scan flop
+swap (4,664 um2 with 494 um2 of scan) and the macro area (7,964 um2) at the
+starting utilization of 56%. That gives a core of 22,551 um2, which is
+rounded up to 456 rows by 3,420 sites (184.68 um by 123.12 um, width 1.5 times
+the height). The die adds a margin of 1.152 um on each side, so that the core
+edges lie on the M4 track grid. The outline is fixed at RTL freeze.
+
+7 Floorplan
+===========
+
+The floorplan follows the data flow from west to east. Its regions are
+listed below.
+
+================== ================================================= ============================
+Region             Contents                                          Place
+================== ================================================= ============================
+Ring               ring node, crossing FIFOs, registers              west edge, middle
+Queue context      32x46 SRAM                                        north-west corner
+Fetch and prefetch AXI read logic, two 128x64 SRAMs facing each other north edge, west half
+Command path       decoder, heads, crossbar, completion              centre
+Match array        eight tag SRAMs, walk cache, compare slices       east, rows along north and
+                                                                     south edges
+Lookup port        request, fill and response registers, arbiter     east edge, between the rows
+================== ================================================= ============================
+
+The macro positions are given below (lower-left and upper-right corners in
+um). The eight tag macros form two rows of four, flush with the north and
+south core edges and with the east edge. Each row holds two mirrored pairs
+(MY on the left, R0 on the right), so both macros of a pair face one 12.1 um
+channel for the two ways' compare slices and the hold buffers at their pins.
+The walk cache is turned R270 at the west end of the south row, so that its
+pins face the band between the rows, and has a 21.3 um strip along its pin
+edge. The south row is 139 um long and the north row 92 um.
+
+============================ ====== ======== ======== ======== ========
+Macro                        Orient x0       y0       x1       y1
+============================ ====== ======== ======== ======== ========
+u_match.g_tc_ram[0]          MY     94.316   82.470   111.036  124.470
+u_match.g_tc_ram[1]          R0     123.132  82.470   139.852  124.470
+u_match.g_tc_ram[2]          MY     140.332  82.470   157.052  124.470
+u_match.g_tc_ram[3]          R0     169.148  82.470   185.868  124.470
+u_match.g_tc_ram[4]          MY     94.316   1.350    111.036  43.350
+u_match.g_tc_ram[5]          R0     123.132  1.350    139.852  43.350
+u_match.g_tc_ram[6]          MY     140.332  1.350    157.052  43.350
+u_match.g_tc_ram[7]          R0     169.148  1.350    185.868  43.350
+u_match.u_wc_ram             R270   47.028   1.350    93.828   34.600
+u_prefetch.u_sram_high       MY     23.468   102.870  40.188   124.470
+u_prefetch.u_sram_low        R0     51.420   102.870  68.140   124.470
+u_qctx.u_sram                MY     1.188    113.238  7.268    124.438
+============================ ====== ======== ======== ======== ========
+
+Each channel width is the hold buffer area (five BUFx2 cells for each macro
+input pin) plus the logic that belongs there, divided by the placement
+density of 0.62 and the macro edge. The pins are placed by script in the
+order of their buses. The AXI pins (722) fill the north edge west of the north
+macro row on M5 and M7, with the read channel over the prefetch SRAMs and the
+write channel toward the completion unit. The lookup port pins (192) are on
+the east edge between the rows on M4 and M6, and the ring pins on the west
+edge. clk and rst_n are on the south edge at the mouths of the south tag
+channels, next to the match array's control logic, and the scan pins at the
+south-west corner.
+
+8 Power grid
+============
+
+Signals route on M2 to M7, and M8 and M9 carry the grid. The standard-cell
+rails are on M1 and M2, which run horizontally like M8, so the rails reach
+vertical M9 straps (0.8 um every 5.4 um) through via stacks at each crossing.
+M8 straps over the macros tie the M9 straps together, and a macro grid on M5
+and M6 joins the fakeram supply pins, which run across each macro on M4. The
+static drop limit is 3% per rail at the workload's power plus the macros'
+assumed power (3.5 mW for each 256x64 or 64x256 macro, 1.5 mW for each 128x64
+and 0.5 mW for the 32x46).
+
+9 Flow and margins
+==================
+
+The flow is one Tcl script a stage, each reading the previous checkpoint and
+writing its own, driven by make, with the stages rerun when the content of
+their inputs changes. The technology set-up is generated at build time from
+the installed kit and only removes or tightens. Each stage from synthesis
+through the clock tree carries a setup margin above the sign-off uncertainty
+of 35 ps, given with its reason in the margin table (90 ps in synthesis, 70 ps
+at the floorplan, 45 ps at placement and 25 ps at the clock tree). The
+per-layer resistance and capacitance start from the platform's values and
+are marked as not yet fitted to extraction.
+
+10 Verification
+===============
+
+The specification and a reference model come before the RTL. The
+self-checking testbench is written from the specification. It has at most
+twelve runs under 40 s together, one of which is the sustained workload that
+gives the activity for power and prints ``FIGURE scan_cycles``. That figure is
+measured with one VMID-wide invalidation per slot, each from its own queue
+and matching no entry, made ready together while a lookup is offered every
+cycle. It counts core cycles from the first predicate entering a slot to the
+last retiring, and its limit is 1,100. Every fourth cycle goes to the scan,
+so 256 scan reads take about 1,024 cycles.
+
+The ordering protocol is model-checked in Murphi (``make model``) at the
+smallest size at which requests collide, as a message model and as a cycle
+model of the tag port.
