@@ -20,7 +20,7 @@ PLACE_SCRIPTS     := flow/scripts/place.tcl flow/scripts/scan_stitch.tcl
 
 include flow/layout.mk
 
-.PHONY: all tech synth floorplan place early check-synth check-place ci-flow model signoff \
+.PHONY: all tech synth floorplan place early check-synth check-place ci ci-flow model signoff \
         clean FORCE
 
 all: place
@@ -134,6 +134,18 @@ ci-flow: place
 	$(MAKE) check-place
 	$(MAKE) $(EQUIVALENCE_TARGETS)
 	$(MAKE) early
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The sign-off command judges the lock, the design description and the bench
+# on the RTL; the flow then runs through placement with its own checks.
+CI_CHECKS ?= lock,design,bench
+
+ci:
+	signoff run signoff/iqe.toml --only $(CI_CHECKS) --out $(BUILD)/ci/signoff
+	$(MAKE) ci-flow
 
 # ============================================================================
 # Later stages
