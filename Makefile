@@ -20,7 +20,7 @@ PLACE_SCRIPTS     := flow/scripts/place.tcl flow/scripts/scan_stitch.tcl
 
 include flow/layout.mk
 
-.PHONY: all tech synth floorplan place early check-synth check-place ci ci-flow model signoff \
+.PHONY: all tech synth floorplan place early check-synth check-place ci ci-flow four-state model signoff \
         clean FORCE
 
 all: place
@@ -146,6 +146,23 @@ CI_CHECKS ?= lock,design,bench
 ci:
 	signoff run signoff/iqe.toml --only $(CI_CHECKS) --out $(BUILD)/ci/signoff
 	$(MAKE) ci-flow
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+# Four-state simulation of the RTL from reset: no control output may be
+# unknown from the second clock edge of the reset on.
+FOUR_STATE_DIR := $(BUILD)/four_state
+
+four-state:
+	mkdir -p $(FOUR_STATE_DIR)
+	printf '%s\n' $(RTL_FILES) tb/cells/*.sv tb/macros/*.sv tests/four_state/iqe_four_state_tb.sv \
+	  > $(FOUR_STATE_DIR)/files.f
+	$(call run_simulation,$(FOUR_STATE_DIR)/files.f,iqe_four_state_tb,1) > $(FOUR_STATE_DIR)/run.log 2>&1 \
+	  || { tail -20 $(FOUR_STATE_DIR)/run.log; exit 1; }
+	grep -q "^FOUR STATE PASS" $(FOUR_STATE_DIR)/run.log
+	grep "^four_state:" $(FOUR_STATE_DIR)/run.log
 
 # ============================================================================
 # Later stages
