@@ -3,12 +3,17 @@
 # Builds and runs an eqcheck job against the RTL
 # ============================================================================
 #
-# tclsh tools/eqcheck_job.tcl TECH_TCL NETLIST STAGES_DIR WORK_DIR THREADS [DESIGN_JSON]
+# tclsh tools/eqcheck_job.tcl TECH_TCL NETLIST REFERENCE WORK_DIR THREADS [DESIGN_JSON]
 #
-# STAGES_DIR may be "-" for a netlist that synthesis did not write (the
-# placed one), which is then proved without hints.
+# REFERENCE is either synthesis's stages folder, and NETLIST is then proved
+# against the RTL with those hints, or the synthesized netlist (a .v file),
+# and NETLIST is then proved against it register by register. The placed
+# netlist takes the second way: with the first proof it makes a chain from
+# the RTL, and a search without hints found no relation at six slots.
 
-lassign $argv tech_tcl netlist stages_dir work_dir threads design_json
+lassign $argv tech_tcl netlist reference work_dir threads design_json
+set against_netlist [string match *.v $reference]
+set stages_dir [expr {$against_netlist ? "-" : $reference}]
 if {$design_json eq ""} { set design_json design.json }
 source $tech_tcl
 
@@ -34,10 +39,29 @@ set rtl_files [lmap rtl [regexp -all -inline {[^\s",]+} $file_text] {file normal
 set lib_words {}
 foreach lib $lib_files_ss { lappend lib_words --lib $lib }
 
-# ---------------------------------------------------------------- reference
+# ---------------------------------------------------------------- scan outputs
 # Scan outputs are tied low in the RTL and stitched in the layout, so they
 # are compared on neither side.
-if {[catch {exec gatesyn ref --top $top {*}$lib_words --remove-port scan_out \
+proc drop_scan_out {netlist copy} {
+    set in [open $netlist r]
+    set text [read $in]
+    close $in
+    set header_end [string first ";" $text]
+    set header [string range $text 0 $header_end]
+    regsub {,\s*scan_out\M} $header "" header
+    set text $header[string range $text [expr {$header_end + 1}] end]
+    if {[regsub {\n(\s*)output(\s+\[8:0\]\s+scan_out\s*;)} $text "\n\\1wire\\2" text] != 1} {
+        fail "$netlist declares no output scan_out\[8:0\]"
+    }
+    set out [open $copy w]
+    puts -nonewline $out $text
+    close $out
+}
+
+# ---------------------------------------------------------------- reference
+if {$against_netlist} {
+    drop_scan_out $reference $work_dir/in/ref.v
+} elseif {[catch {exec gatesyn ref --top $top {*}$lib_words --remove-port scan_out \
         --findings $work_dir/in/ref.findings --threads $threads \
         -o $work_dir/in/ref.v {*}$rtl_files 2>@1} output]} {
     puts $output
@@ -45,19 +69,7 @@ if {[catch {exec gatesyn ref --top $top {*}$lib_words --remove-port scan_out \
 }
 
 # ---------------------------------------------------------------- candidate
-set in [open $netlist r]
-set text [read $in]
-close $in
-set header_end [string first ";" $text]
-set header [string range $text 0 $header_end]
-regsub {,\s*scan_out\M} $header "" header
-set text $header[string range $text [expr {$header_end + 1}] end]
-if {[regsub {\n(\s*)output(\s+\[8:0\]\s+scan_out\s*;)} $text "\n\\1wire\\2" text] != 1} {
-    fail "$netlist declares no output scan_out\[8:0\]"
-}
-set out [open $work_dir/in/net.v w]
-puts -nonewline $out $text
-close $out
+drop_scan_out $netlist $work_dir/in/net.v
 
 if {$stages_dir ne "-"} {
     file copy $stages_dir $work_dir/in/stages
@@ -66,14 +78,23 @@ if {$stages_dir ne "-"} {
 # ---------------------------------------------------------------- job
 set job [open $work_dir/job.yaml w]
 puts $job "input_paths:"
-puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
-puts $job "  - \['in/net.v', 'in/ref.v.boxes'\]"
+if {$against_netlist} {
+    puts $job "  - 'in/ref.v'"
+    puts $job "  - 'in/net.v'"
+} else {
+    puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
+    puts $job "  - \['in/net.v', 'in/ref.v.boxes'\]"
+}
 puts $job "verilog_design1_top: '$top'"
 puts $job "verilog_design2_top: '$top'"
 puts $job "liberty_files: \[[join [lmap lib $lib_files_ss {string cat ' $lib '}] {, }]\]"
-puts $job "mode: replace"
-puts $job "golden_x: free"
-puts $job "coarse_cells: true"
+if {$against_netlist} {
+    puts $job "registers: paired"
+} else {
+    puts $job "mode: replace"
+    puts $job "golden_x: free"
+    puts $job "coarse_cells: true"
+}
 puts $job "clock: \['clk', 'ring_clk'\]"
 # Two clocks: glitch and crossing rules cannot be checked, only logic.
 puts $job "control_rule: off"

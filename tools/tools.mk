@@ -24,7 +24,7 @@ run_layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1) \
 run_simulation = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 
 # ---------------------------------------------------------------- equivalence
-# $(call run_equivalence,NETLIST,STAGES_DIR,WORK_DIR)
+# $(call run_equivalence,NETLIST,STAGES_DIR_OR_NETLIST,WORK_DIR)
 run_equivalence = tclsh tools/eqcheck_job.tcl $(TECH_TCL) $(1) $(2) $(3) $(THREADS) $(DESIGN_JSON) \
                   > $(3).log 2>&1 || { tail -30 $(3).log; exit 1; }
 
@@ -43,5 +43,5 @@ eqcheck: $(SYNTH_NET)
 
 eqcheck-place: $(PLACE_ODB)
 	$(call run_placed_netlist,$(PLACE_ODB),$(PLACE_DIR)/iqe_placed.v)
-	$(call run_equivalence,$(PLACE_DIR)/iqe_placed.v,-,$(BUILD)/$(DESIGN)/eqcheck_place)
+	$(call run_equivalence,$(PLACE_DIR)/iqe_placed.v,$(SYNTH_NET),$(BUILD)/$(DESIGN)/eqcheck_place)
 	@tail -2 $(BUILD)/$(DESIGN)/eqcheck_place.log
