@@ -147,6 +147,7 @@ CI_CHECKS ?= lock,design,bench
 ci:
 	signoff run signoff/iqe.toml --only $(CI_CHECKS) --out $(BUILD)/ci/signoff
 	$(MAKE) ci-flow
+	$(MAKE) four-state scan-shift
 
 # ============================================================================
 # Own checks
