@@ -19,6 +19,7 @@ FLOORPLAN_SCRIPTS := flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl
 PLACE_SCRIPTS     := flow/scripts/place.tcl flow/scripts/scan_stitch.tcl
 
 include flow/layout.mk
+include flow/route.mk
 include tests/tests.mk
 
 .PHONY: all tech synth floorplan place early check-synth check-place ci ci-flow four-state model signoff \

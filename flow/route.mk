@@ -1,0 +1,128 @@
+# ============================================================================
+# route.mk
+# Clock tree, routing, finishing, GDS and view rules
+# ============================================================================
+
+KLAYOUT   ?= klayout
+
+CTS_DIR   := $(BUILD)/$(DESIGN)/4_cts
+CTS_ODB   := $(CTS_DIR)/$(DESIGN).odb
+ROUTE_DIR := $(BUILD)/$(DESIGN)/5_route
+ROUTE_ODB := $(ROUTE_DIR)/$(DESIGN).odb
+FINAL_DIR := $(BUILD)/$(DESIGN)/6_final
+FINAL_ODB := $(FINAL_DIR)/$(DESIGN).odb
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+FINAL_PNG := $(FINAL_DIR)/$(DESIGN).png
+VIEWS_DIR := $(BUILD)/$(DESIGN)/views
+VIEWS_LIB := $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_tt.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib
+
+ROUTE_ENV  = FLOW_TECH=$(TECH_TCL) FLOW_MARGINS=$(MARGINS) FLOW_THREADS=$(THREADS) \
+             FLOW_SDC=$(SYNTH_SDC) FLOW_SDC_SHIFT=$(SDC_SHIFT)
+
+.PHONY: cts route finish gds views routed-picture
+
+# ---------------------------------------------------------------- content stamps
+STAMP_INPUTS_cts    = flow/scripts/cts.tcl $(PLACE_ODB) $(SYNTH_SDC) $(SDC_SHIFT) $(MARGINS) \
+                      flow/settings.mk flow/route.mk $(TECH_TCL)
+STAMP_INPUTS_route  = flow/scripts/route.tcl $(CTS_ODB) $(SYNTH_SDC) $(SDC_SHIFT) $(MARGINS) \
+                      flow/settings.mk flow/route.mk $(TECH_TCL)
+STAMP_INPUTS_finish = flow/scripts/finish.tcl $(ROUTE_ODB) $(SYNTH_SDC) $(SDC_SHIFT) \
+                      flow/route.mk $(TECH_TCL)
+STAMP_INPUTS_gds    = flow/scripts/gds.py $(FINAL_DEF) flow/route.mk $(TECH_TCL)
+STAMP_INPUTS_views  = flow/scripts/views.tcl $(FINAL_ODB) $(SYNTH_SDC) flow/route.mk $(TECH_TCL)
+
+$(STAMP_DIR)/cts.sha:    $(PLACE_ODB)
+$(STAMP_DIR)/route.sha:  $(CTS_ODB)
+$(STAMP_DIR)/finish.sha: $(ROUTE_ODB)
+$(STAMP_DIR)/gds.sha:    $(FINAL_DEF)
+$(STAMP_DIR)/views.sha:  $(FINAL_ODB)
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+cts: $(CTS_ODB)
+
+$(CTS_ODB): $(STAMP_DIR)/cts.sha
+	rm -rf $(CTS_DIR)
+	mkdir -p $(CTS_DIR)
+	$(ROUTE_ENV) FLOW_PLACED=$(PLACE_ODB) FLOW_OUT=$(CTS_DIR) \
+	  $(call run_layout,flow/scripts/cts.tcl,$(CTS_DIR)/cts.log)
+	@grep -h "^cts: [a-z]*_[a-z]* " $(CTS_DIR)/cts.log
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+route: $(ROUTE_ODB)
+
+$(ROUTE_ODB): $(STAMP_DIR)/route.sha
+	rm -rf $(ROUTE_DIR)
+	mkdir -p $(ROUTE_DIR)
+	$(ROUTE_ENV) FLOW_CTS=$(CTS_ODB) FLOW_OUT=$(ROUTE_DIR) \
+	  $(call run_layout,flow/scripts/route.tcl,$(ROUTE_DIR)/route.log)
+	@grep -h "^route:\|^repaired:" $(ROUTE_DIR)/route.log
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+finish: $(FINAL_ODB)
+
+$(FINAL_ODB): $(STAMP_DIR)/finish.sha
+	rm -rf $(FINAL_DIR)
+	mkdir -p $(FINAL_DIR)
+	$(ROUTE_ENV) FLOW_ROUTED=$(ROUTE_ODB) FLOW_OUT=$(FINAL_DIR) \
+	  $(call run_layout,flow/scripts/finish.tcl,$(FINAL_DIR)/finish.log)
+	@grep -h "^finish:\|^final:" $(FINAL_DIR)/finish.log
+
+$(FINAL_DEF): $(FINAL_ODB)
+
+# ---------------------------------------------------------------- GDS
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(STAMP_DIR)/gds.sha
+	$(KLAYOUT) -zz -rd tech_tcl=$(TECH_TCL) -rd def_file=$(FINAL_DEF) -rd gds_file=$@ \
+	  -r flow/scripts/gds.py > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@grep -h "^gds:" $(FINAL_DIR)/gds.log
+	test -s $@
+
+# ---------------------------------------------------------------- routed picture
+# The supply nets are hidden, or the straps cover the signal wires.
+routed-picture: $(FINAL_PNG)
+finish: $(FINAL_PNG)
+
+$(FINAL_PNG): $(FINAL_DEF)
+	printf '%s\n' \
+	  'source $$::env(FLOW_TECH)' \
+	  'read_lef $$tech_lef' \
+	  'foreach lef [concat $$cell_lefs $$macro_lefs] { read_lef $$lef }' \
+	  'read_def $$::env(FLOW_DEF)' \
+	  'save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $$::env(FLOW_PNG)' \
+	  > $(FINAL_DIR)/picture.tcl
+	FLOW_TECH=$(TECH_TCL) FLOW_DEF=$(FINAL_DEF) FLOW_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit $(FINAL_DIR)/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+	test -s $@
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The views are timed without the SDC's driving cells, which would count a
+# slow input buffer into every arc of the models.
+views: $(VIEWS_DIR)/$(DESIGN).lef
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(STAMP_DIR)/views.sha
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^ *set_driving_cell' $(SYNTH_SDC) > $(VIEWS_DIR)/$(DESIGN)_views.sdc
+	! grep -q 'set_driving_cell' $(VIEWS_DIR)/$(DESIGN)_views.sdc
+	for view in abstract ss tt ff; do \
+	  FLOW_TECH=$(TECH_TCL) FLOW_THREADS=$(THREADS) FLOW_FINAL=$(FINAL_ODB) \
+	    FLOW_VIEW_SDC=$(VIEWS_DIR)/$(DESIGN)_views.sdc FLOW_VIEW=$$view FLOW_OUT=$(VIEWS_DIR) \
+	    $(call run_layout,flow/scripts/views.tcl,$(VIEWS_DIR)/$$view.log); \
+	done
+	test -s $(VIEWS_DIR)/$(DESIGN).spef
+	for lib in $(VIEWS_LIB); do test -s $$lib; done

@@ -1,0 +1,288 @@
+# ============================================================================
+# cts.tcl
+# Clock trees, post-tree repair and legalization
+# ============================================================================
+
+set placed_db  $::env(FLOW_PLACED)
+set sdc_func   $::env(FLOW_SDC)
+set sdc_shift  $::env(FLOW_SDC_SHIFT)
+set out_dir    $::env(FLOW_OUT)
+source $::env(FLOW_TECH)
+source $::env(FLOW_MARGINS)
+
+set_thread_count $::env(FLOW_THREADS)
+
+# ---------------------------------------------------------------- tree settings
+# Sign-off allows 60 ps of slew at the clock pins at the typical corner. The
+# tree is held to that in the slow corner, which leaves room for routing.
+set clock_wire_layer M5
+set tree_max_slew    60
+set hold_margin      15
+
+# ============================================================================
+# Design
+# ============================================================================
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+# The macro views are one typical file each and come once, with the SS list.
+foreach lib [concat $lib_files_ss [lrange $lib_files_ff 0 end-[llength $macro_libs]]] {
+  read_liberty $lib
+}
+read_db $placed_db
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- modes and corners
+# Shift mode times clk and ring_clk together, so hold between the two trees
+# is repaired from its own constraints. Functional mode alone would leave it.
+read_sdc -mode func  $sdc_func
+read_sdc -mode shift $sdc_shift
+define_scene func_slow  -mode func  -liberty $lib_files_ss
+define_scene func_fast  -mode func  -liberty $lib_files_ff
+define_scene shift_slow -mode shift -liberty $lib_files_ss
+define_scene shift_fast -mode shift -liberty $lib_files_ff
+set_mode func
+
+source $rc_file
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+
+proc report_scenes {stage} {
+  foreach name {func_slow func_fast shift_slow shift_fast} {
+    set scene [sta::find_scene $name]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set hold  [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+    set hold_tns  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]
+    puts [format "%s: %-10s setup %8.2f tns %10.2f  hold %8.2f tns %10.2f ps" \
+      $stage $name $setup $setup_tns $hold $hold_tns]
+  }
+}
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every input that switches meets one buffer at its pin, unless it drives a
+# lone buffer already. Clocks get their tree below, and scan_en keeps the
+# tree that scan stitching built.
+regexp {_75t_(\w+)$} $tap_cell -> first_vt
+set port_buffer_cell BUFx2_ASAP7_75t_$first_vt
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk ring_clk scan_en}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set first_load [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [regexp {^BUF} [$first_load getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
+    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+  incr port_buffers
+}
+puts "cts: $port_buffers input ports given a buffer"
+
+# ============================================================================
+# Macro clock pins
+# ============================================================================
+
+# The tree builder would give the fakeram clock pins a tree of their own,
+# clocked well ahead of the registers that feed them, and fakeram needs 50 ps
+# of hold at every corner. The pins come off before the tree and are driven
+# from the register tree after it.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "cts: [$inst getName] has no clock net"
+  }
+  lappend macro_clock_pins $pin [$net getName]
+  $pin disconnect
+}
+puts "cts: [expr {[llength $macro_clock_pins] / 2}] macro clock pins taken off the tree"
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+estimate_parasitics -placement
+set_max_transition $tree_max_slew -clock_path [all_clocks]
+clock_tree_synthesis -buf_list [concat $cts_buffers $cts_inverters]
+
+# ---------------------------------------------------------------- macro pins on the register leaves
+proc is_register {master} {
+  return [regexp {^(SDF|DFF)} [$master getName]]
+}
+
+proc is_tree_cell {master} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]
+}
+
+# Nets below a root, through tree buffers and inverters, that clock registers
+proc register_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set clocks_registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[is_register $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set clocks_registers 1
+      } elseif {[is_tree_cell $master]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+    if {$clocks_registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc centre_of_box {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Distance from a pin to the nearest register that a leaf clocks
+proc leaf_distance {net x y} {
+  set best -1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    lassign [centre_of_box [$iterm getBBox]] sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A fakeram clock pin loads 25 fF, as much as a whole leaf of registers, so
+# it is not hung on a leaf directly. Each macro gets a copy of the leaf
+# driver nearest its pin, fed from the same parent net and placed at the
+# pin, and so sees the latency of the registers around it.
+set macro_index 0
+foreach {pin root_name} $macro_clock_pins {
+  set root [$block findNet $root_name]
+  lassign [centre_of_box [$pin getBBox]] pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf [register_leaves $root] {
+    set distance [leaf_distance $leaf $pin_x $pin_y]
+    if {$distance >= 0 && ($best eq "" || $distance < $best_distance)} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no register leaf below $root_name for [[$pin getInst] getName]"
+  }
+
+  set leaf_driver [[driver_of $best] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set master [$leaf_driver getMaster]
+  set copy [odb::dbInst_create $block $master "clkbuf_macro_$macro_index"]
+  set copy_net [odb::dbNet_create $block "clknet_macro_$macro_index"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $parent
+  [$copy findITerm Y] connect $copy_net
+  $pin connect $copy_net
+  $copy setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}]
+  $copy setPlacementStatus PLACED
+  incr macro_index
+  puts [format "cts: %-36s beside %-28s %6.1f um from its nearest register" [[$pin getInst] getName] \
+    [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+global_connect
+detailed_placement
+
+# ============================================================================
+# Propagated constraints
+# ============================================================================
+
+# The port budgets are given again from the real clock arrival.
+set ::clock_tree_built 1
+read_sdc -mode func  $sdc_func
+read_sdc -mode shift $sdc_shift
+set_mode func
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_scenes tree
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+repair_design
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin [cts_setup_margin]
+
+estimate_parasitics -placement
+repair_timing -hold -setup_margin [cts_setup_margin] -hold_margin $hold_margin
+
+detailed_placement
+check_placement
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -placement
+report_design_area
+report_scenes cts
+report_tns
+report_tns -min
+report_clock_skew
+report_clock_skew -hold
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -fields {fanout capacitance slew}
+report_checks -path_delay min -fields {fanout capacitance slew}
+
+# ============================================================================
+# Checkpoint
+# ============================================================================
+
+write_db  $out_dir/iqe.odb
+write_def $out_dir/iqe.def
