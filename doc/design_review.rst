@@ -92,8 +92,8 @@ review of the plan. A cover marked open has not passed yet.
      - high
      - A 256-cycle clear of all tag macros after every core reset, with
        lookup and fill ready low until it ends.
-     - every run checks ready low for the clear; the four-state simulation
-       is open
+     - every run checks ready low for the clear; the four-state
+       simulation of the synthesized netlist (make four-state)
    * - DR-10
      - With scan_en held by case analysis in both modes, the scan-enable
        network is never timed.
@@ -152,7 +152,7 @@ review of the plan. A cover marked open has not passed yet.
      - high
      - The tail is recorded at each read, only commands below it are kept,
        and the line is read again for the rest.
-     - test_line_reuse (errors); open while the errors run fails
+     - test_line_reuse (errors)
    * - SR-3
      - The generation taken when the response register loads counts a
        predicate that entered after the compare, so a stale fill is written
