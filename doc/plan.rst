@@ -272,9 +272,12 @@ um). The eight tag macros form two rows of four, flush with the north and
 south core edges and with the east edge. Each row holds two mirrored pairs
 (MY on the left, R0 on the right), so both macros of a pair face one 12.1 um
 channel for the two ways' compare slices and the hold buffers at their pins.
-The walk cache is turned R270 at the west end of the south row, so that its
-pins face the band between the rows, and has a 21.3 um strip along its pin
-edge. The south row is 139 um long and the north row 92 um.
+The walk cache is flipped (MY) at the west end of the south row, with its
+pin edge facing the back of the first south tag macro across a 21.6 um
+channel for its compare slices and hold buffers. It stands 4.8 um into the
+band between the rows. Turned R270 in the first layout, its M4 pins lay side
+by side at the M4 pitch along its north edge and could not be routed (run
+first-pass). The south row is 146 um long and the north row 92 um.
 
 ============================ ====== ======== ======== ======== ========
 Macro                        Orient x0       y0       x1       y1
@@ -287,7 +290,7 @@ u_match.g_tc_ram[4]          MY     94.316   1.350    111.036  43.350
 u_match.g_tc_ram[5]          R0     123.132  1.350    139.852  43.350
 u_match.g_tc_ram[6]          MY     140.332  1.350    157.052  43.350
 u_match.g_tc_ram[7]          R0     169.148  1.350    185.868  43.350
-u_match.u_wc_ram             R270   47.028   1.350    93.828   34.600
+u_match.u_wc_ram             MY     39.466   1.350    72.716   48.150
 u_prefetch.u_sram_high       MY     23.468   102.870  40.188   124.470
 u_prefetch.u_sram_low        R0     51.420   102.870  68.140   124.470
 u_qctx.u_sram                MY     1.188    113.238  7.268    124.438

@@ -21,6 +21,8 @@ place-slots4-south-clock (2) .         placement   +30.4    0        .      0.10
 place-slots4                 275d7a6   placement   +78.3    0        .      0.10 (3)   .     12,421     29,841
 synth-slots6                 (4)       synthesis   -32 (1)  .        .      .          .     11,941     28,246
 place-slots6                 (4)       placement   +146.8   0        .      0.10 (3)   .     12,864     33,071
+first-pass-turned            2e37ea5   route       +45.9    0        +34.5  306 (5)    13,078 13,449   .
+first-pass                   (6)       final       +130.2   0        -22.2  306 (5)    0      .          93,441 (7)
 ============================ ========= =========== ======== ======== ====== ========== ===== ========== =========
 
 Notes to the table:
@@ -33,6 +35,11 @@ Notes to the table:
 3. Global placement overflow. Global routing was not run in the flow. One
    trial global route of the placed design gave no overflow at 15% usage.
 4. The commit that sets NUM_SLOTS to 6 (see the record of the slot count).
+5. Global-route edges over the adjusted capacity after repair, with no
+   overflow reported by the global router.
+6. The commit that flips the walk cache (see the record of the first
+   routed pass).
+7. Fill cells included (53,255 of them).
 
 Area is the standard-cell and macro area reported by the stage, macros
 (7,964 um2) included. Hold, routing overflow and DRC are not measured before

@@ -202,12 +202,12 @@ foreach {row insts} [list north $north south $south] {
 
 # ---------------------------------------------------------------- other macros
 set walk [lindex [macros_of fakeram7_64x256] 0]
-if {[[$walk getBBox] yMin] != $core_y0 || [pin_side $walk] ne "north"} {
-  fail "walk cache [$walk getName] is not flush south with its pins facing the band"
-} elseif {[[$walk getBBox] xMax] > [[[lindex $south 0] getBBox] xMin]} {
-  fail "walk cache is not west of the south tag row"
+if {[[$walk getBBox] yMin] != $core_y0 || [pin_side $walk] ne "east"} {
+  fail "walk cache [$walk getName] is not flush south with its pins facing the south tag row"
+} elseif {[um [expr {[[[lindex $south 0] getBBox] xMin] - [[$walk getBBox] xMax]}]] < 2 * $macro_halo} {
+  fail "walk cache is not west of the south tag row with a channel between"
 } else {
-  pass "walk cache at the west end of the south row, pins north"
+  pass "walk cache at the west end of the south row, pins east"
 }
 
 set prefetch [macros_of fakeram7_128x64]

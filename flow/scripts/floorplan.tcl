@@ -152,11 +152,8 @@ set die_y1   [um [$die yMax]]
 set tech       [$db getTech]
 set pin_inset  0.012
 set m4_grid    [$block findTrackGrid [$tech findLayer M4]]
-set m5_grid    [$block findTrackGrid [$tech findLayer M5]]
 set m4_origin  [um [lindex [$m4_grid getGridPatternY 0] 0]]
 set m4_pitch   [um [lindex [$m4_grid getGridPatternY 0] 2]]
-set m5_origin  [um [lindex [$m5_grid getGridPatternX 0] 0]]
-set m5_pitch   [um [lindex [$m5_grid getGridPatternX 0] 2]]
 
 proc track_edge {value origin pitch} {
   set base [expr {$origin - $::pin_inset}]
@@ -216,14 +213,14 @@ set tag_channel  [snap_up [expr {($tag_hold + $tag_slices) / ($place_density * $
 
 set walk_hold    [expr {$hold_per_pin * [input_pins $walk_master] * $hold_area}]
 set walk_slices  [expr {4 * $tag_comparators * $comparator_area}]
-set walk_strip   [snap_up [expr {($walk_hold + $walk_slices) / ($place_density * $walk_h)}] $row_height]
+set walk_strip   [snap_up [expr {($walk_hold + $walk_slices) / ($place_density * $walk_h)}] $channel_step]
 
 set pre_hold     [expr {2 * $hold_per_pin * [input_pins $pre_master] * $hold_area}]
 set pre_beat     [expr {256 * $flop_area}]
 set pre_channel  [snap_up [expr {($pre_hold + $pre_beat) / ($place_density * $pre_h)}] $channel_step]
 
 puts [format "floorplan: tag channel %.3f um (hold %.1f + slices %.1f um2)" $tag_channel $tag_hold $tag_slices]
-puts [format "floorplan: walk strip %.3f um (hold %.1f + slices %.1f um2)" $walk_strip $walk_hold $walk_slices]
+puts [format "floorplan: walk channel %.3f um (hold %.1f + slices %.1f um2)" $walk_strip $walk_hold $walk_slices]
 puts [format "floorplan: prefetch channel %.3f um (hold %.1f + beat %.1f um2)" $pre_channel $pre_hold $pre_beat]
 
 # ---------------------------------------------------------------- match array
@@ -248,13 +245,14 @@ foreach {row y ways} [list north $north_y [lrange $tag_ways 0 3] south $south_y 
   }
 }
 
-# The walk cache is turned so that its pin edge faces the band, and its
-# slices sit in a strip between that edge and the band. Turned, its pins are
-# reached from M5, so its west edge goes on the M5 grid.
-set walk_x     [track_edge [expr {$north_x0 - $macro_gap - $walk_h}] $m5_origin $m5_pitch]
+# The walk cache is flipped (MY) at the west end of the south row, so that
+# its pin edge faces the back of the first tag macro across a channel for its
+# slices. Turned R270, its M4 pins lay side by side at the M4 pitch and the
+# router could not reach them without end-of-line and cut spacing errors.
+set walk_x     [expr {$north_x0 - $walk_strip - $walk_w}]
 set walk_y     $core_y0
 set south_x0   $walk_x
-lappend macro_places [lindex $walk_cache 0] $walk_x R270
+lappend macro_places [lindex $walk_cache 0] $walk_x MY
 set y_of([lindex $walk_cache 0]) $walk_y
 
 # ---------------------------------------------------------------- command side
@@ -284,20 +282,15 @@ foreach {name x orient} $macro_places {
   set inst [$block findInst $name]
   set iterm [$inst findITerm "addr_in\[0\]"]
   set pin [$iterm getBBox]
-  if {$orient eq "R270"} {
-    set centre [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
-    set offset [expr {fmod($centre - $m5_origin + 1e-6, $m5_pitch)}]
-  } else {
-    set centre [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
-    set offset [expr {fmod($centre - $m4_origin + 1e-6, $m4_pitch)}]
-  }
+  set centre [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  set offset [expr {fmod($centre - $m4_origin + 1e-6, $m4_pitch)}]
   if {$offset > 2e-6} {
     error [format "floorplan: pins of %s are %.3f um off track" $name $offset]
   }
 }
 
-if {$walk_y + $walk_w + $walk_strip > $band_y1} {
-  error "floorplan: walk cache strip reaches the north row"
+if {$walk_y + $walk_h > $band_y1} {
+  error "floorplan: walk cache reaches the north row"
 }
 
 # ============================================================================
@@ -486,13 +479,6 @@ add_pdn_stripe -grid sram -layer M8 -width 1.0 -pitch 5.4 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
-
-# The turned walk cache has its M4 supply pins north-south, parallel to M5,
-# so M6 straps cross them and meet the M9 straps directly.
-define_pdn_grid -name sram_turned -macro -cells {fakeram.*} -orient {R270} -voltage_domains CORE -halo $grid_halo
-add_pdn_stripe -grid sram_turned -layer M6 -width 0.288 -pitch 2.16 -offset 0.54
-add_pdn_connect -grid sram_turned -layers {M4 M6} -cut_pitch 0.114
-add_pdn_connect -grid sram_turned -layers {M6 M9} -cut_pitch 0.114
 
 pdngen -failed_via_report $out_dir/failed_vias.rpt
 foreach net {VDD VSS} {
