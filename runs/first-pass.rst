@@ -68,3 +68,18 @@ The whole sign-off run on first-pass had not ended when this record was
 written. Hold at the final stage misses by 22 ps (SS) and 16 ps (FF) after
 extraction, and no ECO stage exists yet. The views, the RC fit and the
 correlation scripts have not run on this layout.
+
+5 Whole sign-off run on first-pass
+==================================
+
+A second whole run (out folder signoff_full2, with --record) on the flipped
+layout passed 25 checks, lvs, routing, coverage, gatesim, slack (setup +64
+ps, hold +12 ps) and ir among them. It failed drc (M7.W.2 2,858, M6.W.2 97,
+both on the supply grid), mutants (16 of 30 caught, bar 85%) and one stale
+pending row. The run read testbench changes that were not yet committed, so
+its bench, coverage and mutant figures are not tied to a commit::
+
+    FAIL  drc          3 of 5 items passed
+    FAIL  mutants      1 of 2 items passed
+            fail all: 53.333 % (at least 85), 16 of 30 caught
+    SIGNOFF FAIL iqe (not signed off): 25 passed; failed: bench, mutants, drc
