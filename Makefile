@@ -20,6 +20,7 @@ PLACE_SCRIPTS     := flow/scripts/place.tcl flow/scripts/scan_stitch.tcl
 
 include flow/layout.mk
 include flow/route.mk
+include flow/checks.mk
 include tests/tests.mk
 
 .PHONY: all tech synth floorplan place early check-synth check-place ci ci-flow four-state model signoff \
@@ -34,7 +35,7 @@ all: place
 # A stage reruns when the hash of its inputs changes. The stamp file is
 # rewritten only then, so its date moves only with content.
 STAMP_INPUTS_tech      = flow/scripts/tech_setup.tcl $(FLOW_HOME)/platforms/asap7/config.mk \
-                         $(FLOW_HOME)/platforms/asap7/setRC.tcl
+                         $(FLOW_HOME)/platforms/asap7/setRC.tcl $(wildcard $(RC_FITTED))
 STAMP_INPUTS_synth     = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FUNC) $(MARGINS) tools/synth.tcl \
                          tools/tools.mk flow/settings.mk $(TECH_TCL)
 STAMP_INPUTS_floorplan = $(FLOORPLAN_SCRIPTS) $(SYNTH_NET) $(SYNTH_SDC) $(MARGINS) flow/settings.mk \
@@ -58,6 +59,10 @@ FORCE:
 # ============================================================================
 # Technology set-up
 # ============================================================================
+
+# Layer RC fitted to extraction by make rc-fit. The set-up takes it in place
+# of the platform's values while it exists.
+RC_FITTED := flow/rc_fitted.tcl
 
 tech: $(TECH_TCL)
 

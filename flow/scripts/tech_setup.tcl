@@ -234,9 +234,19 @@ foreach cell [concat [lindex $tie_high 0] [lindex $tie_low 0] $tap_cell $fill_ce
 }
 
 # ---------------------------------------------------------------- parasitics
-# The platform's estimate values are taken over unchanged until they are
-# fitted to extraction of this block, so rc_fitted stays 0.
-set in [open [need_file $platform_dir/setRC.tcl] r]
+# flow/rc_fitted.tcl, written by make rc-fit from extraction of the routed
+# block, takes the place of the platform's estimate values while it exists.
+set platform_rc [need_file $platform_dir/setRC.tcl]
+set fitted_rc   [file normalize [file join [file dirname [info script]] .. rc_fitted.tcl]]
+if {[file isfile $fitted_rc]} {
+    set rc_source $fitted_rc
+    set rc_fitted 1
+} else {
+    set rc_source $platform_rc
+    set rc_fitted 0
+}
+set rc_name [file tail $rc_source]
+set in [open $rc_source r]
 set rc_text [read $in]
 close $in
 set layer_rc {}
@@ -251,18 +261,22 @@ foreach line [split $rc_text \n] {
     } elseif {[regexp {^\s*set_wire_rc\s+-clock\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> r c]} {
         set clock_wire_rc [list $r $c]
     } elseif {[regexp {^\s*(set_|[^#\s])} $line]} {
-        fail "setRC.tcl: line not understood: $line"
+        fail "$rc_name: line not understood: $line"
     }
 }
 set rc_layers [lmap {layer r c} $layer_rc {set layer}]
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    if {$layer ni $rc_layers} { fail "setRC.tcl gives no values for $layer" }
+    if {$layer ni $rc_layers} { fail "$rc_name gives no values for $layer" }
 }
-if {![info exists signal_wire_rc] || ![info exists clock_wire_rc]} { fail "setRC.tcl gives no wire values" }
+if {![info exists signal_wire_rc] || ![info exists clock_wire_rc]} { fail "$rc_name gives no wire values" }
 
 set rc_file $tech_dir/rc.tcl
 set out [open $rc_file w]
-puts $out "# Platform estimate values, not yet fitted to extraction of this block."
+if {$rc_fitted} {
+    puts $out "# Values fitted to extraction of this block, from $rc_source."
+} else {
+    puts $out "# Platform estimate values, not yet fitted to extraction of this block."
+}
 puts $out "# Units: kilohm and fF per um, as the kit's Liberty."
 foreach {layer r c} $layer_rc {
     puts $out [format "set_layer_rc -layer %-3s -resistance %-12s -capacitance %s" $layer $r $c]
@@ -283,7 +297,6 @@ set max_routing_layer M7
 set min_clock_layer   M4
 set grid_layers       {M8 M9}
 set tracks_tcl        [need_file $platform_dir/openRoad/make_tracks.tcl]
-set rc_fitted         0
 
 set exported {
     tech_dir platform_dir vt_order tech_lef cell_lefs macro_names macro_lefs macro_libs
@@ -302,4 +315,4 @@ foreach name $exported {
 close $out
 
 puts "tech_setup: [llength $lib_files_ss] libraries a corner, [llength $cell_names] cells,\
-      [llength $cts_buffers] clock buffers, [llength $cts_inverters] clock inverters"
+      [llength $cts_buffers] clock buffers, [llength $cts_inverters] clock inverters, RC from $rc_name"
