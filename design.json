@@ -54,6 +54,7 @@
       "+test=regs +seed=1",
       "+test=opcodes +seed=2",
       "+test=ordering +seed=3",
+      "+test=slots +seed=11",
       "+test=scan_share +seed=4",
       "+test=sync +seed=5",
       "+test=errors +seed=6",
