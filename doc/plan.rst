@@ -312,9 +312,13 @@ south-west corner.
 
 Signals route on M2 to M7, and M8 and M9 carry the grid. The standard-cell
 rails are on M1 and M2, which run horizontally like M8, so the rails reach
-vertical M9 straps (0.8 um every 5.4 um) through via stacks at each crossing.
-M8 straps over the macros tie the M9 straps together, and a macro grid on M5
-and M6 joins the fakeram supply pins, which run across each macro on M4. The
+vertical M9 straps (0.6 um every 4.05 um) through via stacks at each
+crossing. M8 straps (0.6 um every 5.4 um) over the macros tie the M9 straps
+together, and a macro grid on M5 and M6 joins the fakeram supply pins, which
+run across each macro on M4. Each via stack leaves M6 and M7 pads as wide as
+its strap's via array, and the design rules allow M6 and M7 shapes of at
+most 0.64 um across the wire, so no strap that a stack reaches is wider than
+0.6 um. The
 static drop limit is 3% per rail at the workload's power plus the macros'
 assumed power (3.5 mW for each 256x64 or 64x256 macro, 1.5 mW for each 128x64
 and 0.5 mW for the 32x46).
@@ -329,8 +333,10 @@ the installed kit and only removes or tightens. Each stage from synthesis
 through the clock tree carries a setup margin above the sign-off uncertainty
 of 35 ps, given with its reason in the margin table (90 ps in synthesis, 70 ps
 at the floorplan, 45 ps at placement and 25 ps at the clock tree). The
-per-layer resistance and capacitance start from the platform's values and
-are marked as not yet fitted to extraction.
+per-layer resistance and capacitance are fitted to OpenRCX extraction of
+the routed block (``make rc-fit``, which writes the committed table that the
+technology set-up then reads); without that table the set-up falls back to
+the platform's values and marks them as not yet fitted.
 
 10 Verification
 ===============

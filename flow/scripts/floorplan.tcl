@@ -458,24 +458,29 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M2 and M8 both run east-west, and pdngen finds no stack from a rail that an
 # M8 strap lies over, so the rails climb straight to the M9 straps and M8 is
 # kept to the macros, where there are no rails. The thin rails carry most of
-# the drop, so the M9 straps are narrow and close: 0.8 um every 5.4 um kept
-# the estimated drop near 1.3%, against 3.8% at 1.6 um every 10.8 um, with
-# the same metal and the same routing tracks lost to the stacks.
+# the drop, so the M9 straps are narrow and close. Each stack leaves an M6
+# and an M7 pad as wide as the strap's via array, and the rules allow M6 and
+# M7 shapes of at most 0.64 um across the wire: 0.8 um straps gave 0.716 um
+# M7 pads (M7.W.2 at sign-off), 0.6 um straps give 0.488 um. The pitch falls
+# from 5.4 to 4.05 um with the width, so the metal share (15%) and the
+# routing tracks lost to the stacks stay as they were.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width 0.8 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 0.6 -pitch 4.05 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
 
 # ---------------------------------------------------------------- macro grids
 # The fakeram supply pins run along the macro's width on M4. M5 straps cross
 # them, and M8 straps over each macro join the M5 straps to the M9 straps.
+# The M5 to M8 stacks leave M6 pads as tall as the M8 strap is wide, so the
+# M8 straps are 0.6 um wide (1.0 um gave 0.966 um M6 pads, M6.W.2).
 # The grid halo stays under half the gap between macros, or neighbouring
 # grids trim each other's end straps.
 define_pdn_grid -name sram -macro -cells {fakeram.*} -orient {R0 MY} -voltage_domains CORE -halo $grid_halo
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 2.16 -offset 0.54
-add_pdn_stripe -grid sram -layer M8 -width 1.0 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid sram -layer M8 -width 0.6 -pitch 5.4 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
