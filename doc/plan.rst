@@ -315,10 +315,12 @@ rails are on M1 and M2, which run horizontally like M8, so the rails reach
 vertical M9 straps (0.6 um every 4.05 um) through via stacks at each
 crossing. M8 straps (0.6 um every 5.4 um) over the macros tie the M9 straps
 together, and a macro grid on M5 and M6 joins the fakeram supply pins, which
-run across each macro on M4. Each via stack leaves M6 and M7 pads as wide as
-its strap's via array, and the design rules allow M6 and M7 shapes of at
-most 0.64 um across the wire, so no strap that a stack reaches is wider than
-0.6 um. The
+run across each macro on M4. Each via stack leaves a pad on every layer it
+passes, as wide as its via array. The stacks from the rails have four
+columns of cuts and those under the M8 straps one, which keeps every pad
+within its layer's maximum width (0.48 um on M4 and M5, 0.64 um on M6 and
+M7) and off the M5 widths that the design rules forbid (even multiples of
+24 nm). The
 static drop limit is 3% per rail at the workload's power plus the macros'
 assumed power (3.5 mW for each 256x64 or 64x256 macro, 1.5 mW for each 128x64
 and 0.5 mW for the 32x46).

@@ -82,11 +82,22 @@ foreach bterm [$block getBTerms] {
   }
   set first_load [[[lindex $loads 0] getInst] getMaster]
   if {[llength $loads] == 1 && [regexp {^BUF} [$first_load getName]]} {
+    [[lindex $loads 0] getInst] setDoNotTouch 1
     continue
   }
   insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
     -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
   incr port_buffers
+}
+
+# Timing repair removes buffers where that gains slack, and took the one on
+# xlt_fill_valid away after the clock tree (port_buffers at sign-off). The
+# port buffers, and the lone buffers that already stood at a port, are
+# therefore fixed; repair may still buffer the nets behind them.
+foreach inst [$block getInsts] {
+  if {[string match port_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
 }
 puts "cts: $port_buffers input ports given a buffer"
 

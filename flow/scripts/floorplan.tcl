@@ -458,18 +458,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M2 and M8 both run east-west, and pdngen finds no stack from a rail that an
 # M8 strap lies over, so the rails climb straight to the M9 straps and M8 is
 # kept to the macros, where there are no rails. The thin rails carry most of
-# the drop, so the M9 straps are narrow and close. Each stack leaves an M6
-# and an M7 pad as wide as the strap's via array, and the rules allow M6 and
-# M7 shapes of at most 0.64 um across the wire: 0.8 um straps gave 0.716 um
-# M7 pads (M7.W.2 at sign-off), 0.6 um straps give 0.488 um. The pitch falls
-# from 5.4 to 4.05 um with the width, so the metal share (15%) and the
-# routing tracks lost to the stacks stay as they were.
+# the drop, so the M9 straps are narrow and close. Each stack leaves a pad
+# on every layer from M3 to M7 as wide as its via array. The rules allow at
+# most 0.48 um across an M4 or M5 wire and 0.64 um across M6 and M7, and no
+# M5 width that is an even multiple of its minimum (48 nm steps). Under 0.8
+# um straps the pads were 0.716 um on M7 (M7.W.2 at sign-off), and under
+# 0.6 um straps exactly 0.48 um on M5 (M5.W.3). Four columns of cuts give
+# pads of 0.37 to 0.40 um on every layer. The pitch fell from 5.4 to 4.05 um
+# with the strap width, which kept the metal share (15%).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width 0.6 -pitch 4.05 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
 
 # ---------------------------------------------------------------- macro grids
 # The fakeram supply pins run along the macro's width on M4. M5 straps cross
