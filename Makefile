@@ -179,10 +179,19 @@ four-state:
 model:
 	$(MAKE) -C model
 
-# Full sign-off joins here once routing and finishing exist.
+# Whole sign-off: the flow to GDS, the hand-off views and the routed picture,
+# then the sign-off command and the project's own checks of the same layout.
+# Every check runs even after one fails, and the target fails if any did.
+SIGNOFF_OUT ?= $(BUILD)/signoff_full
+OWN_CHECKS  := four-state scan-shift scan-shift-cut scan-shift-final check-counts \
+               check-wirecap check-slack check-scripts-fail
+
 signoff:
-	@echo "signoff: the flow ends at placement for now" >&2
-	@exit 1
+	$(MAKE) gds views routed-picture
+	status=0; \
+	signoff run signoff/iqe.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) SIGNOFF_FULL=$(SIGNOFF_OUT) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(TECH_DIR) $(BUILD)/$(DESIGN) $(STAMP_DIR)

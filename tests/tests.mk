@@ -1,6 +1,6 @@
 # ============================================================================
 # tests.mk
-# Scan shift simulation of the placed netlist
+# Scan shift simulation of the placed and final netlists
 # ============================================================================
 
 SCAN_SHIFT_DIR    := $(BUILD)/scan_shift
@@ -65,3 +65,21 @@ scan-shift-cut: $(SCAN_SHIFT_PLACE)/$(DESIGN)_placed.v
 	  && grep -q "scan_shift: chain $(SCAN_CUT_CHAIN) .* FAIL$$" $(SCAN_CUT_DIR)/run/run.log \
 	  || { echo "scan_shift: the cut in chain $(SCAN_CUT_CHAIN) was not caught" >&2; exit 1; }
 	@echo "SCAN SHIFT CUT CAUGHT"
+
+# ---------------------------------------------------------------- final netlist
+# The routed netlist keeps the stitched chains, with the buffers that the
+# clock tree stage and hold repair put on the scan paths. It is copied first,
+# like the placed one, because a later build can rewrite the final stage.
+SCAN_SHIFT_FINAL := $(SCAN_SHIFT_DIR)/final_netlist
+
+.PHONY: scan-shift-final
+
+scan-shift-final: $(SCAN_SHIFT_PLACE)/$(DESIGN)_placed.v $(FINAL_ODB)
+	rm -rf $(SCAN_SHIFT_FINAL)
+	mkdir -p $(SCAN_SHIFT_FINAL)
+	cp $(FINAL_DIR)/$(DESIGN).v $(SCAN_SHIFT_FINAL)/$(DESIGN)_final.v
+	$(call scan_shift_run,$(SCAN_SHIFT_FINAL)/$(DESIGN)_final.v,$(SCAN_SHIFT_DIR)/final)
+	test "$$(cat $(SCAN_SHIFT_DIR)/final/status)" -eq 0 \
+	  && test "$$(tail -n 1 $(SCAN_SHIFT_DIR)/final/run.log)" = "SCAN SHIFT PASS" \
+	  || { tail -20 $(SCAN_SHIFT_DIR)/final/run.log; exit 1; }
+	@echo "SCAN SHIFT PASS (final netlist)"
