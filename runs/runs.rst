@@ -23,6 +23,7 @@ synth-slots6                 (4)       synthesis   -32 (1)  .        .      .   
 place-slots6                 (4)       placement   +146.8   0        .      0.10 (3)   .     12,864     33,071
 first-pass-turned            2e37ea5   route       +45.9    0        +34.5  306 (5)    13,078 13,449   .
 first-pass                   (6)       final       +130.2   0        -22.2  306 (5)    0      .          93,441 (7)
+grid-stacks                  5a343c1   final       +132.6   0        -18.7  63 (5)     0      13,402     93,995 (8)
 ============================ ========= =========== ======== ======== ====== ========== ===== ========== =========
 
 Notes to the table:
@@ -40,6 +41,8 @@ Notes to the table:
 6. The commit that flips the walk cache (see the record of the first
    routed pass).
 7. Fill cells included (53,255 of them).
+8. Fill cells included (54,570 of them). The whole sign-off run on this
+   layout passed (see the record of the grid via stacks).
 
 Area is the standard-cell and macro area reported by the stage, macros
 (7,964 um2) included. Hold, routing overflow and DRC are not measured before
