@@ -31,8 +31,10 @@ PLACE_DEF    := $(PLACE_DIR)/$(DESIGN).def
 CHECK_DIR    := $(BUILD)/$(DESIGN)/checks
 
 # ---------------------------------------------------------------- floorplan
-CORE_ROWS    ?=
-CORE_SITES   ?=
+# The outline was fixed at RTL freeze from the synthesized area (derivation
+# in the plan). Empty values derive it again from the netlist.
+CORE_ROWS    ?= 456
+CORE_SITES   ?= 3420
 
 # ---------------------------------------------------------------- placement
 PLACE_DENSITY ?= 0.62

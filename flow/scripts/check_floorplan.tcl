@@ -67,6 +67,16 @@ if {abs($aspect - $aspect_target) > $aspect_slack} {
   pass [format "core %.3f x %.3f um, aspect %.3f, wide side north" $width $height $aspect]
 }
 
+set die_width  [um [expr {[$die xMax] - [$die xMin]}]]
+set die_height [um [expr {[$die yMax] - [$die yMin]}]]
+set die_aspect [expr {$die_width / $die_height}]
+if {abs($die_aspect - $aspect_target) > 0.001} {
+  fail [format "die %.3f x %.3f um has aspect %.4f, not %.2f" $die_width $die_height $die_aspect $aspect_target]
+} else {
+  pass [format "die %.3f x %.3f um (%.1f um2), aspect %.4f" $die_width $die_height \
+    [expr {$die_width * $die_height}] $die_aspect]
+}
+
 set used 0.0
 set macros {}
 set cells  {}

@@ -130,11 +130,22 @@ puts [format "floorplan: %d rows x %d sites = %.3f x %.3f um" \
   $rows $sites [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
 
 # The core edges lie on the M4 track grid (24 tracks in, and rows in steps of
-# eight), so the fakeram pins of macros flush with an edge are on track.
+# eight), so the fakeram pins of macros flush with an edge are on track. The
+# east and west margins are wider, so that the die itself is 1.5 times as
+# wide as it is high. They must fall on the site grid, which also puts them
+# on the M3, M5 and M7 tracks.
 if {$rows % $rows_step != 0} {
   error "floorplan: $rows rows is not a multiple of $rows_step"
 }
-initialize_floorplan -rows $rows -sites $sites -core_space $core_space -site $site
+set die_height  [expr {$rows * $row_height + 2 * $core_space}]
+set side_space  [expr {($aspect * $die_height - $sites * $site_width) / 2}]
+set side_sites  [expr {$side_space / $site_width}]
+if {abs($side_sites - round($side_sites)) > 1e-6 || $side_space < $core_space} {
+  error [format "floorplan: side margin %.4f um is off the site grid or under %.3f um" $side_space $core_space]
+}
+puts [format "floorplan: die %.3f x %.3f um, margins %.3f um north and south, %.3f um east and west" \
+  [expr {$aspect * $die_height}] $die_height $core_space $side_space]
+initialize_floorplan -rows $rows -sites $sites -core_space [list $core_space $core_space $side_space $side_space] -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 align_tracks
 
