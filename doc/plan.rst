@@ -242,12 +242,24 @@ nearest, so NUM_SLOTS is 6. The planned size is therefore corrected to about
 estimated, because the set bits are compared once for each slot rather than
 once for each way.
 
+RTL freeze is declared on the RTL of commit 8e0213f, which the routed and
+signed-off layouts were built from. From then on an RTL change needs a
+reason from a report, a review or a failing test.
+
 The outline is derived from the synthesized cell area plus the scan flop
 swap (4,664 um2 with 494 um2 of scan) and the macro area (7,964 um2) at the
 starting utilization of 56%. That gives a core of 22,551 um2, which is
-rounded up to 456 rows by 3,420 sites (184.68 um by 123.12 um, width 1.5 times
-the height). The die adds a margin of 1.152 um on each side, so that the core
-edges lie on the M4 track grid. The outline is fixed at RTL freeze.
+rounded up to 456 rows by 3,420 sites (184.68 um by 123.12 um, width 1.5
+times the height). The die adds margins of 1.152 um north and south, so that
+the core edges lie on the M4 track grid, and 1.728 um east and west, so that
+the die is 1.5:1 as well. The outline, fixed at RTL freeze, is given below.
+
+========= ============ ============ =============
+Outline   Width (um)   Height (um)  Area (um2)
+========= ============ ============ =============
+Die       188.136      125.424      23,596.8
+Core      184.680      123.120      22,737.8
+========= ============ ============ =============
 
 7 Floorplan
 ===========
