@@ -122,6 +122,13 @@ if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
   }
   exit [expr {[llength $failures] > 0}]
 }
+
+# Extraction alone leaves the timer without wires. It then read a hold miss
+# of 21 ps on a scan-in path that passes by 128 ps with the wires, so the
+# parasitics reach the timer through a SPEF file.
+write_spef $out_dir/iqe.spef
+read_spef  $out_dir/iqe.spef
+
 foreach name {func_slow func_fast shift_slow shift_fast} {
   set scene [sta::find_scene $name]
   set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
