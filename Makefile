@@ -146,9 +146,10 @@ ci-flow: place
 # Continuous integration
 # ============================================================================
 
-# The sign-off command judges the lock, the design description and the bench
-# on the RTL; the flow then runs through placement with its own checks.
-CI_CHECKS ?= lock,design,bench
+# The sign-off command judges the lock, the design description, the bench and
+# the mutants on the RTL; the flow then runs through placement with its own
+# checks.
+CI_CHECKS ?= lock,design,bench,mutants
 
 ci:
 	signoff run signoff/iqe.toml --only $(CI_CHECKS) --out $(BUILD)/ci/signoff
