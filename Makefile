@@ -185,7 +185,7 @@ model:
 # Every check runs even after one fails, and the target fails if any did.
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
 OWN_CHECKS  := four-state scan-shift scan-shift-cut scan-shift-final check-counts \
-               check-wirecap check-slack check-scripts-fail
+               check-wirecap check-slack clock-report check-scripts-fail
 
 signoff:
 	$(MAKE) gds views routed-picture

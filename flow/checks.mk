@@ -3,7 +3,7 @@
 # RC fit, correlation and count checks of the layout
 # ============================================================================
 
-.PHONY: rc-fit check-wirecap check-slack check-slack-standin check-counts check-scripts-fail
+.PHONY: rc-fit check-wirecap check-slack check-slack-standin check-counts check-scripts-fail clock-report
 
 OPENROAD     ?= openroad
 PLATFORM_RC  := $(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -112,6 +112,21 @@ check-slack-standin:
 	  --standin $(SLACK_DIR)/final_endpoints.tsv --report $(SLACK_DIR)/slack_standin.rpt
 
 # ============================================================================
+# Clock report
+# ============================================================================
+
+# Insertion delay and skew of each clock and the arrival spread of the port
+# registers of each interface, on the final block's own extraction.
+CLOCK_REPORT_DIR ?= $(CHECK_DIR)/clocks
+
+clock-report:
+	mkdir -p $(CLOCK_REPORT_DIR)
+	$(CHECK_ENV) FLOW_DEF=$(FINAL_DEF) FLOW_SPEF=$(FINAL_DIR)/$(DESIGN).spef FLOW_SDC=$(SDC_FUNC) \
+	  FLOW_OUT=$(CLOCK_REPORT_DIR)/clocks.tsv \
+	  $(call run_openroad,flow/scripts/clock_report.tcl,$(CLOCK_REPORT_DIR)/clock_report.log)
+	@grep "^clock_report:" $(CLOCK_REPORT_DIR)/clock_report.log
+
+# ============================================================================
 # Counts
 # ============================================================================
 
@@ -195,5 +210,8 @@ check-scripts-fail:
 	$(call expect_failure,design_counts missing checkpoint,no checkpoint,$(BAD_DIR)/counts_missing.log,\
 	  $(CHECK_ENV) FLOW_CHECKPOINT=$(BAD_DIR)/missing.odb FLOW_STAGE=missing FLOW_SLVT_MAX_PCT=35 \
 	  FLOW_OUT=$(BAD_DIR)/counts_missing.tsv $(call run_layout,flow/scripts/design_counts.tcl,$(BAD_DIR)/counts_missing.log)); \
+	$(call expect_failure,clock_report missing SPEF,missing input,$(BAD_DIR)/clock_report.log,\
+	  $(CHECK_ENV) FLOW_DEF=$(FINAL_DEF) FLOW_SPEF=$(BAD_DIR)/missing.spef FLOW_SDC=$(SDC_FUNC) \
+	  FLOW_OUT=$(BAD_DIR)/clock.tsv $(call run_openroad,flow/scripts/clock_report.tcl,$(BAD_DIR)/clock_report.log)); \
 	echo "check_scripts_fail: $$passes passed, $$misses failed"; \
 	test $$misses -eq 0
