@@ -12,7 +12,8 @@ ROUTE_ODB := $(ROUTE_DIR)/$(DESIGN).odb
 FINAL_DIR := $(BUILD)/$(DESIGN)/6_final
 FINAL_ODB := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
-FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+GDS_DIR   := $(BUILD)/$(DESIGN)/7_gds
+FINAL_GDS := $(GDS_DIR)/$(DESIGN).gds
 FINAL_PNG := $(FINAL_DIR)/$(DESIGN).png
 VIEWS_DIR := $(BUILD)/$(DESIGN)/views
 VIEWS_LIB := $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_tt.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib
@@ -80,12 +81,17 @@ $(FINAL_ODB): $(STAMP_DIR)/finish.sha
 $(FINAL_DEF): $(FINAL_ODB)
 
 # ---------------------------------------------------------------- GDS
+# The GDS has a folder of its own. In the final stage's folder it was lost
+# whenever that stage reran, while its stamp, unchanged, kept it from being
+# merged again.
 gds: $(FINAL_GDS)
 
 $(FINAL_GDS): $(STAMP_DIR)/gds.sha
+	rm -rf $(GDS_DIR)
+	mkdir -p $(GDS_DIR)
 	$(KLAYOUT) -zz -rd tech_tcl=$(TECH_TCL) -rd def_file=$(FINAL_DEF) -rd gds_file=$@ \
-	  -r flow/scripts/gds.py > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
-	@grep -h "^gds:" $(FINAL_DIR)/gds.log
+	  -r flow/scripts/gds.py > $(GDS_DIR)/gds.log 2>&1 || { tail -20 $(GDS_DIR)/gds.log; exit 1; }
+	@grep -h "^gds:" $(GDS_DIR)/gds.log
 	test -s $@
 
 # ---------------------------------------------------------------- routed picture

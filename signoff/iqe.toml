@@ -9,7 +9,7 @@ design  = "design.json"
 [files]
 synth = "build/iqe/1_synth/iqe.v"
 def   = "build/iqe/6_final/iqe.def"
-gds   = "build/iqe/6_final/iqe.gds"
+gds   = "build/iqe/7_gds/iqe.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
