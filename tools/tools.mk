@@ -16,7 +16,9 @@ run_synthesis = $(SYNTH_TOOL) tools/synth.tcl $(TECH_TCL) $(1) $(THREADS) $(DESI
 
 # ---------------------------------------------------------------- layout
 # $(call run_layout,SCRIPT,LOG)
-run_layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1) \
+# The layout scripts source FLOW_ESTIMATE_HOOK after the RC table, when set.
+run_layout = FLOW_ESTIMATE_HOOK=tools/estimates.tcl \
+             $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1) \
              > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 # ---------------------------------------------------------------- simulation
