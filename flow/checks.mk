@@ -98,7 +98,7 @@ cts_endpoints = mkdir -p $(SLACK_DIR); \
 check-slack:
 	$(call cts_endpoints)
 	python3 flow/scripts/slack_check.py --estimated $(SLACK_DIR)/cts_endpoints.tsv --signoff $(SLACK_SIGNOFF) \
-	  --newer-than $(SLACK_FINAL).def --report $(SLACK_DIR)/slack.rpt
+	  --layout $(SLACK_FINAL).def --signoff-report $(SIGNOFF_FULL)/report.json --report $(SLACK_DIR)/slack.rpt
 
 # For development only, while no sign-off run of the current layout exists:
 # the final block timed on its own extraction stands in for sign-off.

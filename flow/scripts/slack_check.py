@@ -5,6 +5,8 @@
 # ============================================================================
 
 import argparse
+import hashlib
+import json
 import os
 import re
 import statistics
@@ -99,17 +101,27 @@ def main():
     reference = parser.add_mutually_exclusive_group(required=True)
     reference.add_argument("--signoff", help="sign-off timing session of func at the slow corner")
     reference.add_argument("--standin", help="endpoint table of the routed block's own extracted timing")
-    parser.add_argument("--newer-than", help="final checkpoint that the sign-off run must not predate")
+    parser.add_argument("--layout", help="final DEF that the sign-off run must have read")
+    parser.add_argument("--signoff-report", help="report.json of that sign-off run")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
-    # A sign-off run of an older layout would compare two designs.
-    if arguments.signoff and arguments.newer_than:
-        final = Path(arguments.newer_than)
+    # A sign-off run of another layout would compare two designs, so the
+    # DEF's content must match the one that the run recorded.
+    if arguments.signoff:
+        if not (arguments.layout and arguments.signoff_report):
+            fail(SCRIPT, "--signoff needs --layout and --signoff-report")
+        final = Path(arguments.layout)
         if not final.is_file():
             fail(SCRIPT, f"missing final checkpoint {final}")
-        if Path(arguments.signoff).is_file() and Path(arguments.signoff).stat().st_mtime < final.stat().st_mtime:
-            fail(SCRIPT, f"the sign-off run {arguments.signoff} predates {final}: run sign-off on the current layout")
+        try:
+            recorded = json.loads(Path(arguments.signoff_report).read_text())["inputs"]
+        except (OSError, ValueError, KeyError) as error:
+            fail(SCRIPT, f"no input list in {arguments.signoff_report}: {error}")
+        digest = hashlib.sha256(final.read_bytes()).hexdigest()
+        if recorded.get(str(final)) != digest:
+            fail(SCRIPT, f"the sign-off run of {arguments.signoff_report} did not read {final} as it is now: "
+                         "run sign-off on the current layout")
 
     estimated = read_estimated(arguments.estimated)
     if arguments.signoff:
