@@ -74,6 +74,9 @@ foreach query $empty_queries {
 }
 
 source $rc_file
+if {[info exists ::env(FLOW_ESTIMATE_HOOK)]} {
+  source $::env(FLOW_ESTIMATE_HOOK)
+}
 
 # ---------------------------------------------------------------- timing set-up
 with_output_to_variable setup_text { check_setup -verbose }

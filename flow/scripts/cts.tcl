@@ -47,6 +47,9 @@ set_mode func
 
 source $rc_file
 set_wire_rc -clock -layer $clock_wire_layer
+if {[info exists ::env(FLOW_ESTIMATE_HOOK)]} {
+  source $::env(FLOW_ESTIMATE_HOOK)
+}
 set_dont_use $dont_use_cells
 
 proc report_scenes {stage} {

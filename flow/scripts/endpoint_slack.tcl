@@ -47,6 +47,9 @@ read_sdc $sdc_func
 if {$spef_file eq ""} {
   source $rc_table
   set_wire_rc -clock -layer M5
+  if {[info exists ::env(FLOW_ESTIMATE_HOOK)]} {
+    source $::env(FLOW_ESTIMATE_HOOK)
+  }
   estimate_parasitics -placement
 } else {
   if {![file isfile $spef_file]} {

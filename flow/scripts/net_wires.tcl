@@ -151,6 +151,9 @@ foreach layer $signal_layers {
 
 # ---------------------------------------------------------------- table values
 source $rc_table
+if {[info exists ::env(FLOW_ESTIMATE_HOOK)]} {
+  source $::env(FLOW_ESTIMATE_HOOK)
+}
 estimate_parasitics -global_routing
 set estimated [wire_femtofarads]
 

@@ -29,6 +29,9 @@ foreach sdc $sdc_files {
   read_sdc $sdc
 }
 source $rc_file
+if {[info exists ::env(FLOW_ESTIMATE_HOOK)]} {
+  source $::env(FLOW_ESTIMATE_HOOK)
+}
 set_dont_use $dont_use_cells
 
 # ============================================================================

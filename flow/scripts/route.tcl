@@ -40,6 +40,9 @@ define_scene shift_fast -mode shift -liberty $lib_files_ff
 set_mode func
 
 source $rc_file
+if {[info exists ::env(FLOW_ESTIMATE_HOOK)]} {
+  source $::env(FLOW_ESTIMATE_HOOK)
+}
 set_dont_use $dont_use_cells
 
 proc report_scenes {stage} {
