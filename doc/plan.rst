@@ -294,18 +294,18 @@ first-pass). The south row is 146 um long and the north row 92 um.
 ============================ ====== ======== ======== ======== ========
 Macro                        Orient x0       y0       x1       y1
 ============================ ====== ======== ======== ======== ========
-u_match.g_tc_ram[0]          MY     94.316   82.470   111.036  124.470
-u_match.g_tc_ram[1]          R0     123.132  82.470   139.852  124.470
-u_match.g_tc_ram[2]          MY     140.332  82.470   157.052  124.470
-u_match.g_tc_ram[3]          R0     169.148  82.470   185.868  124.470
-u_match.g_tc_ram[4]          MY     94.316   1.350    111.036  43.350
-u_match.g_tc_ram[5]          R0     123.132  1.350    139.852  43.350
-u_match.g_tc_ram[6]          MY     140.332  1.350    157.052  43.350
-u_match.g_tc_ram[7]          R0     169.148  1.350    185.868  43.350
-u_match.u_wc_ram             MY     39.466   1.350    72.716   48.150
-u_prefetch.u_sram_high       MY     23.468   102.870  40.188   124.470
-u_prefetch.u_sram_low        R0     51.420   102.870  68.140   124.470
-u_qctx.u_sram                MY     1.188    113.238  7.268    124.438
+u_match.g_tc_ram[0]          MY     94.856   82.470   111.576  124.470
+u_match.g_tc_ram[1]          R0     123.672  82.470   140.392  124.470
+u_match.g_tc_ram[2]          MY     140.872  82.470   157.592  124.470
+u_match.g_tc_ram[3]          R0     169.688  82.470   186.408  124.470
+u_match.g_tc_ram[4]          MY     94.856   1.350    111.576  43.350
+u_match.g_tc_ram[5]          R0     123.672  1.350    140.392  43.350
+u_match.g_tc_ram[6]          MY     140.872  1.350    157.592  43.350
+u_match.g_tc_ram[7]          R0     169.688  1.350    186.408  43.350
+u_match.u_wc_ram             MY     40.006   1.350    73.256   48.150
+u_prefetch.u_sram_high       MY     24.008   102.870  40.728   124.470
+u_prefetch.u_sram_low        R0     51.960   102.870  68.680   124.470
+u_qctx.u_sram                MY     1.728    113.238  7.808    124.438
 ============================ ====== ======== ======== ======== ========
 
 Each channel width is the hold buffer area (five BUFx2 cells for each macro
