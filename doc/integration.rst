@@ -14,8 +14,8 @@ Willowherb-IQE integration
 125.424 um (23,596.8 um2), 1.5 times as wide as it is high, with the wide side
 north. Signals use M1 to M7, and the supply grid uses M8 and M9.
 
-The figures in these notes come from run outline (layout and whole sign-off
-run of commit c57b1a0).
+The figures in these notes come from run estimates (layout and whole
+sign-off run of commit b1f3985).
 
 2 Hand-off views
 ================
@@ -73,8 +73,8 @@ extraction (``make clock-report``).
 =========== ========== =========================== ============
 Clock       Registers  Insertion delay (ps)        Skew (ps)
 =========== ========== =========================== ============
-clk         6,522      211.8 to 267.3, mean 228.1  55.5
-ring_clk    263        91.7 to 110.5, mean 97.0    18.8
+clk         6,522      218.5 to 261.1, mean 231.2  42.5
+ring_clk    263        109.3 to 118.1, mean 111.9  8.8
 =========== ========== =========================== ============
 
 The port budgets of the constraints are given from the mean clock arrival at
@@ -85,9 +85,9 @@ port registers are listed below.
 =========== ========== ============= ============================
 Interface   Clock      Registers     Arrivals (ps)
 =========== ========== ============= ============================
-axi_        clk        408           212.1 to 267.3
-xlt_        clk        192           223.9 to 247.0
-ring_       ring_clk   263           91.7 to 110.5
+axi_        clk        408           226.6 to 235.6
+xlt_        clk        192           231.9 to 245.4
+ring_       ring_clk   263           109.3 to 118.1
 =========== ========== ============= ============================
 
 The budgets are 600 ps for the AXI ports and the other core ports, 420 ps for
@@ -105,11 +105,11 @@ listed below.
 =================== ============ =================================================
 Figure              Value        Note
 =================== ============ =================================================
-Setup               +85.1 ps     worst over both modes and corners
-Hold                +11.7 ps     worst over both modes and corners
+Setup               +68.4 ps     worst over both modes and corners
+Hold                +11.9 ps     worst over both modes and corners
 Static drop         1.15%        VDD, 1.03% on VSS, with the macros' assumed
                                  power
-Power               68.9 mW      at TT, from the bench's activity
+Power               68.8 mW      at TT, from the bench's activity
 =================== ============ =================================================
 
 A flat top can read hold inside a block a few picoseconds worse than the

@@ -24,6 +24,8 @@ place-slots6                 (4)       placement   +146.8   0        .      0.10
 first-pass-turned            2e37ea5   route       +45.9    0        +34.5  306 (5)    13,078 13,449   .
 first-pass                   (6)       final       +130.2   0        -22.2  306 (5)    0      .          93,441 (7)
 grid-stacks                  5a343c1   final       +132.6   0        -18.7  63 (5)     0      13,402     93,995 (8)
+outline                      c57b1a0   final       +74.9    0        +10.9  105 (5)    0      .          94,053 (9)
+estimates                    b1f3985   final       +59.0    0        +12.2  113 (5)    0      13,360     92,517 (9)
 ============================ ========= =========== ======== ======== ====== ========== ===== ========== =========
 
 Notes to the table:
@@ -43,6 +45,9 @@ Notes to the table:
 7. Fill cells included (53,255 of them).
 8. Fill cells included (54,570 of them). The whole sign-off run on this
    layout passed (see the record of the grid via stacks).
+9. Final-stage timing read from the SPEF of the block's own extraction
+   (earlier final figures had no wires). Fill cells included. The whole
+   sign-off run passed on both (see the record of the estimates).
 
 Area is the standard-cell and macro area reported by the stage, macros
 (7,964 um2) included. Hold, routing overflow and DRC are not measured before
