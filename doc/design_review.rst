@@ -99,8 +99,8 @@ review of the plan. A cover marked open has not passed yet.
        network is never timed.
      - high
      - scan_en is held at 0 in func only and is a timed input in shift.
-     - early sign-off run in both modes (sdc, constrained); the whole
-       sign-off run is open
+     - early sign-off run in both modes (sdc, constrained); whole sign-off
+       run estimates in both modes (slack, sdc, constrained)
    * - DR-11
      - With axi_arready captured in a register, an accepted AR is driven
        again in the next cycle and accepted twice.
@@ -129,8 +129,8 @@ review of the plan. A cover marked open has not passed yet.
      - medium
      - Rails reach vertical M9 straps through via stacks, and M8 ties the M9
        straps over the macros.
-     - floorplan check; grid and static drop of the whole sign-off run are
-       open
+     - floorplan check; grid and ir (1.15% drop) of the whole sign-off run
+       estimates
    * - DR-15
      - A predicate written into a slot after a lookup's read cycle was never
        compared with it, yet the rule promised suppression.
