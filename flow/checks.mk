@@ -177,6 +177,8 @@ check-scripts-fail:
 	  $(call run_layout,flow/scripts/net_wires.tcl,$(BAD_DIR)/net_wires.log)
 	sed '3s/\t[0-9.]*$$/\tlots/' $(BAD_DIR)/wires.tsv > $(BAD_DIR)/wires_garbled.tsv
 	grep -v '^end$$' $(SLACK_SIGNOFF) > $(BAD_DIR)/signoff_cut.tsv
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["inputs"][sys.argv[2]] = "0" * 64; \
+	  json.dump(report, open(sys.argv[3], "w"))' $(SIGNOFF_FULL)/report.json $(SLACK_FINAL).def $(BAD_DIR)/report_other_layout.json
 	awk -F'\t' -v OFS='\t' 'NR > 1 && !/^#/ { $$3 += 30 } { print }' $(SLACK_DIR)/cts_endpoints.tsv \
 	  > $(BAD_DIR)/endpoints_shifted.tsv
 	misses=0; passes=0; \
@@ -198,6 +200,10 @@ check-scripts-fail:
 	$(call expect_failure,endpoint_slack missing CTS database,missing input,$(BAD_DIR)/endpoint_slack.log,\
 	  $(CHECK_ENV) FLOW_CTS=$(BAD_DIR)/missing.odb FLOW_SDC=$(SYNTH_SDC) FLOW_RC=$(PLATFORM_RC) \
 	  FLOW_OUT=$(BAD_DIR)/endpoints.tsv $(call run_layout,flow/scripts/endpoint_slack.tcl,$(BAD_DIR)/endpoint_slack.log)); \
+	$(call expect_failure,slack_check layout that sign-off did not read,did not read,$(BAD_DIR)/slack_layout.log,\
+	  python3 flow/scripts/slack_check.py --estimated $(SLACK_DIR)/cts_endpoints.tsv --signoff $(SLACK_SIGNOFF) \
+	  --layout $(SLACK_FINAL).def --signoff-report $(BAD_DIR)/report_other_layout.json \
+	  --report $(BAD_DIR)/slack.rpt > $(BAD_DIR)/slack_layout.log 2>&1); \
 	$(call expect_failure,slack_check cut sign-off timing,cut off,$(BAD_DIR)/slack_cut.log,\
 	  python3 flow/scripts/slack_check.py --estimated $(SLACK_DIR)/cts_endpoints.tsv \
 	  --signoff $(BAD_DIR)/signoff_cut.tsv --report $(BAD_DIR)/slack.rpt > $(BAD_DIR)/slack_cut.log 2>&1); \

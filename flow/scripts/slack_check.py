@@ -106,6 +106,13 @@ def main():
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
+    estimated = read_estimated(arguments.estimated)
+    if arguments.signoff:
+        signoff = read_signoff(arguments.signoff)
+    else:
+        print("check_slack: STAND-IN reference, the routed block's own extracted timing, not a sign-off run")
+        signoff = read_estimated(arguments.standin)
+
     # A sign-off run of another layout would compare two designs, so the
     # DEF's content must match the one that the run recorded.
     if arguments.signoff:
@@ -123,12 +130,6 @@ def main():
             fail(SCRIPT, f"the sign-off run of {arguments.signoff_report} did not read {final} as it is now: "
                          "run sign-off on the current layout")
 
-    estimated = read_estimated(arguments.estimated)
-    if arguments.signoff:
-        signoff = read_signoff(arguments.signoff)
-    else:
-        print("check_slack: STAND-IN reference, the routed block's own extracted timing, not a sign-off run")
-        signoff = read_estimated(arguments.standin)
     if len(estimated) < ENDPOINTS:
         fail(SCRIPT, f"only {len(estimated)} setup endpoints after the clock tree, {ENDPOINTS} wanted")
 
