@@ -271,6 +271,10 @@ Code  Name        Cause
 4     OVERFLOW    QTAIL - QHEAD exceeded 2^SIZE
 ===== =========== ==========================================================
 
+ERROR_CODE holds the code of the error that set ERROR. An error of the same
+queue while ERROR is still set (a completion write that was already in
+flight, for example) leaves it unchanged.
+
 A queue runs while ENABLE is 1 and ERROR is 0. A queue that stops keeps what
 it has already passed to the slots and the completion write, and discards the
 commands that it had read but not yet passed on. When it runs again it
