@@ -45,8 +45,7 @@ abstracts only, so the top's merge must supply their layouts.
 3 Pins
 ======
 
-The pins are on the edges listed below. The scan pins share the south-west
-corner with no other interface.
+The pins are on the edges listed below, as placed in the routed layout.
 
 =========== ===== ================= ==========================================
 Interface   Pins  Edge              Place
@@ -54,10 +53,12 @@ Interface   Pins  Edge              Place
 axi_        722   north, west half  M5 and M7, read channel over the prefetch
                                     SRAMs, write channel further east
 xlt_        192   east              M4 and M6, between the tag macro rows
-ring_       40    west              middle of the edge, with ring_clk and
-                                    ring_rst_n
-clk, rst_n  2     south             at the mouths of the south tag channels
-scan_       19    south-west        scan_en, nine inputs and nine outputs
+ring_       40    west              M4 and M6, middle of the edge, with
+                                    ring_clk and ring_rst_n
+clk, rst_n  2     south             M5, at the mouths of the south tag
+                                    channels
+scan_       19    south, west part  M5, scan_en, nine inputs and nine
+                                    outputs
 =========== ===== ================= ==========================================
 
 Supply pins are the M9 straps, 0.6 um wide every 4.05 um, 45 for VDD and 46
