@@ -340,7 +340,9 @@ low for the 256 cycles of the clear, and STATUS.TAG_READY rises when it ends.
 The tag memories are read and written through one port, one operation a
 cycle. An accepted lookup reads its sets in the next cycle. While a scan is
 active, every fourth cycle is reserved for the scan read, so
-``xlt_req_ready`` is low in the cycle before each reserved cycle. A lookup
+``xlt_req_ready`` is low in the cycle before each reserved cycle. The
+reserved cycles are counted from the end of the core reset, so they keep one
+phase within a scan and from one scan to the next. A lookup
 accepted just before a scan starts keeps its read, and that one reserved
 cycle is lost to the scan. Fills,
 write-backs and single-page reads take cycles that no lookup uses. When one
