@@ -1,12 +1,21 @@
 # ============================================================================
 # estimates.tcl
-# Extraction rules for the layout tool's estimates
+# Crowding factors of the fitted RC table
 # ============================================================================
 
-# With the platform's extraction rules loaded, laypnr's estimate_parasitics
-# foretells OpenRCX extraction, coupling included, in place of the flat
-# per-layer values of the RC table. On the routed block that took the
-# post-CTS slack of the 2,000 worst endpoints from 79.9% to 93.8% within
-# 60 ps of sign-off. -flow keeps the rules when a later line sets the wire
-# or layer values again.
-set_extraction_rules_file -flow $platform_dir/rcx_patterns.rules
+# The layout tool scales a layer's capacitance between a lone and a crowded
+# wire, by how crowded the global routes around it are. The RC
+# table gives the two factors of each layer as layer_crowding; a table
+# without them leaves every layer at its plain value.
+proc set_layer_crowding {layer lone crowded} {
+  set_layer_rc -layer $layer -crowding [list $lone $crowded]
+}
+
+foreach layer $::signal_layers {
+  set_layer_crowding $layer 1 1
+}
+if {[info exists ::layer_crowding]} {
+  foreach {layer lone crowded} $::layer_crowding {
+    set_layer_crowding $layer $lone $crowded
+  }
+}
