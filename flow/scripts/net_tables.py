@@ -78,7 +78,7 @@ def read_rc_table(path):
     path = Path(path)
     if not path.is_file():
         raise InputError(f"missing RC table {path}")
-    table = {"layer": {}, "via": {}, "wire": {}}
+    table = {"layer": {}, "via": {}, "wire": {}, "crowding": {}}
     for number, line in enumerate(path.read_text().splitlines(), start=1):
         words = line.split()
         if not words or words[0].startswith("#"):
@@ -89,6 +89,12 @@ def read_rc_table(path):
             table["via"][match[1]] = float(match[2])
         elif match := re.fullmatch(r"\s*set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*", line):
             table["wire"][match[1]] = (float(match[2]), float(match[3]))
+        elif match := re.fullmatch(r"\s*set\s+layer_crowding\s+\{([^}]*)\}\s*", line):
+            words = match[1].split()
+            if len(words) % 3:
+                raise InputError(f"{path}:{number}: layer_crowding is not in threes")
+            for layer, lone, crowded in zip(words[0::3], words[1::3], words[2::3]):
+                table["crowding"][layer] = (float(lone), float(crowded))
         else:
             raise InputError(f"{path}:{number}: unparsed line: {line}")
     missing = [layer for layer in SIGNAL_LAYERS if layer not in table["layer"]]

@@ -37,6 +37,8 @@ foreach line [split $rc_text \n] {
     lappend wire_kinds $kind
   } elseif {[regexp {^\s*set_layer_rc\s+-via\s+\S+\s+-resistance\s+\S+\s*$} $line]} {
     continue
+  } elseif {[regexp {^\s*set\s+layer_crowding\s+\{[^\}]*\}\s*$} $line]} {
+    continue
   } elseif {[regexp {^\s*[^#\s]} $line]} {
     fail "$rc_table: line not understood: $line"
   }
@@ -140,20 +142,33 @@ proc wire_femtofarads {} {
 # ---------------------------------------------------------------- layer lengths
 # The estimate is linear in each layer's capacitance. With 1 fF/um on one
 # layer and none elsewhere it gives the length that the estimate puts on
-# that layer, which the router's own layer choice need not match.
+# that layer, which the router's own layer choice need not match. The
+# estimate also scales each layer's value between a lone and a crowded wire
+# by the use of the global-route cells that the wire crosses, so the length
+# is taken twice more, once counting only the lone share and once only the
+# crowded one. The estimate hook gives set_layer_crowding for that.
+if {![info exists ::env(FLOW_ESTIMATE_HOOK)] || ![file isfile $::env(FLOW_ESTIMATE_HOOK)]} {
+  fail "no estimate hook, which sets the crowding of a layer"
+}
+source $::env(FLOW_ESTIMATE_HOOK)
+if {[info commands set_layer_crowding] eq ""} {
+  fail "the estimate hook $::env(FLOW_ESTIMATE_HOOK) gives no set_layer_crowding"
+}
 foreach layer $signal_layers {
-  foreach other $signal_layers {
-    set_layer_rc -layer $other -resistance 0.01 -capacitance [expr {$other eq $layer ? 1.0 : 1e-10}]
+  foreach {share factors} {all {1 1} lone {1 0} crowded {0 1}} {
+    foreach other $signal_layers {
+      set_layer_rc -layer $other -resistance 0.01 -capacitance [expr {$other eq $layer ? 1.0 : 1e-10}]
+      set_layer_crowding $other {*}$factors
+    }
+    estimate_parasitics -global_routing
+    set estimate_length($share,$layer) [wire_femtofarads]
   }
-  estimate_parasitics -global_routing
-  set estimate_length($layer) [wire_femtofarads]
 }
 
 # ---------------------------------------------------------------- table values
+set layer_crowding {}
 source $rc_table
-if {[info exists ::env(FLOW_ESTIMATE_HOOK)]} {
-  source $::env(FLOW_ESTIMATE_HOOK)
-}
+source $::env(FLOW_ESTIMATE_HOOK)
 estimate_parasitics -global_routing
 set estimated [wire_femtofarads]
 
@@ -164,12 +179,16 @@ set estimated [wire_femtofarads]
 set out [open $out_file w]
 puts $out [join [concat net use \
   [lmap layer $signal_layers {string cat length_$layer}] [lmap cut $cuts {string cat vias_$cut}] \
-  [lmap layer $signal_layers {string cat estimate_length_$layer}] estimated_ff] \t]
+  [lmap layer $signal_layers {string cat estimate_length_$layer}] \
+  [lmap layer $signal_layers {string cat estimate_lone_$layer}] \
+  [lmap layer $signal_layers {string cat estimate_crowded_$layer}] estimated_ff] \t]
 set index 0
 foreach {net db_net} $nets {
   set name [$db_net getName]
   puts $out [join [concat [list $name [string tolower [$db_net getSigType]]] $routed($name) \
-    [lmap layer $signal_layers {lindex $estimate_length($layer) $index}] [lindex $estimated $index]] \t]
+    [lmap layer $signal_layers {lindex $estimate_length(all,$layer) $index}] \
+    [lmap layer $signal_layers {lindex $estimate_length(lone,$layer) $index}] \
+    [lmap layer $signal_layers {lindex $estimate_length(crowded,$layer) $index}] [lindex $estimated $index]] \t]
   incr index
 }
 

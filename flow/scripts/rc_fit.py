@@ -71,7 +71,9 @@ def main():
     try:
         wires = read_net_table(arguments.wires, ["use", *[f"length_{layer}" for layer in SIGNAL_LAYERS],
                                                  *[f"vias_{cut}" for cut in SIGNAL_CUTS],
-                                                 *[f"estimate_length_{layer}" for layer in SIGNAL_LAYERS]])
+                                                 *[f"estimate_length_{layer}" for layer in SIGNAL_LAYERS],
+                                                 *[f"estimate_lone_{layer}" for layer in SIGNAL_LAYERS],
+                                                 *[f"estimate_crowded_{layer}" for layer in SIGNAL_LAYERS]])
         extracted = read_net_table(arguments.extracted, ["use", "resistance_ohm", "ground_ff", "coupling_ff"])
         platform = read_rc_table(arguments.platform)
         if not Path(arguments.checkpoint).is_file():
@@ -89,6 +91,8 @@ def main():
     use = np.array([wires[name]["use"] for name in names])
     length = np.array([[wires[name][f"length_{layer}"] for layer in SIGNAL_LAYERS] for name in names])
     estimate_length = np.array([[wires[name][f"estimate_length_{layer}"] for layer in SIGNAL_LAYERS] for name in names])
+    estimate_lone = np.array([[wires[name][f"estimate_lone_{layer}"] for layer in SIGNAL_LAYERS] for name in names])
+    estimate_crowded = np.array([[wires[name][f"estimate_crowded_{layer}"] for layer in SIGNAL_LAYERS] for name in names])
     vias = np.array([[wires[name][f"vias_{cut}"] for cut in SIGNAL_CUTS] for name in names])
     resistance = np.array([extracted[name]["resistance_ohm"] for name in names])
     capacitance = np.array([extracted[name]["ground_ff"] + extracted[name]["coupling_ff"] for name in names])
@@ -123,13 +127,26 @@ def main():
     #
     # Capacitance is fitted on the lengths that the global-route estimate
     # puts on each layer, which often differ from the router's, so that the
-    # flow's estimate meets extraction. Resistance is fitted on the routed
-    # lengths and vias, and so keeps its physical meaning.
+    # flow's estimate meets extraction. Each layer gets two values, for the
+    # lone and the crowded share of its length as the estimate splits it, so
+    # that the table carries the coupling that a wire meets at this block's
+    # density. The table's plain value is their mean over the block, and the
+    # two factors scale it. Resistance is fitted on the routed lengths and
+    # vias, and so keeps its physical meaning.
     fixed_c = sum(estimate_length[signal][:, index] * layer_c[layer]
                   for index, layer in enumerate(SIGNAL_LAYERS) if index not in fitted_layers)
-    c_values = log_l1_fit(estimate_length[signal][:, fitted_layers], capacitance[signal] - fixed_c)
-    for index, value in zip(fitted_layers, c_values):
-        layer_c[SIGNAL_LAYERS[index]] = value
+    c_matrix = np.hstack([estimate_lone[signal][:, fitted_layers], estimate_crowded[signal][:, fitted_layers]])
+    c_values = log_l1_fit(c_matrix, capacitance[signal] - fixed_c)
+    crowding = {}
+    for position, index in enumerate(fitted_layers):
+        layer = SIGNAL_LAYERS[index]
+        lone, crowded = c_values[position], c_values[len(fitted_layers) + position]
+        lone_length = estimate_lone[signal][:, index].sum()
+        crowded_length = estimate_crowded[signal][:, index].sum()
+        if lone_length + crowded_length <= 0 or lone + crowded <= 0:
+            fail(SCRIPT, f"the estimate puts no length on {layer}, which the routing uses")
+        layer_c[layer] = (lone * lone_length + crowded * crowded_length) / (lone_length + crowded_length)
+        crowding[layer] = (lone / layer_c[layer], crowded / layer_c[layer], crowded_length / (lone_length + crowded_length))
 
     # Resistance in ohms, converted to kilohms for the table.
     fixed_r = sum(length[signal][:, index] * layer_r[layer] * 1000
@@ -145,16 +162,24 @@ def main():
 
     # ---------------------------------------------------------------- wire values
     # The placement estimate has one value for all signal wires and one for
-    # clock wires, with vias folded in.
+    # clock wires, with vias folded in. These are fitted by least squares on
+    # whole-net resistance and capacitance, in which a net weighs by its
+    # length. Per micron, short nets on M2 and M3 carry twice the resistance
+    # of the long nets on M5 to M7, and the long nets carry the wire delay.
+    # Counting each net once, as the layer fit does, made the post-CTS slack
+    # about 40 ps pessimistic.
     wire = {}
     for kind, nets in (("signal", signal), ("clock", clock)):
-        r_value = log_l1_fit(total[nets][:, None], resistance[nets])[0] / 1000
-        c_value = log_l1_fit(total[nets][:, None], capacitance[nets])[0]
+        weight = (total[nets] ** 2).sum()
+        r_value = (resistance[nets] * total[nets]).sum() / weight / 1000
+        c_value = (capacitance[nets] * total[nets]).sum() / weight
         wire[kind] = (r_value, c_value)
 
     # ---------------------------------------------------------------- fit quality
-    def spread(c_table):
-        ratio = (estimate_length[signal] @ np.array([c_table[layer] for layer in SIGNAL_LAYERS])) / capacitance[signal] - 1
+    def spread(c_table, factors):
+        lone = np.array([c_table[layer] * factors.get(layer, (1, 1, 0))[0] for layer in SIGNAL_LAYERS])
+        crowded = np.array([c_table[layer] * factors.get(layer, (1, 1, 0))[1] for layer in SIGNAL_LAYERS])
+        ratio = (estimate_lone[signal] @ lone + estimate_crowded[signal] @ crowded) / capacitance[signal] - 1
         return np.median(ratio) * 100, np.percentile(np.abs(ratio), 90) * 100
 
     platform_c = {layer: platform["layer"][layer][1] for layer in SIGNAL_LAYERS}
@@ -171,6 +196,10 @@ def main():
         print(f"{layer:<6} {layer_nets[index]:>6} {layer_r[layer]:>11.5f} {r_platform:>11.5f} {r_change:>7}   "
               f"{layer_c[layer]:>9.5f} {c_platform:>9.5f} {c_change:>7}{note}")
     print()
+    print(f"{'layer':<6} {'lone':>6} {'crowded':>8} {'crowded share':>14}")
+    for layer, (lone, crowded, share) in crowding.items():
+        print(f"{layer:<6} {lone:>6.3f} {crowded:>8.3f} {share * 100:>13.1f}%")
+    print()
     print(f"{'via':<6} {'vias':>6} {'R kohm':>11} {'platform':>11} {'change':>7}")
     for index, cut in enumerate(SIGNAL_CUTS):
         if cut not in via_r:
@@ -182,8 +211,8 @@ def main():
     for kind in ("signal", "clock"):
         print(f"wire {kind:<6} R {wire[kind][0]:.5f} kohm/um (platform {platform['wire'][kind][0]:.5f}), "
               f"C {wire[kind][1]:.5f} fF/um (platform {platform['wire'][kind][1]:.5f})")
-    for label, table in (("platform", platform_c), ("fitted", layer_c)):
-        median, p90 = spread(table)
+    for label, table, factors in (("platform", platform_c, {}), ("fitted", layer_c, crowding)):
+        median, p90 = spread(table, factors)
         print(f"rc_fit: {label:<8} global-route estimate: median error {median:+.1f}%, 90% of nets within {p90:.1f}%")
 
     # ---------------------------------------------------------------- table
@@ -205,6 +234,9 @@ def main():
         lines.append(f"set_layer_rc -via   {cut:<3} -resistance {value:.5E}")
     for kind in ("signal", "clock"):
         lines.append(f"set_wire_rc -{kind:<6} -resistance {wire[kind][0]:<12.5E} -capacitance {wire[kind][1]:.5E}")
+    lines.append("# Lone and crowded factors of each layer's capacitance, for estimates that split it so.")
+    lines.append("set layer_crowding {" + " ".join(f"{layer} {lone:.4f} {crowded:.4f}"
+                                                for layer, (lone, crowded, _) in crowding.items()) + "}")
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join(lines) + "\n")
     read_rc_table(out)

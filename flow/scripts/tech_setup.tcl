@@ -40,6 +40,7 @@
 #   via_resistance       {via resistance ..}
 #   signal_wire_rc       {resistance capacitance}
 #   clock_wire_rc        {resistance capacitance}
+#   layer_crowding       {layer lone crowded ..}, empty when the table has none
 #   rc_fitted            0 while the values are the platform's own
 
 if {[llength $argv] != 1} {
@@ -251,6 +252,7 @@ set rc_text [read $in]
 close $in
 set layer_rc {}
 set via_resistance {}
+set layer_crowding {}
 foreach line [split $rc_text \n] {
     if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer r c]} {
         lappend layer_rc $layer $r $c
@@ -260,6 +262,8 @@ foreach line [split $rc_text \n] {
         set signal_wire_rc [list $r $c]
     } elseif {[regexp {^\s*set_wire_rc\s+-clock\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> r c]} {
         set clock_wire_rc [list $r $c]
+    } elseif {[regexp {^\s*set\s+layer_crowding\s+\{([^\}]*)\}\s*$} $line -> factors]} {
+        set layer_crowding $factors
     } elseif {[regexp {^\s*(set_|[^#\s])} $line]} {
         fail "$rc_name: line not understood: $line"
     }
@@ -269,6 +273,12 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     if {$layer ni $rc_layers} { fail "$rc_name gives no values for $layer" }
 }
 if {![info exists signal_wire_rc] || ![info exists clock_wire_rc]} { fail "$rc_name gives no wire values" }
+if {[llength $layer_crowding] % 3 != 0} { fail "$rc_name: layer_crowding is not in threes" }
+foreach {layer lone crowded} $layer_crowding {
+    if {$layer ni $rc_layers || ![string is double -strict $lone] || ![string is double -strict $crowded]} {
+        fail "$rc_name: layer_crowding entry not understood: $layer $lone $crowded"
+    }
+}
 
 set rc_file $tech_dir/rc.tcl
 set out [open $rc_file w]
@@ -286,6 +296,10 @@ foreach {via r} $via_resistance {
 }
 puts $out [format "set_wire_rc -signal -resistance %-12s -capacitance %s" {*}$signal_wire_rc]
 puts $out [format "set_wire_rc -clock  -resistance %-12s -capacitance %s" {*}$clock_wire_rc]
+if {[llength $layer_crowding] > 0} {
+    puts $out "# Lone and crowded factors of each layer's capacitance, which the estimate hook applies."
+    puts $out "set layer_crowding {$layer_crowding}"
+}
 close $out
 
 # ---------------------------------------------------------------- tech.tcl
@@ -304,7 +318,7 @@ set exported {
     cts_buffers cts_inverters tie_high tie_low site tap_cell fill_cells tracks_tcl
     routing_layers layer_directions signal_layers min_routing_layer max_routing_layer
     min_clock_layer grid_layers rc_file layer_rc via_resistance signal_wire_rc
-    clock_wire_rc rc_fitted
+    clock_wire_rc layer_crowding rc_fitted
 }
 
 set out [open $tech_dir/tech.tcl w]
