@@ -21,6 +21,12 @@ run_layout = FLOW_ESTIMATE_HOOK=tools/estimates.tcl \
              $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1) \
              > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
+# $(call run_layout_hook,SCRIPT,LOG,HOOK) runs a script with another estimate
+# hook, for the bad-input cases of the checks.
+run_layout_hook = FLOW_ESTIMATE_HOOK=$(3) \
+                  $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1) \
+                  > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+
 # ---------------------------------------------------------------- simulation
 # $(call run_simulation,FILE_LIST,TOP,SEED)
 run_simulation = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
