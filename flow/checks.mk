@@ -3,7 +3,8 @@
 # RC fit, correlation and count checks of the layout
 # ============================================================================
 
-.PHONY: rc-fit check-wirecap check-slack check-slack-standin check-counts check-scripts-fail clock-report
+.PHONY: rc-fit check-wirecap check-slack check-slack-standin check-counts check-scripts-fail clock-report \
+        instance-counts
 
 OPENROAD     ?= openroad
 PLATFORM_RC  := $(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -147,6 +148,17 @@ check-counts:
 	done; \
 	exit $$status
 
+# ---------------------------------------------------------------- instances by kind
+# The synthesized netlist and each stage's DEF, so that the growth from
+# synthesis to the routed block is accounted for kind by kind.
+INSTANCE_STAGES ?= 2_floorplan 3_place 4_cts 5_route 6_final
+
+instance-counts:
+	mkdir -p $(COUNTS_DIR)
+	python3 flow/scripts/instance_kinds.py --netlist $(SYNTH_NET) \
+	  $(foreach stage,$(INSTANCE_STAGES),--stage $(stage)=$(BUILD)/$(DESIGN)/$(stage)/$(DESIGN).def) \
+	  --report $(COUNTS_DIR)/instance_kinds.rpt
+
 # ============================================================================
 # Failure of the checks on bad inputs
 # ============================================================================
@@ -181,6 +193,10 @@ check-scripts-fail:
 	  json.dump(report, open(sys.argv[3], "w"))' $(SIGNOFF_FULL)/report.json $(SLACK_FINAL).def $(BAD_DIR)/report_other_layout.json
 	awk -F'\t' -v OFS='\t' 'NR > 1 && !/^#/ { $$3 += 30 } { print }' $(SLACK_DIR)/cts_endpoints.tsv \
 	  > $(BAD_DIR)/endpoints_shifted.tsv
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } inside && /^ *- / && ++seen == 10 { next } { print }' $(PLACE_DEF) \
+	  > $(BAD_DIR)/components_cut.def
+	grep -v '^set layer_crowding' $(TECH_DIR)/rc.tcl > $(BAD_DIR)/rc_plain.tcl
+	echo 'set layer_crowding {M2 0.6 1.7 M3 0.5}' >> $(BAD_DIR)/rc_plain.tcl
 	misses=0; passes=0; \
 	$(call expect_failure,net_parasitics missing DEF,no routed DEF,$(BAD_DIR)/net_parasitics.log,\
 	  $(CHECK_ENV) FLOW_DEF=$(BAD_DIR)/missing.def FLOW_OUT=$(BAD_DIR)/nets.tsv \
@@ -219,5 +235,14 @@ check-scripts-fail:
 	$(call expect_failure,clock_report missing SPEF,missing input,$(BAD_DIR)/clock_report.log,\
 	  $(CHECK_ENV) FLOW_DEF=$(FINAL_DEF) FLOW_SPEF=$(BAD_DIR)/missing.spef FLOW_SDC=$(SDC_FUNC) \
 	  FLOW_OUT=$(BAD_DIR)/clock.tsv $(call run_openroad,flow/scripts/clock_report.tcl,$(BAD_DIR)/clock_report.log)); \
+	$(call expect_failure,instance_kinds DEF with a component left out,declares,$(BAD_DIR)/instance_kinds.log,\
+	  python3 flow/scripts/instance_kinds.py --netlist $(SYNTH_NET) --stage cut=$(BAD_DIR)/components_cut.def \
+	  --report $(BAD_DIR)/instance_kinds.rpt > $(BAD_DIR)/instance_kinds.log 2>&1); \
+	$(call expect_failure,net_wires without the estimate hook,no estimate hook,$(BAD_DIR)/net_wires_hook.log,\
+	  $(CHECK_ENV) FLOW_ROUTED=$(RC_ODB) FLOW_RC=$(PLATFORM_RC) FLOW_SDC=$(SYNTH_SDC) FLOW_OUT=$(BAD_DIR)/wires_hook.tsv \
+	  $(call run_layout_hook,flow/scripts/net_wires.tcl,$(BAD_DIR)/net_wires_hook.log,$(BAD_DIR)/missing_hook.tcl)); \
+	$(call expect_failure,rc_fit table with crowding factors not in threes,not in threes,$(BAD_DIR)/rc_fit_crowding.log,\
+	  python3 flow/scripts/rc_fit.py --wires $(BAD_DIR)/wires.tsv --extracted $(RC_NETS) \
+	  --platform $(BAD_DIR)/rc_plain.tcl --checkpoint $(RC_DEF) --out $(BAD_DIR)/rc_fitted.tcl > $(BAD_DIR)/rc_fit_crowding.log 2>&1); \
 	echo "check_scripts_fail: $$passes passed, $$misses failed"; \
 	test $$misses -eq 0
