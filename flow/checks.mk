@@ -157,7 +157,7 @@ instance-counts:
 	mkdir -p $(COUNTS_DIR)
 	python3 flow/scripts/instance_kinds.py --netlist $(SYNTH_NET) \
 	  $(foreach stage,$(INSTANCE_STAGES),--stage $(stage)=$(BUILD)/$(DESIGN)/$(stage)/$(DESIGN).def) \
-	  --report $(COUNTS_DIR)/instance_kinds.rpt
+	  --hold-chains $(FINAL_DEF) --report $(COUNTS_DIR)/instance_kinds.rpt
 
 # ============================================================================
 # Failure of the checks on bad inputs

@@ -26,6 +26,8 @@ first-pass                   (6)       final       +130.2   0        -22.2  306 
 grid-stacks                  5a343c1   final       +132.6   0        -18.7  63 (5)     0      13,402     93,995 (8)
 outline                      c57b1a0   final       +74.9    0        +10.9  105 (5)    0      .          94,053 (9)
 estimates                    b1f3985   final       +59.0    0        +12.2  113 (5)    0      13,360     92,517 (9)
+table                        b6bda1b   final       +46.7    0        +9.7   86 (5)     0      .          .
+table2                       99f334c   final       +73.8    0        +11.2  97 (5)     0      13,381     93,188 (10)
 ============================ ========= =========== ======== ======== ====== ========== ===== ========== =========
 
 Notes to the table:
@@ -48,6 +50,10 @@ Notes to the table:
 9. Final-stage timing read from the SPEF of the block's own extraction
    (earlier final figures had no wires). Fill cells included. The whole
    sign-off run passed on both (see the record of the estimates).
+10. Estimates from the fitted RC table alone, with lone and crowded
+    capacitance per layer (see the record of the estimates). Fill cells
+    included. Sign-off's slack check passed on this layout and on that of
+    run table; neither had a whole sign-off run.
 
 Area is the standard-cell and macro area reported by the stage, macros
 (7,964 um2) included. Hold, routing overflow and DRC are not measured before

@@ -90,10 +90,102 @@ def def_instances(path):
     return pairs
 
 
+# ---------------------------------------------------------------- hold chains
+def def_connections(path):
+    """Masters and, for each net, its (instance, pin) pairs, from a DEF."""
+    masters = {}
+    nets = {}
+    section = None
+    current = None
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("COMPONENTS"):
+                section = "components"
+            elif line.startswith("NETS"):
+                section = "nets"
+            elif line.startswith("END "):
+                section = None
+                current = None
+            elif section == "components" and line.lstrip().startswith("- "):
+                words = line.split()
+                masters[words[1]] = words[2]
+            elif section == "nets":
+                if line.lstrip().startswith("- "):
+                    current = line.split()[1]
+                    nets[current] = []
+                if current is not None:
+                    nets[current] += re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line)
+                    if ";" in line:
+                        current = None
+    if not nets:
+        fail(f"{path} has no NETS section")
+    return masters, nets
+
+
+def hold_chains(path):
+    """Chains of hold buffers, grouped by the loads that they reach."""
+    masters, nets = def_connections(path)
+    output_net = {}
+    input_net = {}
+    driver = {}
+    for net, pins in nets.items():
+        for instance, pin in pins:
+            if instance.startswith("hold") and pin == "Y":
+                output_net[instance] = net
+            elif instance.startswith("hold") and pin == "A":
+                input_net[instance] = net
+            if pin in ("Y", "Q", "QN") or instance == "PIN":
+                driver[net] = instance
+
+    def walk(buffer):
+        buffers, loads, stack = 0, [], [buffer]
+        while stack:
+            current = stack.pop()
+            buffers += 1
+            for instance, pin in nets.get(output_net.get(current), []):
+                if instance == current:
+                    continue
+                if instance.startswith("hold") and pin == "A":
+                    stack.append(instance)
+                else:
+                    loads.append((instance, pin))
+        return buffers, loads
+
+    def load_kind(instance, pin):
+        master = masters.get(instance, "")
+        if master.startswith("fakeram"):
+            return "a macro input"
+        if pin == "SI":
+            return "a scan input"
+        if re.match(r"^(DFF|SDF)", master):
+            return "a flop data input"
+        if instance == "PIN":
+            return "an output port"
+        return "other logic"
+
+    groups = {}
+    starts = {}
+    for buffer in output_net:
+        source = driver.get(input_net.get(buffer), "")
+        if source.startswith("hold"):
+            continue
+        buffers, loads = walk(buffer)
+        kinds = " and ".join(sorted({load_kind(*load) for load in loads})) or "no load"
+        chains, total = groups.get(kinds, (0, 0))
+        groups[kinds] = (chains + 1, total + buffers)
+        master = masters.get(source, "")
+        start = "port" if source == "PIN" else "flop" if re.match(r"^(DFF|SDF)", master) else "logic"
+        starts[start] = starts.get(start, 0) + 1
+    if sum(total for _, total in groups.values()) != len(output_net):
+        fail(f"hold chains of {path} do not account for all {len(output_net)} hold buffers")
+    return groups, starts
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count instances by kind at each stage.")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--stage", action="append", default=[], metavar="NAME=DEF", help="a stage's DEF")
+    parser.add_argument("--hold-chains", metavar="DEF", help="trace the hold buffer chains of this DEF")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
@@ -114,6 +206,15 @@ def main():
     lines.append(f"{'without fill':<{width}} " + " ".join(
         f"{sum(counts.values()) - counts['fill']:>11,}" for _, counts in columns))
     lines.append(f"{'total':<{width}} " + " ".join(f"{sum(counts.values()):>11,}" for _, counts in columns))
+    if arguments.hold_chains:
+        if not Path(arguments.hold_chains).is_file():
+            fail(f"missing DEF {arguments.hold_chains}")
+        groups, starts = hold_chains(arguments.hold_chains)
+        lines += ["", f"Hold buffer chains of {arguments.hold_chains}, by the loads that they reach:", ""]
+        lines.append(f"{'loads':<48} {'chains':>7} {'buffers':>8}")
+        for kinds, (chains, buffers) in sorted(groups.items(), key=lambda item: -item[1][1]):
+            lines.append(f"{kinds:<48} {chains:>7,} {buffers:>8,}")
+        lines.append("chains start at " + ", ".join(f"{name} {count:,}" for name, count in sorted(starts.items())))
     Path(arguments.report).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 
