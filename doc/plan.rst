@@ -350,11 +350,13 @@ at the floorplan, 45 ps at placement and 25 ps at the clock tree). The
 per-layer resistance and capacitance are fitted to OpenRCX extraction of
 the routed block (``make rc-fit``, which writes the committed table that the
 technology set-up then reads); without that table the set-up falls back to
-the platform's values and marks them as not yet fitted. The layout tool's
-estimates take the platform's extraction rules in place of the table, which
-brought the post-CTS slack within 60 ps of sign-off for 1,999 of the 2,000
-worst endpoints, against 79.9% with the table (see the record of the
-estimates).
+the platform's values and marks them as not yet fitted. Each layer has a
+lone and a crowded capacitance, which the global-route estimate weighs by
+how crowded the routes around a wire are, and the placement wire values are
+fitted with each net weighted by its length, because the long nets carry
+the wire delay. Every estimate of the flow comes from this table. It put
+the post-CTS slack within 60 ps of sign-off for 98.0% of the 2,000 worst
+endpoints (see the record of the estimates).
 
 10 Verification
 ===============
