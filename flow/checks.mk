@@ -4,7 +4,7 @@
 # ============================================================================
 
 .PHONY: rc-fit check-wirecap check-slack check-slack-standin check-counts check-scripts-fail clock-report \
-        instance-counts
+        instance-counts worst-paths
 
 OPENROAD     ?= openroad
 PLATFORM_RC  := $(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -112,6 +112,13 @@ check-slack-standin:
 	python3 flow/scripts/slack_check.py --estimated $(SLACK_DIR)/cts_endpoints.tsv \
 	  --standin $(SLACK_DIR)/final_endpoints.tsv --report $(SLACK_DIR)/slack_standin.rpt
 
+# ---------------------------------------------------------------- worst endpoints
+# The five worst setup and hold endpoints of functional mode and the worst
+# of shift mode in the whole sign-off run, each with its path class.
+worst-paths:
+	mkdir -p $(SLACK_DIR)
+	python3 flow/scripts/worst_paths.py --signoff $(SIGNOFF_FULL) --report $(SLACK_DIR)/worst_paths.rpt
+
 # ============================================================================
 # Clock report
 # ============================================================================
@@ -195,6 +202,12 @@ check-scripts-fail:
 	  > $(BAD_DIR)/endpoints_shifted.tsv
 	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } inside && /^ *- / && ++seen == 10 { next } { print }' $(PLACE_DEF) \
 	  > $(BAD_DIR)/components_cut.def
+	for corner in func/SS func/FF shift/SS shift/FF; do \
+	  mkdir -p $(BAD_DIR)/signoff_cut_run/timing/$$corner; \
+	  ln -sf $$(realpath $(SIGNOFF_FULL)/timing/$$corner/sta.tsv) $(BAD_DIR)/signoff_cut_run/timing/$$corner/sta.tsv; \
+	done
+	rm $(BAD_DIR)/signoff_cut_run/timing/func/FF/sta.tsv
+	grep -v '^end$$' $(SIGNOFF_FULL)/timing/func/FF/sta.tsv > $(BAD_DIR)/signoff_cut_run/timing/func/FF/sta.tsv
 	grep -v '^set layer_crowding' $(TECH_DIR)/rc.tcl > $(BAD_DIR)/rc_plain.tcl
 	echo 'set layer_crowding {M2 0.6 1.7 M3 0.5}' >> $(BAD_DIR)/rc_plain.tcl
 	misses=0; passes=0; \
@@ -244,5 +257,8 @@ check-scripts-fail:
 	$(call expect_failure,rc_fit table with crowding factors not in threes,not in threes,$(BAD_DIR)/rc_fit_crowding.log,\
 	  python3 flow/scripts/rc_fit.py --wires $(BAD_DIR)/wires.tsv --extracted $(RC_NETS) \
 	  --platform $(BAD_DIR)/rc_plain.tcl --checkpoint $(RC_DEF) --out $(BAD_DIR)/rc_fitted.tcl > $(BAD_DIR)/rc_fit_crowding.log 2>&1); \
+	$(call expect_failure,worst_paths cut sign-off timing,cut off,$(BAD_DIR)/worst_paths.log,\
+	  python3 flow/scripts/worst_paths.py --signoff $(BAD_DIR)/signoff_cut_run --report $(BAD_DIR)/worst_paths.rpt \
+	  > $(BAD_DIR)/worst_paths.log 2>&1); \
 	echo "check_scripts_fail: $$passes passed, $$misses failed"; \
 	test $$misses -eq 0
