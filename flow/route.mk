@@ -31,7 +31,7 @@ STAMP_INPUTS_route  = flow/scripts/route.tcl $(CTS_ODB) $(SYNTH_SDC) $(SDC_SHIFT
 STAMP_INPUTS_finish = flow/scripts/finish.tcl $(ROUTE_ODB) $(SYNTH_SDC) $(SDC_SHIFT) \
                       flow/route.mk $(TECH_TCL)
 STAMP_INPUTS_gds    = flow/scripts/gds.py $(FINAL_DEF) flow/route.mk $(TECH_TCL)
-STAMP_INPUTS_views  = flow/scripts/views.tcl $(FINAL_ODB) $(SYNTH_SDC) flow/route.mk $(TECH_TCL)
+STAMP_INPUTS_views  = flow/scripts/views.tcl $(FINAL_ODB) $(SYNTH_SDC) $(SDC_SHIFT) flow/route.mk $(TECH_TCL)
 
 $(STAMP_DIR)/cts.sha:    $(PLACE_ODB)
 $(STAMP_DIR)/route.sha:  $(CTS_ODB)
@@ -117,18 +117,32 @@ $(FINAL_PNG): $(FINAL_DEF)
 # ============================================================================
 
 # The views are timed without the SDC's driving cells, which would count a
-# slow input buffer into every arc of the models.
-views: $(VIEWS_DIR)/$(DESIGN).lef
+# slow input buffer into every arc of the models. Each corner and mode has
+# its own constraints file, whose port delays are resolved to numbers on the
+# routed block and then timed against the referenced ones.
+views: $(VIEWS_DIR)/$(DESIGN).lef $(FINAL_GDS)
+
+VIEWS_MODES := func shift
+VIEWS_SDC   := $(foreach mode,$(VIEWS_MODES),$(foreach corner,ss tt ff,$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
+VIEWS_ENV    = FLOW_TECH=$(TECH_TCL) FLOW_THREADS=$(THREADS) FLOW_FINAL=$(FINAL_ODB) FLOW_OUT=$(VIEWS_DIR)
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(STAMP_DIR)/views.sha
 	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	grep -v '^ *set_driving_cell' $(SYNTH_SDC) > $(VIEWS_DIR)/$(DESIGN)_views.sdc
-	! grep -q 'set_driving_cell' $(VIEWS_DIR)/$(DESIGN)_views.sdc
-	for view in abstract ss tt ff; do \
-	  FLOW_TECH=$(TECH_TCL) FLOW_THREADS=$(THREADS) FLOW_FINAL=$(FINAL_ODB) \
-	    FLOW_VIEW_SDC=$(VIEWS_DIR)/$(DESIGN)_views.sdc FLOW_VIEW=$$view FLOW_OUT=$(VIEWS_DIR) \
-	    $(call run_layout,flow/scripts/views.tcl,$(VIEWS_DIR)/$$view.log); \
+	mkdir -p $(VIEWS_DIR)/work
+	grep -v '^ *set_driving_cell' $(SYNTH_SDC) > $(VIEWS_DIR)/work/func_source.sdc
+	grep -v '^ *set_driving_cell' $(SDC_SHIFT) > $(VIEWS_DIR)/work/shift_source.sdc
+	! grep -q 'set_driving_cell' $(VIEWS_DIR)/work/*_source.sdc
+	$(VIEWS_ENV) FLOW_VIEW=abstract $(call run_layout,flow/scripts/views.tcl,$(VIEWS_DIR)/work/abstract.log)
+	for corner in ss tt ff; do \
+	  for mode in $(VIEWS_MODES); do \
+	    origin=$$([ $$mode = func ] && echo $(SDC_FUNC) || echo $(SDC_SHIFT)); \
+	    $(VIEWS_ENV) FLOW_VIEW=resolve FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_MODE_ORIGIN=$$origin \
+	      FLOW_MODE_SDC=$(VIEWS_DIR)/work/$${mode}_source.sdc \
+	      $(call run_layout,flow/scripts/views.tcl,$(VIEWS_DIR)/work/$${mode}_$${corner}_resolve.log); \
+	    $(VIEWS_ENV) FLOW_VIEW=time FLOW_CORNER=$$corner FLOW_MODE=$$mode \
+	      $(call run_layout,flow/scripts/views.tcl,$(VIEWS_DIR)/work/$${mode}_$${corner}_time.log); \
+	  done; \
 	done
+	@grep -h "^views:" $(VIEWS_DIR)/work/*_time.log
 	test -s $(VIEWS_DIR)/$(DESIGN).spef
-	for lib in $(VIEWS_LIB); do test -s $$lib; done
+	for view in $(VIEWS_LIB) $(VIEWS_SDC) $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_pg.v; do test -s $$view; done
