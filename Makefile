@@ -21,6 +21,7 @@ PLACE_SCRIPTS     := flow/scripts/place.tcl flow/scripts/scan_stitch.tcl
 include flow/layout.mk
 include flow/route.mk
 include flow/checks.mk
+include flow/handoff.mk
 include tests/tests.mk
 
 .PHONY: all tech synth floorplan place early check-synth check-place ci ci-flow four-state model signoff \
@@ -185,7 +186,8 @@ model:
 # Every check runs even after one fails, and the target fails if any did.
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
 OWN_CHECKS  := four-state scan-shift scan-shift-cut scan-shift-final check-counts \
-               check-wirecap check-slack clock-report check-scripts-fail
+               check-wirecap check-slack clock-report check-scripts-fail check-views \
+               check-views-fail
 
 signoff:
 	$(MAKE) gds views routed-picture

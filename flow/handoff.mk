@@ -1,0 +1,88 @@
+# ============================================================================
+# handoff.mk
+# Checks of the hand-off views and the kit for the next blocks
+# ============================================================================
+
+.PHONY: check-views check-views-fail
+
+VIEWS_CHECK_DIR := $(CHECK_DIR)/views
+VIEWS_CHECK_SDC ?= $(VIEWS_SDC)
+VIEWS_CHECK_LIB ?= $(VIEWS_DIR)
+
+# Laypnr and OpenSTA print warnings and errors in these forms.
+LOG_FAULT := ^\[(WARNING|ERROR)|^(Warning|Error)[: ]
+
+# $(call check_view,KIND,CORNER,SDC,VIEWS,LOG)
+check_view = ( FLOW_TECH=$(TECH_TCL) CHECK_KIND=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(3) CHECK_VIEWS=$(4) \
+	$(call run_layout,flow/scripts/views_check.tcl,$(5)) ) > /dev/null 2>&1 || true
+
+# A view passes only on its own verdict line and a log free of warnings and
+# errors, so a crash or a message from the reader fails it.
+# $(call view_verdict,LOG)
+view_verdict = { \
+	if grep -q '^views_check: FAIL' $(1); then grep '^views_check: FAIL' $(1); false; \
+	elif grep -Eq '$(LOG_FAULT)' $(1); then \
+	  echo "views_check: FAIL $$(basename $(1) .log) printed: $$(grep -Em1 '$(LOG_FAULT)' $(1))" | tee -a $(1); false; \
+	elif grep -q '^views_check: .* read with' $(1); then grep -h '^views_check: .* read with' $(1); \
+	else echo "views_check: FAIL $$(basename $(1) .log) ends without a verdict" | tee -a $(1); false; fi; }
+
+# ============================================================================
+# Hand-off views read alone
+# ============================================================================
+
+# Each constraints file is read with the kit's LEF and Liberty of its corner,
+# the netlist and the parasitics, and each timing model with the abstract.
+# The checks read the views and never name them as prerequisites.
+check-views:
+	rm -rf $(VIEWS_CHECK_DIR)
+	mkdir -p $(VIEWS_CHECK_DIR)
+	status=0; \
+	for sdc in $(VIEWS_CHECK_SDC); do \
+	  name=$$(basename $$sdc .sdc); corner=$${name##*_}; log=$(VIEWS_CHECK_DIR)/$$name.log; \
+	  $(call check_view,sdc,$$corner,$$sdc,$(VIEWS_DIR),$$log); \
+	  $(call view_verdict,$$log) || status=1; \
+	done; \
+	for corner in ss tt ff; do \
+	  log=$(VIEWS_CHECK_DIR)/model_$$corner.log; \
+	  $(call check_view,model,$$corner,none,$(VIEWS_CHECK_LIB),$$log); \
+	  $(call view_verdict,$$log) || status=1; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------- bad inputs
+# The view check is run on faulty copies of the real views and must fail
+# each with its own message.
+VIEWS_BAD_DIR := $(CHECK_DIR)/views_bad
+
+# $(call bad_view,KIND,SDC,VIEWS,LOG)
+bad_view = $(call check_view,$(1),ss,$(2),$(3),$(4)); $(call view_verdict,$(4))
+
+check-views-fail:
+	rm -rf $(VIEWS_BAD_DIR)
+	mkdir -p $(VIEWS_BAD_DIR)/views
+	for view in iqe.lef iqe.v iqe.spef; do ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_BAD_DIR)/views/$$view; done
+	sed 's/pin("axi_arready")/pin("axi_arready_spare")/' $(VIEWS_DIR)/iqe_ss.lib > $(VIEWS_BAD_DIR)/views/iqe_ss.lib
+	cp $(VIEWS_DIR)/work/func_source.sdc $(VIEWS_BAD_DIR)/flow_variables.sdc
+	sed '0,/{axi_arready}/s//{axi_arready_spare}/' $(VIEWS_DIR)/iqe_func_ss.sdc > $(VIEWS_BAD_DIR)/missing_port.sdc
+	{ cat $(VIEWS_DIR)/iqe_func_ss.sdc; echo 'set_load $$::env(PORT_LOAD) [get_ports {axi_arvalid}]'; } \
+	  > $(VIEWS_BAD_DIR)/env_load.sdc
+	grep -m1 '^set_input_delay .*-max' $(VIEWS_DIR)/work/func_ss_referenced.sdc | cat $(VIEWS_DIR)/iqe_func_ss.sdc - \
+	  > $(VIEWS_BAD_DIR)/reference_pin.sdc
+	grep -v '^set_input_delay' $(VIEWS_DIR)/iqe_func_ss.sdc > $(VIEWS_BAD_DIR)/no_input_delays.sdc
+	misses=0; passes=0; \
+	$(call expect_failure,views_check SDC of the flow,is not a constraint command,$(VIEWS_BAD_DIR)/flow_variables.log,\
+	  $(call bad_view,sdc,$(VIEWS_BAD_DIR)/flow_variables.sdc,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/flow_variables.log)); \
+	$(call expect_failure,views_check port that the block lacks,printed:,$(VIEWS_BAD_DIR)/missing_port.log,\
+	  $(call bad_view,sdc,$(VIEWS_BAD_DIR)/missing_port.sdc,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/missing_port.log)); \
+	$(call expect_failure,views_check load from a variable,reads a variable,$(VIEWS_BAD_DIR)/env_load.log,\
+	  $(call bad_view,sdc,$(VIEWS_BAD_DIR)/env_load.sdc,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/env_load.log)); \
+	$(call expect_failure,views_check delay against a reference pin,reference pin,$(VIEWS_BAD_DIR)/reference_pin.log,\
+	  $(call bad_view,sdc,$(VIEWS_BAD_DIR)/reference_pin.sdc,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/reference_pin.log)); \
+	$(call expect_failure,views_check inputs without delays,printed:,$(VIEWS_BAD_DIR)/no_input_delays.log,\
+	  $(call bad_view,sdc,$(VIEWS_BAD_DIR)/no_input_delays.sdc,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/no_input_delays.log)); \
+	$(call expect_failure,views_check missing constraints file,missing constraints file,$(VIEWS_BAD_DIR)/missing.log,\
+	  $(call bad_view,sdc,$(VIEWS_BAD_DIR)/missing.sdc,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/missing.log)); \
+	$(call expect_failure,views_check model with a pin renamed,pins in the LEF only,$(VIEWS_BAD_DIR)/model.log,\
+	  $(call bad_view,model,none,$(VIEWS_BAD_DIR)/views,$(VIEWS_BAD_DIR)/model.log)); \
+	echo "check_views_fail: $$passes passed, $$misses failed"; \
+	test $$misses -eq 0
