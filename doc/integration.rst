@@ -20,27 +20,123 @@ sign-off run of commit b1f3985).
 2 Hand-off views
 ================
 
-``make gds`` writes the GDS into build/iqe/7_gds, and ``make views`` writes
-the other views below into build/iqe/views from the final database. Each Liberty view is written in a session of its own, with only
-that corner loaded, and from a copy of the constraints without
-``set_driving_cell``, so that no input buffer of the block's own constraints
-is counted into the arcs.
+``make views`` writes the views below into build/iqe/views from the final
+database, and ``make gds`` (which ``make views`` also runs) writes the GDS
+into build/iqe/7_gds. None of them is committed. Each corner is timed in a
+session of its own, with only that corner's Liberty loaded, from copies of the
+constraints without ``set_driving_cell``, so that no input buffer of the
+block's own constraints is counted into the timing models.
 
-=================== =========================================================
-File                Contents
-=================== =========================================================
-iqe.gds             layout, with the fakeram macros as black boxes
-iqe.lef             abstract with pins, obstructions and supply pins on M9
-iqe_ss.lib          timing model at SS (0.63 V, 100 C)
-iqe_tt.lib          timing model at TT
-iqe_ff.lib          timing model at FF
-iqe.v               routed netlist
-iqe.spef            extracted parasitics of the routed block
-iqe.sdc             functional constraints as the block was closed with
-=================== =========================================================
+==================== ============ ============================================
+File                 Target       Contents
+==================== ============ ============================================
+iqe.gds              make gds     layout, with the fakeram macros as black
+                                  boxes
+iqe.lef              make views   abstract with pins, obstructions and supply
+                                  pins on M9
+iqe.v                make views   routed netlist for timing, without fill,
+                                  decap and tap cells
+iqe_pg.v             make views   routed netlist with supply connections and
+                                  every cell, for layout versus schematic
+iqe.spef             make views   extracted parasitics (the kit has one set
+                                  of extraction rules for every corner)
+iqe_ss.lib           make views   timing model at SS
+iqe_tt.lib           make views   timing model at TT
+iqe_ff.lib           make views   timing model at FF
+iqe_func_ss.sdc      make views   functional constraints at SS, and likewise
+                                  iqe_func_tt.sdc and iqe_func_ff.sdc
+iqe_shift_ss.sdc     make views   scan shift constraints at SS, and likewise
+                                  iqe_shift_tt.sdc and iqe_shift_ff.sdc
+==================== ============ ============================================
 
 The fakeram macros have no layout in the kit. The GDS holds their
 abstracts only, so the top's merge must supply their layouts.
+
+2.1 Corners
+-----------
+
+The corners of each timing model are listed below. The fakeram macros have a
+typical view only, so every model times them from that view with the 10%
+derate of the constraints (late 1.10, early 0.90). The standard cells carry
+the 5% derate in both directions.
+
+=========== ========================= =======================================
+Model       Standard cells            Macros
+=========== ========================= =======================================
+iqe_ss.lib  SS, 0.63 V, 100 C         TT, 0.70 V, 25 C, derated
+iqe_tt.lib  TT, 0.70 V, 25 C          TT, 0.70 V, 25 C, derated
+iqe_ff.lib  FF, 0.77 V, 0 C           TT, 0.70 V, 25 C, derated
+=========== ========================= =======================================
+
+Paths into, out of and through the twelve macros rest on their typical view
+and the derate, not on a characterization at SS or FF. Every figure of such a
+path at SS or FF, in the models and in these notes, is therefore an estimate.
+
+2.2 Constraints
+---------------
+
+The project's constraints give each port budget against the mean clock
+arrival at the block's registers, through a reference register that the
+sign-off command's helper chooses at each corner. The hand-off constraints
+name no helper, variable or reference pin. Each file is written for one mode
+and corner after the block's extracted wires are read, and every port delay
+holds the arrival of its reference register as the timer resolves it: the
+late arrival in an input's -max and an output's -min, the early arrival in
+the other two. Clocks are propagated. The reason for each exception is given
+in constraints/iqe_func.sdc and constraints/iqe_shift.sdc.
+
+The arrivals held in the delays are listed below (views of run estimates,
+written on commit 714c671).
+
+======== =========== ============================ ============================
+Corner   Clock       Early arrival (ps)           Late arrival (ps)
+======== =========== ============================ ============================
+SS       clk         187.198                      219.414
+SS       ring_clk    79.818                       94.859
+TT       clk         137.938                      163.866
+TT       ring_clk    59.774                       70.468
+FF       clk         111.756                      131.587
+FF       ring_clk    48.158                       56.427
+======== =========== ============================ ============================
+
+At SS an AXI input, for example, has -max 819.414 ps (600 + 219.414) and
+-min 187.198 ps, and an AXI output -max 412.802 ps (600 - 187.198) and
+-min -219.414 ps. Because the driving cells of the constraints are left out
+at the clock ports too, these arrivals lie below the ones that sign-off
+resolves: the mean arrival at SS was 203.3 ps for clk and 87.8 ps for
+ring_clk without them, against 212.9 ps and 102.8 ps with them. The top's
+own clock driver takes their place.
+
+When ``make views`` writes a file, it reads it back alone and compares each
+port's worst setup and hold slack with those of the referenced constraints.
+The inputs keep their slack exactly. An output loses the credit for the clock
+path that its launching register shares with the reference register, which
+a plain number cannot give: at most 13.4 ps at SS, 11.6 ps at TT and 9.2 ps
+at FF, so the plain files are pessimistic there by that much.
+
+``make check-views`` reads each constraints file with only the kit's LEF and
+Liberty of its corner, the timing netlist and the parasitics, and fails on a
+line that is not a constraint command, on a variable or a reference pin, and
+on any warning or error printed, check_setup included. It also reads each
+timing model with the abstract, whose signal pins must agree, and requires
+that each of the 59 outputs without timing arcs (the fixed AXI fields and
+address bits) is tied in the netlist. ``make check-views-fail`` shows the
+check failing on seven faulty copies of the views, the flow's own constraints
+among them. The worst slacks read so are listed below.
+
+=================== ============ ============ ============ ============
+Constraints         Setup (ps)   Hold (ps)    Sign-off     Sign-off
+                                              setup (ps)   hold (ps)
+=================== ============ ============ ============ ============
+iqe_func_ss.sdc     +59.00       +17.52       +68.36       +17.39
+iqe_func_tt.sdc     +209.05      +15.33       +208.21      +16.76
+iqe_func_ff.sdc     +274.43      +12.21       +273.08      +11.89
+=================== ============ ============ ============ ============
+
+The sign-off figures are those of the whole sign-off run of commit 26cd5b8 on
+the same layout, which extracts the parasitics afresh and keeps the driving
+cells. The 9.4 ps between the two setup figures at SS also stands between the
+flow's final report and sign-off. Its cause was not traced.
 
 3 Pins
 ======
@@ -50,14 +146,14 @@ The pins are on the edges listed below, as placed in the routed layout.
 =========== ===== ================= ==========================================
 Interface   Pins  Edge              Place
 =========== ===== ================= ==========================================
-axi_        722   north, west half  M5 and M7, read channel over the prefetch
+``axi_``    722   north, west half  M5 and M7, read channel over the prefetch
                                     SRAMs, write channel further east
-xlt_        192   east              M4 and M6, between the tag macro rows
-ring_       40    west              M4 and M6, middle of the edge, with
+``xlt_``    192   east              M4 and M6, between the tag macro rows
+``ring_``   40    west              M4 and M6, middle of the edge, with
                                     ring_clk and ring_rst_n
 clk, rst_n  2     south             M5, at the mouths of the south tag
                                     channels
-scan_       19    south, west part  M5, scan_en, nine inputs and nine
+``scan_``   19    south, west part  M5, scan_en, nine inputs and nine
                                     outputs
 =========== ===== ================= ==========================================
 
@@ -86,9 +182,9 @@ port registers are listed below.
 =========== ========== ============= ============================
 Interface   Clock      Registers     Arrivals (ps)
 =========== ========== ============= ============================
-axi_        clk        408           226.6 to 235.6
-xlt_        clk        192           231.9 to 245.4
-ring_       ring_clk   263           109.3 to 118.1
+``axi_``    clk        408           226.6 to 235.6
+``xlt_``    clk        192           231.9 to 245.4
+``ring_``   ring_clk   263           109.3 to 118.1
 =========== ========== ============= ============================
 
 The budgets are 600 ps for the AXI ports and the other core ports, 420 ps for
@@ -117,7 +213,7 @@ A flat top can read hold inside a block a few picoseconds worse than the
 block alone, which the hold margin above must cover.
 
 The macros' timing views are typical only, so paths through them are
-estimates at SS and FF.
+estimates at SS and FF (section 2.1).
 
 6 Resets and test
 =================
