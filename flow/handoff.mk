@@ -3,7 +3,7 @@
 # Checks of the hand-off views and the kit for the next blocks
 # ============================================================================
 
-.PHONY: check-views check-views-fail
+.PHONY: check-views check-handoff-fail margin-table
 
 VIEWS_CHECK_DIR := $(CHECK_DIR)/views
 VIEWS_CHECK_SDC ?= $(VIEWS_SDC)
@@ -50,16 +50,17 @@ check-views:
 	exit $$status
 
 # ---------------------------------------------------------------- bad inputs
-# The view check is run on faulty copies of the real views and must fail
-# each with its own message.
-VIEWS_BAD_DIR := $(CHECK_DIR)/views_bad
+# The view check and the margin table are run on faulty copies of the real
+# inputs and must fail each with its own message.
+HANDOFF_BAD_DIR := $(CHECK_DIR)/handoff_bad
+VIEWS_BAD_DIR   := $(HANDOFF_BAD_DIR)/views
 
 # $(call bad_view,KIND,SDC,VIEWS,LOG)
 bad_view = $(call check_view,$(1),ss,$(2),$(3),$(4)); $(call view_verdict,$(4))
 
-check-views-fail:
-	rm -rf $(VIEWS_BAD_DIR)
-	mkdir -p $(VIEWS_BAD_DIR)/views
+check-handoff-fail:
+	rm -rf $(HANDOFF_BAD_DIR)
+	mkdir -p $(VIEWS_BAD_DIR)/views $(HANDOFF_BAD_DIR)/stages/3_place
 	for view in iqe.lef iqe.v iqe.spef; do ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_BAD_DIR)/views/$$view; done
 	sed 's/pin("axi_arready")/pin("axi_arready_spare")/' $(VIEWS_DIR)/iqe_ss.lib > $(VIEWS_BAD_DIR)/views/iqe_ss.lib
 	cp $(VIEWS_DIR)/work/func_source.sdc $(VIEWS_BAD_DIR)/flow_variables.sdc
@@ -69,6 +70,11 @@ check-views-fail:
 	grep -m1 '^set_input_delay .*-max' $(VIEWS_DIR)/work/func_ss_referenced.sdc | cat $(VIEWS_DIR)/iqe_func_ss.sdc - \
 	  > $(VIEWS_BAD_DIR)/reference_pin.sdc
 	grep -v '^set_input_delay' $(VIEWS_DIR)/iqe_func_ss.sdc > $(VIEWS_BAD_DIR)/no_input_delays.sdc
+	for stage in 1_synth 2_floorplan 4_cts 5_route 6_final; do ln -s $(abspath $(BUILD)/$(DESIGN))/$$stage $(HANDOFF_BAD_DIR)/stages/$$stage; done
+	grep -v '^worst slack' $(PLACE_DIR)/place.log > $(HANDOFF_BAD_DIR)/stages/3_place/place.log
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  [report["inputs"].__setitem__(path, "0" * 64) for path in report["inputs"] if path.endswith("6_final/iqe.def")]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_FULL)/report.json $(HANDOFF_BAD_DIR)/report_other_layout.json
 	misses=0; passes=0; \
 	$(call expect_failure,views_check SDC of the flow,is not a constraint command,$(VIEWS_BAD_DIR)/flow_variables.log,\
 	  $(call bad_view,sdc,$(VIEWS_BAD_DIR)/flow_variables.sdc,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/flow_variables.log)); \
@@ -84,5 +90,29 @@ check-views-fail:
 	  $(call bad_view,sdc,$(VIEWS_BAD_DIR)/missing.sdc,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/missing.log)); \
 	$(call expect_failure,views_check model with a pin renamed,pins in the LEF only,$(VIEWS_BAD_DIR)/model.log,\
 	  $(call bad_view,model,none,$(VIEWS_BAD_DIR)/views,$(VIEWS_BAD_DIR)/model.log)); \
-	echo "check_views_fail: $$passes passed, $$misses failed"; \
+	$(call expect_failure,margin_table sign-off of another layout,did not read this layout,$(HANDOFF_BAD_DIR)/margin_layout.log,\
+	  python3 flow/scripts/margin_table.py --margins $(MARGINS) --stages $(BUILD)/$(DESIGN) \
+	  --signoff-report $(HANDOFF_BAD_DIR)/report_other_layout.json --run bad --out $(HANDOFF_BAD_DIR)/margins.txt \
+	  > $(HANDOFF_BAD_DIR)/margin_layout.log 2>&1); \
+	$(call expect_failure,margin_table placement log without its slack,reports no setup slack,$(HANDOFF_BAD_DIR)/margin_place.log,\
+	  python3 flow/scripts/margin_table.py --margins $(MARGINS) --stages $(HANDOFF_BAD_DIR)/stages \
+	  --signoff-report $(SIGNOFF_FULL)/report.json --run bad --out $(HANDOFF_BAD_DIR)/margins.txt \
+	  > $(HANDOFF_BAD_DIR)/margin_place.log 2>&1); \
+	echo "check_handoff_fail: $$passes passed, $$misses failed"; \
 	test $$misses -eq 0
+
+# ============================================================================
+# Margin table
+# ============================================================================
+
+# Writes the committed table of each stage's margin beside the difference
+# measured between its slack and sign-off's. The layout and netlist of the
+# build must be the ones that the sign-off report read. Name the run and its
+# commits, for example
+#   make margin-table MARGIN_RUN="estimates, layout of commit b1f3985, whole sign-off run of commit 26cd5b8"
+MARGIN_TABLE ?= flow/margins_measured.txt
+
+margin-table:
+	@test -n "$(MARGIN_RUN)" || { echo "margin_table: give MARGIN_RUN, the run and the commits of its layout and sign-off"; exit 1; }
+	python3 flow/scripts/margin_table.py --margins $(MARGINS) --stages $(BUILD)/$(DESIGN) \
+	  --signoff-report $(SIGNOFF_FULL)/report.json --run "$(MARGIN_RUN)" --out $(MARGIN_TABLE)
