@@ -3,7 +3,7 @@
 # Checks of the hand-off views and the kit for the next blocks
 # ============================================================================
 
-.PHONY: check-views check-handoff-fail margin-table
+.PHONY: check-views check-handoff-fail margin-table kit-handoff
 
 VIEWS_CHECK_DIR := $(CHECK_DIR)/views
 VIEWS_CHECK_SDC ?= $(VIEWS_SDC)
@@ -50,8 +50,8 @@ check-views:
 	exit $$status
 
 # ---------------------------------------------------------------- bad inputs
-# The view check and the margin table are run on faulty copies of the real
-# inputs and must fail each with its own message.
+# The view check, the margin table and the cell lists are run on faulty
+# copies of the real inputs and must fail each with its own message.
 HANDOFF_BAD_DIR := $(CHECK_DIR)/handoff_bad
 VIEWS_BAD_DIR   := $(HANDOFF_BAD_DIR)/views
 
@@ -75,6 +75,7 @@ check-handoff-fail:
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 	  [report["inputs"].__setitem__(path, "0" * 64) for path in report["inputs"] if path.endswith("6_final/iqe.def")]; \
 	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_FULL)/report.json $(HANDOFF_BAD_DIR)/report_other_layout.json
+	echo 'rc_fit: wrote $(HANDOFF_BAD_DIR)/rc_trial.tcl' > $(HANDOFF_BAD_DIR)/rc_fit_other.rpt
 	misses=0; passes=0; \
 	$(call expect_failure,views_check SDC of the flow,is not a constraint command,$(VIEWS_BAD_DIR)/flow_variables.log,\
 	  $(call bad_view,sdc,$(VIEWS_BAD_DIR)/flow_variables.sdc,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/flow_variables.log)); \
@@ -98,6 +99,12 @@ check-handoff-fail:
 	  python3 flow/scripts/margin_table.py --margins $(MARGINS) --stages $(HANDOFF_BAD_DIR)/stages \
 	  --signoff-report $(SIGNOFF_FULL)/report.json --run bad --out $(HANDOFF_BAD_DIR)/margins.txt \
 	  > $(HANDOFF_BAD_DIR)/margin_place.log 2>&1); \
+	$(call expect_failure,cell_lists missing netlist,missing input,$(HANDOFF_BAD_DIR)/cell_lists.log,\
+	  tclsh flow/scripts/cell_lists.tcl $(TECH_TCL) $(HANDOFF_BAD_DIR)/missing.v $(SLVT_MAX_PCT) $(HANDOFF_BAD_DIR)/cells \
+	  > $(HANDOFF_BAD_DIR)/cell_lists.log 2>&1); \
+	$(call expect_failure,kit-handoff RC report of another table,is not the report of,$(HANDOFF_BAD_DIR)/kit.log,\
+	  $(MAKE) --no-print-directory kit-handoff HANDOFF_DIR=$(HANDOFF_BAD_DIR)/handoff \
+	  RC_FIT_REPORT=$(HANDOFF_BAD_DIR)/rc_fit_other.rpt > $(HANDOFF_BAD_DIR)/kit.log 2>&1); \
 	echo "check_handoff_fail: $$passes passed, $$misses failed"; \
 	test $$misses -eq 0
 
@@ -116,3 +123,37 @@ margin-table:
 	@test -n "$(MARGIN_RUN)" || { echo "margin_table: give MARGIN_RUN, the run and the commits of its layout and sign-off"; exit 1; }
 	python3 flow/scripts/margin_table.py --margins $(MARGINS) --stages $(BUILD)/$(DESIGN) \
 	  --signoff-report $(SIGNOFF_FULL)/report.json --run "$(MARGIN_RUN)" --out $(MARGIN_TABLE)
+
+# ============================================================================
+# Kit hand-off
+# ============================================================================
+
+# Gathers what the next blocks on this kit receive: the technology set-up
+# with its generator, the cell lists, the RC table with the report of its
+# fit, and the margin table with its measurement.
+HANDOFF_DIR   ?= $(BUILD)/handoff
+RC_FIT_REPORT ?= $(RC_FIT_DIR)/rc_fit.rpt
+
+kit-handoff:
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/tech $(HANDOFF_DIR)/rc $(HANDOFF_DIR)/margins
+	for file in $(TECH_TCL) $(TECH_DIR)/rc.tcl $(RC_FITTED) $(RC_FIT_REPORT) $(MARGINS) $(MARGIN_TABLE) \
+	            $(FINAL_DIR)/$(DESIGN).v $(FINAL_DEF); do \
+	  test -s $$file || { echo "kit_handoff: missing $$file"; exit 1; }; \
+	done
+	@grep -q 'wrote $(RC_FITTED)$$' $(RC_FIT_REPORT) \
+	  || { echo "kit_handoff: $(RC_FIT_REPORT) does not say that it wrote $(RC_FITTED), so it is not the report of that table"; exit 1; }
+	cp $(TECH_TCL) $(TECH_DIR)/rc.tcl flow/scripts/tech_setup.tcl $(HANDOFF_DIR)/tech/
+	tclsh flow/scripts/cell_lists.tcl $(TECH_TCL) $(FINAL_DIR)/$(DESIGN).v $(SLVT_MAX_PCT) $(HANDOFF_DIR)/cells
+	cp $(RC_FITTED) $(HANDOFF_DIR)/rc/
+	cp $(RC_FIT_REPORT) $(HANDOFF_DIR)/rc/rc_fit.rpt
+	cp $(MARGINS) $(MARGIN_TABLE) $(HANDOFF_DIR)/margins/
+	cp doc/technology.rst $(HANDOFF_DIR)/
+	{ echo "# Kit hand-off of $(DESIGN), written by make kit-handoff"; \
+	  echo "# commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow doc || echo ', with local changes')"; \
+	  echo "# layout $(FINAL_DEF) sha256 $$(sha256sum $(FINAL_DEF) | cut -c1-16)"; \
+	  cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST | sort | xargs sha256sum; } > $(HANDOFF_DIR)/MANIFEST
+	@layout=$$(sha256sum $(FINAL_DEF) | cut -c1-16); \
+	grep -q "sha256 $$layout" $(MARGIN_TABLE) \
+	  || echo "kit_handoff: note: $(MARGIN_TABLE) was measured on another layout than the one in $(FINAL_DEF)"
+	@cd $(HANDOFF_DIR) && find . -type f | sort

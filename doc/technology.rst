@@ -1,0 +1,260 @@
+.. ============================================================================
+.. technology.rst
+.. Technology set-up and kit hand-off for the next blocks
+.. ============================================================================
+
+==================================
+Willowherb-IQE technology hand-off
+==================================
+
+1 Technology set-up
+===================
+
+The block is built on the ASAP7 platform of the installed open flow
+($FLOW_HOME/platforms/asap7). ``make tech`` runs flow/scripts/tech_setup.tcl,
+which generates build/tech from that platform at build time: the Liberty of
+every corner, uncompressed into build/tech/lib, tech.tcl, which every step
+sources, and rc.tcl with the wire values for estimation. No kit file is
+copied into the repository. The generator stops with an error on a missing
+kit file, a routing layer that the technology LEF lacks, a don't-use pattern
+that matches no cell, and a line of the RC table that it does not read.
+
+1.1 Taken from the kit
+----------------------
+
+The set-up takes the kit files listed below, unchanged.
+
+==================== ========================================== ==================================
+Item                 Files                                      Use
+==================== ========================================== ==================================
+Cell Liberty         NLDM groups AO, INVBUF, OA, SEQ and        every step; LVT is read first and
+                     SIMPLE for LVT, RVT and SLVT, at SS, TT    sets the time unit (ps)
+                     and FF (45 files)
+Macro Liberty        fakeram_256x64, fakeram7_64x256,           appended to each corner's list
+                     fakeram7_128x64, fakeram_32x46, typical
+                     view only
+Technology LEF       asap7_tech_1x_201209.lef                   layers, vias and the routing-layer
+                                                                list
+Cell LEF             asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef     placement and routing
+Macro LEF            one for each fakeram above                 placement and routing
+Tracks               openRoad/make_tracks.tcl                   floorplan
+RC values            setRC.tcl                                  estimation while no fitted table
+                                                                exists
+Extraction rules     rcx_patterns.rules                         extraction of the views and of the
+                                                                RC fit, and the layout tool's
+                                                                estimates
+Don't-use list       DONT_USE_CELLS of config.mk                start of the set-up's list
+==================== ========================================== ==================================
+
+1.2 Removed or tightened
+------------------------
+
+The set-up removes or tightens the kit's choices as listed below, each for
+the reason given.
+
+======================== ================== =====================================================
+Rule                     Steps              Reason
+======================== ================== =====================================================
+``*x1p*_ASAP7*``,        all                kept from the platform's list
+``*xp*_ASAP7*`` barred
+``ICG*`` barred          all                the RTL instantiates its own clock gates, which stay;
+                                            no tool may add more
+``DFFHQx4*`` barred      all                it has a Q output and no scan twin, so the scan swap
+                                            after the floorplan could not replace it
+``DFFLQ*``,              all                the design has rising-edge registers only; falling
+``DFFASRHQN*`` barred                       flops would split the scan chains by edge, and the
+                                            set-reset flop has no scan twin
+``DHL*``, ``DLL*``       all                no latches; the chains stay inside one clock, so no
+barred                                      lockup latch is needed
+``SDF*`` barred          synthesis          the scan swap after the floorplan places the scan
+                                            flops
+``DFFHQNx*`` of RVT      synthesis          registers stay on the first Vt, as the clock tree
+and SLVT barred                             does, so that clock-to-output and hold are alike at
+                                            every sink
+Clock tree cells         clock tree         buffers (``BUFx*``) and inverters (``INVx*``,
+                                            ``CKINVDCx*``) of LVT with x4 drive and up
+Tie, tap and fill        all                LVT ``TIEHIx1``, ``TIELOx1``, ``TAPCELL``,
+                                            ``FILLERxp5``, ``FILLER`` and ``DECAPx1`` to
+                                            ``DECAPx10``; the fill step offers each filler in
+                                            every Vt, since a gap takes the implant of the cells
+                                            beside it
+Signal routing           routing            M2 to M7, M1 only inside cells and at pins, under
+                                            the limit's top layer M7
+Clock routing            clock tree         M4 and up
+Grid layers              floorplan          M8 and M9, for the supply grid only
+======================== ================== =====================================================
+
+Two entries are no tightening. The layout steps leave ``SDF*`` out of their
+list, which the platform bars, so that repair can size the scan flops that
+the swap puts in. The fitted RC table (section 3) takes the place of the
+platform's estimate values in rc.tcl. It changes estimation only: the
+extraction rules, which sign-off and the views use, are the kit's own.
+
+2 Cell lists
+============
+
+``make kit-handoff`` writes the set-up's lists into the cells folder of the
+hand-off, one cell or pattern a line, as tabulated below.
+
+==================== ==================================================================
+File                 Contents
+==================== ==================================================================
+dont_use.txt         patterns barred at every layout step (8)
+synth_dont_use.txt   the same with ``SDF*`` and the registers off the first Vt (11)
+cts_buffers.txt      LVT buffers of x4 and up, from ``BUFx4f`` to ``BUFx24`` (10)
+cts_inverters.txt    LVT inverters of x4 and up, ``INVx*`` and ``CKINVDCx*`` (16)
+tie_cells.txt        ``TIEHIx1`` and ``TIELOx1`` of LVT
+tap_cells.txt        ``TAPCELL`` of LVT
+fill_cells.txt       LVT fillers and decaps, offered by the fill step in every Vt
+vt_order.txt         LVT, RVT, SLVT; the first gives registers and clock cells
+use.txt              the cells of each kind that the routed block holds
+==================== ==================================================================
+
+Port and hold buffers are set by the steps, not by the set-up. The clock
+tree step puts a ``BUFx2`` of the first Vt at every input that switches,
+except ``clk``, ``ring_clk`` and ``scan_en``, and sets it do-not-touch. Hold
+repair chooses its buffers among the cells that the don't-use list allows.
+
+2.1 Use on the routed block
+---------------------------
+
+The cells of each kind in the final netlist of run estimates (layout of
+commit b1f3985), as ``make kit-handoff`` counts them, are listed below.
+
+==================== ================================================================
+Kind                 Cells
+==================== ================================================================
+Port buffers         462 ``BUFx2`` LVT
+Hold buffers         3,209 ``BUFx2`` and 1,805 ``BUFx4``, all RVT
+Clock tree           358 LVT buffers from ``BUFx4`` to ``BUFx24``, no inverters
+Registers            6,702 RVT, 70 LVT and 1 SLVT scan flops (``SDFHx1`` to ``SDFHx4``)
+Clock gates          64 ``ICGx1`` RVT, instantiated by the RTL
+Tie cells            3 ``TIEHIx1`` LVT and 30 ``TIELOx1`` RVT
+Taps                 3,547 ``TAPCELL`` LVT
+Fill and decap       53,592 in all three Vt
+==================== ================================================================
+
+2.2 Vt rules
+------------
+
+Synthesis mixes LVT, RVT and SLVT for logic and maps every register to LVT.
+The clock tree, the port buffers, the tie, tap and fill cells of the set-up
+are LVT. SLVT is limited to 35% of the instances (fill and decap excluded),
+which ``make check-counts`` checks at placement, after the clock tree and on
+the final block. The final block holds 13.90% LVT, 85.33% RVT and 0.77% SLVT
+of 38,913 cells (same run).
+
+The register rule holds in synthesis only. The layout steps' list does not
+bar the scan flops of RVT and SLVT, and placement repair moved 6,238 of the
+6,773 registers off LVT. After the clock tree 70 remained on LVT, and
+sign-off was met with the registers so. Synthesis also took its tie-low
+cells from RVT. A next block that wants the register rule at every step
+must add ``SDFH*`` of RVT and SLVT to dont_use.txt.
+
+3 RC table
+==========
+
+``make rc-fit`` fits per-layer resistance and capacitance to OpenRCX
+extraction of the routed block with the kit's rules and writes
+flow/rc_fitted.tcl, whose header names the layout it was fitted on. The
+set-up reads the table in place of the platform's setRC.tcl while it
+exists. The hand-off takes the table and the report of the fit as
+``make rc-fit`` wrote them.
+
+The table of the hand-off was fitted on the layout whose DEF has sha256
+5eb99307cd8688e4 and was taken into the flow in commit 7f27c3c. The
+signed-off layout of run estimates (DEF a40fcbf45470eaea) was built later.
+Its report gives the figures below.
+
+======================================= =====================================
+Figure                                  Value
+======================================= =====================================
+Nets fitted                             6,621 signal and 315 clock nets of
+                                        10 um or more
+Layers fitted                           M2 to M7 and vias V1 to V6; M1 and V7
+                                        keep the platform's values
+Nets a layer                            84 (M2) to 976 (M5)
+Global-route estimate, platform values  median error +4.0%, 90% of nets
+                                        within 26.0%
+Global-route estimate, fitted values    median error -0.0%, 90% of nets
+                                        within 21.8%
+======================================= =====================================
+
+The per-layer values and their change from the platform's are those of
+rc/rc_fit.rpt in the hand-off.
+
+On this block the layout tool's estimates take the kit's extraction rules
+in place of the table, because with the table the post-CTS slack was 48 ps
+pessimistic at the median (see the record of the estimates). The wire
+capacitance correlation of the specification still fails on every layer
+from M2 to M7 (``make check-wirecap``), so the table does not yet meet the
+specification's bar. Both stand as open items in the README.
+
+4 Margin table
+==============
+
+flow/margins.tcl holds the setup margin of each stage above the 35 ps setup
+uncertainty, with its reason. ``make margin-table`` measures each stage's
+worst setup slack in functional mode at SS from its log under build/iqe and
+sign-off's from the whole sign-off run's report, after checking that
+sign-off read the same layout and netlist. It writes
+flow/margins_measured.txt. A positive difference is optimism of the stage,
+which its margin must cover.
+
+The figures of run estimates (layout of commit b1f3985, whole sign-off run
+of commit 26cd5b8, sign-off setup slack +68.36 ps) are listed below, in ps.
+
+=============== ======== ============ ============ ============ =======================================
+Stage           Margin   Stage slack  Difference   Margin left  Reason of the margin
+=============== ======== ============ ============ ============ =======================================
+Synthesis       90       +58.46       -9.90        +99.90       wires by fan-out, ideal clocks, no
+                                                                scan mux or hold buffers yet
+Floorplan       70       not timed    -            -            macros and pins fixed, cell positions
+                                                                still unknown
+Placement       45       +112.98      +44.62       +0.38        Steiner wires on unfitted RC, clock
+                                                                still ideal
+Clock tree      25       +55.61       -12.75       +37.75       propagated clock; estimated against
+                                                                extracted parasitics remains
+Global route    none     +59.93       -8.43        -            after repair
+Final           none     +59.00       -9.36        -            on the block's own extraction
+=============== ======== ============ ============ ============ =======================================
+
+The synthesis slack is its estimate of the layout (-31.54 ps with the
+margin inside the uncertainty), with the margin added back. The floorplan
+step neither times nor repairs, so its margin is applied by no step.
+
+Placement used its whole margin, and a next block should keep it. Synthesis
+and the clock tree came out pessimistic, by 9.90 ps and 12.75 ps. These
+figures come from one block and one run, and a next block can lower those
+two margins only after measuring its own table. Each difference compares
+worst slacks, which may lie on different paths at each stage.
+
+5 Hand-off folder
+=================
+
+``make kit-handoff`` gathers the files below into build/handoff, with a
+MANIFEST of their sha256 sums, the commit and the layout. It fails if a file
+is missing or if the report of the fit does not say that it wrote
+flow/rc_fitted.tcl, and notes a margin table measured on another layout
+than the build's.
+
+============================== ================================================
+File                           Contents
+============================== ================================================
+technology.rst                 this document
+tech/tech.tcl                  the set-up as generated on this machine, with
+                               its absolute paths
+tech/rc.tcl                    the wire values that the set-up gave the steps
+tech/tech_setup.tcl            the generator, to run against a next block's kit
+cells/\*.txt                   the cell lists and their use (section 2)
+rc/rc_fitted.tcl               the fitted RC table
+rc/rc_fit.rpt                  the report of its fit
+margins/margins.tcl            the margin table with its reasons
+margins/margins_measured.txt   the measured differences (section 4)
+MANIFEST                       sha256 sums, commit and layout
+============================== ================================================
+
+``make check-handoff-fail`` runs the margin table on a sign-off report of
+another layout and on a placement log without its slack, the cell lists on
+a missing netlist and the hand-off on a report of another RC table, and each
+must fail with its own message.
