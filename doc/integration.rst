@@ -120,7 +120,7 @@ line that is not a constraint command, on a variable or a reference pin, and
 on any warning or error printed, check_setup included. It also reads each
 timing model with the abstract, whose signal pins must agree, and requires
 that each of the 59 outputs without timing arcs (the fixed AXI fields and
-address bits) is tied in the netlist. ``make check-views-fail`` shows the
+address bits) is tied in the netlist. ``make check-handoff-fail`` shows the
 check failing on seven faulty copies of the views, the flow's own constraints
 among them. The worst slacks read so are listed below.
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # handoff.mk
-# Checks of the hand-off views and the kit for the next blocks
+# Hand-off view checks, margin table and kit hand-off
 # ============================================================================
 
 .PHONY: check-views check-handoff-fail margin-table kit-handoff

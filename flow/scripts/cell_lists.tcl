@@ -1,6 +1,6 @@
 # ============================================================================
 # cell_lists.tcl
-# Cell lists of the set-up and their use on the block
+# Cell lists of the set-up and their use
 # ============================================================================
 #
 # Run by make kit-handoff as:
