@@ -22,7 +22,7 @@ that matches no cell, and a line of the RC table that it does not read.
 1.1 Taken from the kit
 ----------------------
 
-The set-up takes the kit files listed below, unchanged.
+The set-up and the steps take the kit files listed below, unchanged.
 
 ==================== ========================================== ==================================
 Item                 Files                                      Use
@@ -43,7 +43,9 @@ RC values            setRC.tcl                                  estimation while
 Extraction rules     rcx_patterns.rules                         extraction of the views and of the
                                                                 RC fit, and the layout tool's
                                                                 estimates
-Don't-use list       DONT_USE_CELLS of config.mk                start of the set-up's list
+Don't-use list       the entries of DONT_USE_CELLS in           start of the set-up's list, which
+                     config.mk, written into the set-up         ``make kit-handoff`` compares with
+                                                                config.mk (cells/use.txt)
 ==================== ========================================== ==================================
 
 1.2 Removed or tightened
@@ -84,7 +86,7 @@ Clock routing            clock tree         M4 and up
 Grid layers              floorplan          M8 and M9, for the supply grid only
 ======================== ================== =====================================================
 
-Two entries are no tightening. The layout steps leave ``SDF*`` out of their
+Two entries do not tighten. The layout steps leave ``SDF*`` out of their
 list, which the platform bars, so that repair can size the scan flops that
 the swap puts in. The fitted RC table (section 3) takes the place of the
 platform's estimate values in rc.tcl. It changes estimation only: the
