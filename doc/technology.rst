@@ -70,9 +70,9 @@ Rule                     Steps              Reason
 barred                                      lockup latch is needed
 ``SDF*`` barred          synthesis          the scan swap after the floorplan places the scan
                                             flops
-``DFFHQNx*`` of RVT      synthesis          registers stay on the first Vt, as the clock tree
-and SLVT barred                             does, so that clock-to-output and hold are alike at
-                                            every sink
+``DFFHQNx*`` of RVT      synthesis          registers are mapped on the first Vt, as the clock
+and SLVT barred                             tree is; the layout steps may resize them, and
+                                            6,702 of 6,773 registers of run estimates are RVT
 Clock tree cells         clock tree         buffers (``BUFx*``) and inverters (``INVx*``,
                                             ``CKINVDCx*``) of LVT with x4 drive and up
 Tie, tap and fill        all                LVT ``TIEHIx1``, ``TIELOx1``, ``TAPCELL``,
@@ -160,37 +160,47 @@ must add ``SDFH*`` of RVT and SLVT to dont_use.txt.
 extraction of the routed block with the kit's rules and writes
 flow/rc_fitted.tcl, whose header names the layout it was fitted on. The
 set-up reads the table in place of the platform's setRC.tcl while it
-exists. The hand-off takes the table and the report of the fit as
-``make rc-fit`` wrote them.
+exists, and every estimate of the flow comes from it. Each layer has a
+plain capacitance and two factors (``layer_crowding``) that scale it for a
+lone and a crowded wire, which the layout tool's global-route estimate
+applies through the estimate hook in tools/. A tool that has no such split
+can take the plain values, which are the mean over this block. The
+placement wire values are fitted with each net weighted by its length. The
+hand-off takes the table and the report of the fit as ``make rc-fit`` wrote
+them.
 
-The table of the hand-off was fitted on the layout whose DEF has sha256
-5eb99307cd8688e4 and was taken into the flow in commit 7f27c3c. The
-signed-off layout of run estimates (DEF a40fcbf45470eaea) was built later.
-Its report gives the figures below.
+The table of the hand-off was fitted on the layout of run table (commit
+b6bda1b, DEF sha256 9014f1603ac2ba0c). Its report gives the figures below.
 
 ======================================= =====================================
 Figure                                  Value
 ======================================= =====================================
-Nets fitted                             6,621 signal and 315 clock nets of
+Nets fitted                             6,150 signal and 346 clock nets of
                                         10 um or more
 Layers fitted                           M2 to M7 and vias V1 to V6; M1 and V7
                                         keep the platform's values
-Nets a layer                            84 (M2) to 976 (M5)
-Global-route estimate, platform values  median error +4.0%, 90% of nets
-                                        within 26.0%
-Global-route estimate, fitted values    median error -0.0%, 90% of nets
-                                        within 21.8%
+Nets a layer                            94 (M2) to 976 (M5)
+Lone and crowded factors                0.48 to 0.68 and 1.58 to 2.13, with
+                                        28% to 35% of each layer's length
+                                        crowded
+Signal wire, placement estimate         28.8 ohm and 0.159 fF a micron
+Global-route estimate, platform values  median error +5.9%, 90% of nets
+                                        within 39.7%
+Global-route estimate, fitted values    median error +0.0%, 90% of nets
+                                        within 20.5%
 ======================================= =====================================
 
 The per-layer values and their change from the platform's are those of
 rc/rc_fit.rpt in the hand-off.
 
-On this block the layout tool's estimates take the kit's extraction rules
-in place of the table, because with the table the post-CTS slack was 48 ps
-pessimistic at the median (see the record of the estimates). The wire
-capacitance correlation of the specification still fails on every layer
-from M2 to M7 (``make check-wirecap``), so the table does not yet meet the
-specification's bar. Both stand as open items in the README.
+With the table the post-CTS slack of the 2,000 worst endpoints lies within
+60 ps of sign-off for 98.0% of them (run table2, commit 99f334c), which
+meets the specification's bar. The wire capacitance correlation still
+fails on every layer from M2 to M7 (``make check-wirecap``): 66.7% to 84.8%
+of the nets lie within 15% against 90%, because the coupling that detailed
+routing gives a wire is not known from the global routes. A next block
+should expect the same spread. The record of the estimates gives the
+attempts.
 
 4 Margin table
 ==============
