@@ -16,6 +16,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 
 # Layout scripts; flow/layout.mk may add to these lists.
 FLOORPLAN_SCRIPTS := flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl
+GRID_SCRIPTS      := flow/scripts/grid.tcl
 PLACE_SCRIPTS     := flow/scripts/place.tcl flow/scripts/scan_stitch.tcl
 
 include flow/layout.mk
@@ -23,7 +24,7 @@ include flow/route.mk
 include flow/checks.mk
 include tests/tests.mk
 
-.PHONY: all tech synth floorplan place early check-synth check-place ci ci-flow four-state model signoff \
+.PHONY: all tech synth floorplan grid place early check-synth check-place ci ci-flow four-state model signoff \
         clean FORCE
 
 all: place
@@ -40,14 +41,16 @@ STAMP_INPUTS_synth     = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FUNC) $(MARGINS) tool
                          tools/tools.mk flow/settings.mk $(TECH_TCL)
 STAMP_INPUTS_floorplan = $(FLOORPLAN_SCRIPTS) $(SYNTH_NET) $(SYNTH_SDC) $(MARGINS) flow/settings.mk \
                          flow/layout.mk $(TECH_TCL)
-STAMP_INPUTS_place     = $(PLACE_SCRIPTS) $(FLOOR_ODB) $(SYNTH_SDC) $(MARGINS) flow/settings.mk \
+STAMP_INPUTS_grid      = $(GRID_SCRIPTS) $(FLOOR_ODB) flow/settings.mk flow/layout.mk $(TECH_TCL)
+STAMP_INPUTS_place     = $(PLACE_SCRIPTS) $(GRID_ODB) $(SYNTH_SDC) $(MARGINS) flow/settings.mk \
                          flow/layout.mk $(TECH_TCL)
 STAMP_WORDS_floorplan  = $(CORE_ROWS) $(CORE_SITES) $(PLACE_DENSITY)
 STAMP_WORDS_place      = $(PLACE_DENSITY)
 
 $(STAMP_DIR)/synth.sha: $(TECH_TCL)
 $(STAMP_DIR)/floorplan.sha: $(SYNTH_NET)
-$(STAMP_DIR)/place.sha: $(FLOOR_ODB)
+$(STAMP_DIR)/grid.sha: $(FLOOR_ODB)
+$(STAMP_DIR)/place.sha: $(GRID_ODB)
 
 $(STAMP_DIR)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -85,7 +88,7 @@ $(SYNTH_NET): $(STAMP_DIR)/synth.sha
 $(SYNTH_SDC): $(SYNTH_NET)
 
 # ============================================================================
-# Floorplan and placement
+# Floorplan, grid and placement
 # ============================================================================
 
 LAYOUT_ENV = FLOW_TECH=$(TECH_TCL) FLOW_MARGINS=$(MARGINS) FLOW_THREADS=$(THREADS) \
@@ -102,12 +105,23 @@ $(FLOOR_ODB): $(STAMP_DIR)/floorplan.sha
 
 $(FLOOR_DEF): $(FLOOR_ODB)
 
+grid: $(GRID_ODB)
+
+$(GRID_ODB): $(STAMP_DIR)/grid.sha
+	rm -rf $(GRID_DIR)
+	mkdir -p $(GRID_DIR)
+	$(LAYOUT_ENV) FLOW_FLOORPLAN=$(FLOOR_ODB) FLOW_OUT=$(GRID_DIR) \
+	  $(call run_layout,flow/scripts/grid.tcl,$(GRID_DIR)/grid.log)
+	@grep -h "^grid:" $(GRID_DIR)/grid.log
+
+$(GRID_DEF): $(GRID_ODB)
+
 place: $(PLACE_ODB)
 
 $(PLACE_ODB): $(STAMP_DIR)/place.sha
 	rm -rf $(PLACE_DIR)
 	mkdir -p $(PLACE_DIR)
-	$(LAYOUT_ENV) FLOW_FLOORPLAN=$(FLOOR_ODB) FLOW_OUT=$(PLACE_DIR) \
+	$(LAYOUT_ENV) FLOW_GRID=$(GRID_ODB) FLOW_OUT=$(PLACE_DIR) \
 	  $(call run_layout,flow/scripts/place.tcl,$(PLACE_DIR)/place.log)
 
 $(PLACE_DEF): $(PLACE_ODB)

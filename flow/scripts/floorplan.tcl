@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan.tcl
-# Outline, macros, pins, taps, power grid and scan flops
+# Outline, macros, pins, taps and scan flops
 # ============================================================================
 
 set script_dir [file dirname [file normalize [info script]]]
@@ -18,7 +18,6 @@ set core_space        1.152
 set rows_step         8
 set macro_halo        1.08
 set macro_gap         0.48
-set grid_halo         0.2
 set place_density     $::env(FLOW_PLACE_DENSITY)
 set hold_per_pin      5
 set tag_comparators   5
@@ -460,51 +459,15 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # ============================================================================
-# Power grid
+# Supply connections
 # ============================================================================
 
+# The rules are kept in the database, so the scan swap below and every later
+# stage join the supply pins of new cells with global_connect. The grid
+# itself is built in the next stage.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-# ---------------------------------------------------------------- core grid
-# M2 and M8 both run east-west, and pdngen finds no stack from a rail that an
-# M8 strap lies over, so the rails climb straight to the M9 straps and M8 is
-# kept to the macros, where there are no rails. The thin rails carry most of
-# the drop, so the M9 straps are narrow and close. Each stack leaves a pad
-# on every layer from M3 to M7 as wide as its via array. The rules allow at
-# most 0.48 um across an M4 or M5 wire and 0.64 um across M6 and M7, and no
-# M5 width that is an even multiple of its minimum (48 nm steps). Under 0.8
-# um straps the pads were 0.716 um on M7 (M7.W.2 at sign-off), and under
-# 0.6 um straps exactly 0.48 um on M5 (M5.W.3). Four columns of cuts give
-# pads of 0.37 to 0.40 um on every layer. The pitch fell from 5.4 to 4.05 um
-# with the strap width, which kept the metal share (15%).
-define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width 0.6 -pitch 4.05 -offset 1.0
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
-
-# ---------------------------------------------------------------- macro grids
-# The fakeram supply pins run along the macro's width on M4. M5 straps cross
-# them, and M8 straps over each macro join the M5 straps to the M9 straps.
-# The M5 to M8 stacks leave M6 pads as tall as the M8 strap is wide, so the
-# M8 straps are 0.6 um wide (1.0 um gave 0.966 um M6 pads, M6.W.2).
-# The grid halo stays under half the gap between macros, or neighbouring
-# grids trim each other's end straps.
-define_pdn_grid -name sram -macro -cells {fakeram.*} -orient {R0 MY} -voltage_domains CORE -halo $grid_halo
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 2.16 -offset 0.54
-add_pdn_stripe -grid sram -layer M8 -width 0.6 -pitch 5.4 -offset 0.5
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114
-add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
-
-pdngen -failed_via_report $out_dir/failed_vias.rpt
-foreach net {VDD VSS} {
-  check_power_grid -net $net -floorplanning
-}
 
 # ============================================================================
 # Scan flops

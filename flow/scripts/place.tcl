@@ -4,7 +4,7 @@
 # ============================================================================
 
 set script_dir [file dirname [file normalize [info script]]]
-set floor_db   $::env(FLOW_FLOORPLAN)
+set grid_db    $::env(FLOW_GRID)
 set sdc_files  $::env(FLOW_SDC)
 set out_dir    $::env(FLOW_OUT)
 set density    $::env(FLOW_PLACE_DENSITY)
@@ -24,7 +24,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib $lib_files_ss {
   read_liberty $lib
 }
-read_db $floor_db
+read_db $grid_db
 foreach sdc $sdc_files {
   read_sdc $sdc
 }
