@@ -1,6 +1,6 @@
 # ============================================================================
 # route.mk
-# Clock tree, routing, finishing, GDS and view rules
+# Clock tree, routing, ECO, finishing, GDS and view rules
 # ============================================================================
 
 KLAYOUT   ?= klayout
@@ -9,6 +9,8 @@ CTS_DIR   := $(BUILD)/$(DESIGN)/4_cts
 CTS_ODB   := $(CTS_DIR)/$(DESIGN).odb
 ROUTE_DIR := $(BUILD)/$(DESIGN)/5_route
 ROUTE_ODB := $(ROUTE_DIR)/$(DESIGN).odb
+ECO_DIR   := $(BUILD)/$(DESIGN)/5_eco
+ECO_ODB   := $(ECO_DIR)/$(DESIGN).odb
 FINAL_DIR := $(BUILD)/$(DESIGN)/6_final
 FINAL_ODB := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
@@ -21,21 +23,24 @@ VIEWS_LIB := $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_tt.lib $(VIEWS
 ROUTE_ENV  = FLOW_TECH=$(TECH_TCL) FLOW_MARGINS=$(MARGINS) FLOW_THREADS=$(THREADS) \
              FLOW_SDC=$(SYNTH_SDC) FLOW_SDC_SHIFT=$(SDC_SHIFT)
 
-.PHONY: cts route finish gds views routed-picture
+.PHONY: cts route eco finish gds views routed-picture
 
 # ---------------------------------------------------------------- content stamps
 STAMP_INPUTS_cts    = flow/scripts/cts.tcl $(PLACE_ODB) $(SYNTH_SDC) $(SDC_SHIFT) $(MARGINS) \
                       flow/settings.mk flow/route.mk $(TECH_TCL)
 STAMP_INPUTS_route  = flow/scripts/route.tcl $(CTS_ODB) $(SYNTH_SDC) $(SDC_SHIFT) $(MARGINS) \
                       flow/settings.mk flow/route.mk $(TECH_TCL)
-STAMP_INPUTS_finish = flow/scripts/finish.tcl $(ROUTE_ODB) $(SYNTH_SDC) $(SDC_SHIFT) \
+STAMP_INPUTS_eco    = flow/scripts/eco.tcl $(ROUTE_ODB) $(SYNTH_SDC) $(SDC_SHIFT) \
+                      flow/route.mk $(TECH_TCL)
+STAMP_INPUTS_finish = flow/scripts/finish.tcl $(ECO_ODB) $(SYNTH_SDC) $(SDC_SHIFT) \
                       flow/route.mk $(TECH_TCL)
 STAMP_INPUTS_gds    = flow/scripts/gds.py $(FINAL_DEF) flow/route.mk $(TECH_TCL)
 STAMP_INPUTS_views  = flow/scripts/views.tcl $(FINAL_ODB) $(SYNTH_SDC) flow/route.mk $(TECH_TCL)
 
 $(STAMP_DIR)/cts.sha:    $(PLACE_ODB)
 $(STAMP_DIR)/route.sha:  $(CTS_ODB)
-$(STAMP_DIR)/finish.sha: $(ROUTE_ODB)
+$(STAMP_DIR)/eco.sha:    $(ROUTE_ODB)
+$(STAMP_DIR)/finish.sha: $(ECO_ODB)
 $(STAMP_DIR)/gds.sha:    $(FINAL_DEF)
 $(STAMP_DIR)/views.sha:  $(FINAL_ODB)
 
@@ -66,6 +71,21 @@ $(ROUTE_ODB): $(STAMP_DIR)/route.sha
 	@grep -h "^route:\|^repaired:" $(ROUTE_DIR)/route.log
 
 # ============================================================================
+# ECO
+# ============================================================================
+
+# Repair on the routed block's own extraction, with incremental routing of
+# the nets it touches. A block with no violations is passed on unchanged.
+eco: $(ECO_ODB)
+
+$(ECO_ODB): $(STAMP_DIR)/eco.sha
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	$(ROUTE_ENV) FLOW_ROUTED=$(ROUTE_ODB) FLOW_OUT=$(ECO_DIR) \
+	  $(call run_layout,flow/scripts/eco.tcl,$(ECO_DIR)/eco.log)
+	@grep -h "^before:\|^after:\|^eco:" $(ECO_DIR)/eco.log
+
+# ============================================================================
 # Finishing
 # ============================================================================
 
@@ -74,7 +94,7 @@ finish: $(FINAL_ODB)
 $(FINAL_ODB): $(STAMP_DIR)/finish.sha
 	rm -rf $(FINAL_DIR)
 	mkdir -p $(FINAL_DIR)
-	$(ROUTE_ENV) FLOW_ROUTED=$(ROUTE_ODB) FLOW_OUT=$(FINAL_DIR) \
+	$(ROUTE_ENV) FLOW_ROUTED=$(ECO_ODB) FLOW_OUT=$(FINAL_DIR) \
 	  $(call run_layout,flow/scripts/finish.tcl,$(FINAL_DIR)/finish.log)
 	@grep -h "^finish:\|^final:" $(FINAL_DIR)/finish.log
 
