@@ -11,6 +11,7 @@ ROUTE_DIR := $(BUILD)/$(DESIGN)/5_route
 ROUTE_ODB := $(ROUTE_DIR)/$(DESIGN).odb
 ECO_DIR   := $(BUILD)/$(DESIGN)/5_eco
 ECO_ODB   := $(ECO_DIR)/$(DESIGN).odb
+ECO_DEF   := $(ECO_DIR)/$(DESIGN).def
 FINAL_DIR := $(BUILD)/$(DESIGN)/6_final
 FINAL_ODB := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
@@ -30,8 +31,8 @@ STAMP_INPUTS_cts    = flow/scripts/cts.tcl $(PLACE_ODB) $(SYNTH_SDC) $(SDC_SHIFT
                       flow/settings.mk flow/route.mk $(TECH_TCL)
 STAMP_INPUTS_route  = flow/scripts/route.tcl $(CTS_ODB) $(SYNTH_SDC) $(SDC_SHIFT) $(MARGINS) \
                       flow/settings.mk flow/route.mk $(TECH_TCL)
-STAMP_INPUTS_eco    = flow/scripts/eco.tcl $(ROUTE_ODB) $(SYNTH_SDC) $(SDC_SHIFT) \
-                      flow/route.mk $(TECH_TCL)
+STAMP_INPUTS_eco    = flow/scripts/eco.tcl flow/scripts/def_changes.py $(ROUTE_ODB) $(SYNTH_SDC) \
+                      $(SDC_SHIFT) flow/route.mk $(TECH_TCL)
 STAMP_INPUTS_finish = flow/scripts/finish.tcl $(ECO_ODB) $(SYNTH_SDC) $(SDC_SHIFT) \
                       flow/route.mk $(TECH_TCL)
 STAMP_INPUTS_gds    = flow/scripts/gds.py $(FINAL_DEF) flow/route.mk $(TECH_TCL)
@@ -76,6 +77,7 @@ $(ROUTE_ODB): $(STAMP_DIR)/route.sha
 
 # Repair on the routed block's own extraction, with incremental routing of
 # the nets it touches. A block with no violations is passed on unchanged.
+# The DEF comparison also counts the wires that the router moved aside.
 eco: $(ECO_ODB)
 
 $(ECO_ODB): $(STAMP_DIR)/eco.sha
@@ -84,6 +86,10 @@ $(ECO_ODB): $(STAMP_DIR)/eco.sha
 	$(ROUTE_ENV) FLOW_ROUTED=$(ROUTE_ODB) FLOW_OUT=$(ECO_DIR) \
 	  $(call run_layout,flow/scripts/eco.tcl,$(ECO_DIR)/eco.log)
 	@grep -h "^before:\|^after:\|^eco:" $(ECO_DIR)/eco.log
+	python3 flow/scripts/def_changes.py --before $(ROUTE_DIR)/$(DESIGN).def --after $(ECO_DEF) \
+	  --report $(ECO_DIR)/def_changes.rpt
+
+$(ECO_DEF): $(ECO_ODB)
 
 # ============================================================================
 # Finishing
