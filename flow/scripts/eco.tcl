@@ -92,6 +92,17 @@ proc report_summary {stage summary} {
     $stage $setup_ends $hold_ends $slews $caps $fanouts]
 }
 
+# Worst setup and hold path of each scene
+proc report_paths {stage} {
+  set file $::out_dir/paths_$stage.rpt
+  close [open $file w]
+  foreach name $::scenes {
+    foreach delay {max min} {
+      report_checks -path_delay $delay -scenes $name -fields {slew capacitance fanout} >> $file
+    }
+  }
+}
+
 proc violations {summary} {
   set found 0
   foreach name $::scenes {
@@ -115,6 +126,7 @@ proc violations {summary} {
 time_extracted before
 set before [timing_summary]
 report_summary before $before
+report_paths before
 
 # The routed checkpoint is copied unchanged when nothing fails, so that the
 # finishing stage reads exactly the routed database.
@@ -278,6 +290,7 @@ write_def $out_dir/iqe.def
 time_extracted after
 set after [timing_summary]
 report_summary after $after
+report_paths after
 
 # ---------------------------------------------------------------- change report
 set out [open $out_dir/eco.rpt w]
