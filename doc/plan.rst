@@ -342,7 +342,29 @@ and 0.5 mW for the 32x46).
 
 The flow is one Tcl script a stage, each reading the previous checkpoint and
 writing its own, driven by make, with the stages rerun when the content of
-their inputs changes. The technology set-up is generated at build time from
+their inputs changes. The stages and their checkpoints under ``build/iqe``
+are listed below.
+
+=========== ============ ====================================================
+Checkpoint  Stage        Work
+=========== ============ ====================================================
+1_synth     synthesis    ASAP7 netlist
+2_floorplan floorplan    outline, macros, pins, taps, scan flops
+2_grid      supply grid  core and macro grids (section 8)
+3_place     placement    placement, scan stitching, repair
+4_cts       clock tree   clock trees and repair after them
+5_route     routing      global route, repair, detailed route
+5_eco       ECO          repair on the routed block's own extraction
+6_final     finishing    fill, final checks, extracted timing
+7_gds       GDS          merge with the cell layouts
+=========== ============ ====================================================
+
+The ECO stage passes the routed checkpoint on unchanged when the block meets
+setup, hold and the slew, capacitance and fanout limits on its own
+extraction at SS and FF in both modes. Otherwise it repairs what fails and
+routes the touched nets again incrementally.
+
+The technology set-up is generated at build time from
 the installed kit and only removes or tightens. Each stage from synthesis
 through the clock tree carries a setup margin above the sign-off uncertainty
 of 35 ps, given with its reason in the margin table (90 ps in synthesis, 70 ps
