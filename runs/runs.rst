@@ -26,6 +26,7 @@ first-pass                   (6)       final       +130.2   0        -22.2  306 
 grid-stacks                  5a343c1   final       +132.6   0        -18.7  63 (5)     0      13,402     93,995 (8)
 outline                      c57b1a0   final       +74.9    0        +10.9  105 (5)    0      .          94,053 (9)
 estimates                    b1f3985   final       +59.0    0        +12.2  113 (5)    0      13,360     92,517 (9)
+eco-weak (10)                d844a24   final       +80.1    0        +3.7   92 (5)     0      13,210     91,370
 ============================ ========= =========== ======== ======== ====== ========== ===== ========== =========
 
 Notes to the table:
@@ -48,6 +49,10 @@ Notes to the table:
 9. Final-stage timing read from the SPEF of the block's own extraction
    (earlier final figures had no wires). Fill cells included. The whole
    sign-off run passed on both (see the record of the estimates).
+10. Clock tree and routing with a hold margin of -20 ps in place of 15 ps,
+    then the ECO stage, which cleared 465 hold misses. Fill cells included
+    (54,086 of them). The layout was not taken through a whole sign-off run
+    (see the record of the ECO stage).
 
 Area is the standard-cell and macro area reported by the stage, macros
 (7,964 um2) included. Hold, routing overflow and DRC are not measured before
