@@ -129,10 +129,20 @@ report_summary before $before
 report_paths before
 
 # The routed checkpoint is copied unchanged when nothing fails, so that the
-# finishing stage reads exactly the routed database.
+# finishing stage reads exactly the routed database. file copy would keep
+# the routed files' dates, older than this stage's stamp, and make would then
+# run the stage again on every call.
+proc copy_file {source target} {
+  set in  [open $source rb]
+  set out [open $target wb]
+  fcopy $in $out
+  close $in
+  close $out
+}
+
 if {![violations $before]} {
-  file copy -force $routed_db $out_dir/iqe.odb
-  file copy -force [file rootname $routed_db].def $out_dir/iqe.def
+  copy_file $routed_db $out_dir/iqe.odb
+  copy_file [file rootname $routed_db].def $out_dir/iqe.def
   puts "eco: no violations on extraction, routed database kept unchanged"
   exit 0
 }
