@@ -12,12 +12,13 @@ ECO stage on a block with hold misses
 
 The routed block of the normal flow meets every check of the ECO stage, so
 the stage copies it unchanged. To see the stage repair something, run
-eco-weak (commit d844a24) routed the placement of the normal flow (3_place,
+eco-weak (commit 02109c2) routed the placement of the normal flow (3_place,
 DEF sha256 484dabfc, the same as at commit a38dbdc) with the hold margin of
 the clock tree and routing stages lowered from 15 ps to -20 ps. Hold repair
 then leaves misses of up to 20 ps on its own estimates. Nothing else was
 changed. The stages ran by hand in ``build/weak``, with the environment
-that make gives them::
+and the layout tool's command line that make gives them (``LAYOUT_TOOL`` is
+set as in ``tools/tools.mk``)::
 
     W=build/weak
     sed 's/^set hold_margin      15$/set hold_margin      -20/' flow/scripts/cts.tcl   > $W/cts_weak.tcl
@@ -25,7 +26,7 @@ that make gives them::
     ENV="FLOW_TECH=build/tech/tech.tcl FLOW_MARGINS=flow/margins.tcl FLOW_THREADS=4 \
          FLOW_SDC=build/iqe/1_synth/iqe.sdc FLOW_SDC_SHIFT=constraints/iqe_shift.sdc \
          FLOW_ESTIMATE_HOOK=tools/estimates.tcl"
-    LP="laypnr -threads 4 -no_init -no_splash -exit"
+    LP="$LAYOUT_TOOL -threads 4 -no_init -no_splash -exit"
     env $ENV FLOW_PLACED=build/iqe/3_place/iqe.odb FLOW_OUT=$W/4_cts   $LP $W/cts_weak.tcl
     env $ENV FLOW_CTS=$W/4_cts/iqe.odb            FLOW_OUT=$W/5_route $LP $W/route_weak.tcl
     env $ENV FLOW_ROUTED=$W/5_route/iqe.odb       FLOW_OUT=$W/5_eco   $LP flow/scripts/eco.tcl
@@ -87,8 +88,8 @@ Hold TNS fell from -1,864.98 ps (func FF) and -2,008.46 ps (shift FF) to 0.
 The sign-off command (1.6d, ``--only slack,electrical``) judged both final
 DEFs of run eco-weak, finished without the ECO stage (sha256 077789aa) and
 with it (sha256 d04a331b), in a scratch work tree at commit dd091e6, whose
-ECO script differs from d844a24 only by the path reports. Its slack is given
-below in ps.
+ECO script differs from that of 02109c2 only by the path reports. Its slack
+is given below in ps.
 
 ============ ============= ============= ============ ============
 Corner       Setup before  Setup after   Hold before  Hold after
@@ -140,7 +141,7 @@ routed back exactly as before.
 
 * Only hold misses were met. The setup, slew, capacitance and fanout
   repairs of the stage ran and found nothing to do. Run weak2 (commit
-  d844a24), which also took ``repair_design`` out of the clock tree and
+  02109c2), which also took ``repair_design`` out of the clock tree and
   routing stages, left no slew, capacitance or fanout violation either.
 * The stage times SS and FF only. Sign-off's TT corner failed hold before
   the stage and passed after it, only because FF binds harder here.

@@ -26,7 +26,7 @@ first-pass                   (6)       final       +130.2   0        -22.2  306 
 grid-stacks                  5a343c1   final       +132.6   0        -18.7  63 (5)     0      13,402     93,995 (8)
 outline                      c57b1a0   final       +74.9    0        +10.9  105 (5)    0      .          94,053 (9)
 estimates                    b1f3985   final       +59.0    0        +12.2  113 (5)    0      13,360     92,517 (9)
-eco-weak (10)                d844a24   final       +80.1    0        +3.7   92 (5)     0      13,210     91,370
+eco-weak (10)                02109c2   final       +80.1    0        +3.7   92 (5)     0      13,210     91,370
 ============================ ========= =========== ======== ======== ====== ========== ===== ========== =========
 
 Notes to the table:
