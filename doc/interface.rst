@@ -1,6 +1,6 @@
-=====================================
+======================================
 Willowherb-IQE interface specification
-=====================================
+======================================
 
 1 Overview
 ==========
@@ -54,42 +54,42 @@ The AXI4 master reads command lines and writes completion words. It follows
 the AXI4 protocol. The signals are listed below. Constant fields carry the
 value given.
 
-========================= ===== ====== =================================================
-Port                      Dir   Width  Value or use
-========================= ===== ====== =================================================
-axi_arvalid, axi_arready  out,in 1     read address handshake
-axi_arid                  out   4      queue number
-axi_araddr                out   48     64-byte aligned line address
-axi_arlen                 out   8      1 (two beats)
-axi_arsize                out   3      5 (32 bytes a beat)
-axi_arburst               out   2      1 (INCR)
-axi_arlock                out   1      0
-axi_arcache               out   4      4'b0011
-axi_arprot                out   3      3'b010
-axi_arqos                 out   4      0
-axi_rvalid, axi_rready    in,out 1     read data handshake
-axi_rid                   in    4      queue number of the beat
-axi_rdata                 in    256    two commands a beat
-axi_rresp                 in    2      OKAY (0) or an error
-axi_rlast                 in    1      set on the second beat
-axi_awvalid, axi_awready  out,in 1     write address handshake
-axi_awid                  out   4      queue number
-axi_awaddr                out   48     completion address, 4-byte aligned
-axi_awlen                 out   8      0 (one beat)
-axi_awsize                out   3      2 (4 bytes)
-axi_awburst               out   2      1 (INCR)
-axi_awlock                out   1      0
-axi_awcache               out   4      4'b0011
-axi_awprot                out   3      3'b010
-axi_awqos                 out   4      0
-axi_wvalid, axi_wready    out,in 1     write data handshake
-axi_wdata                 out   256    the sync's 32-bit data in every 32-bit lane
-axi_wstrb                 out   32     four bytes at awaddr[4:2]
-axi_wlast                 out   1      1
-axi_bvalid, axi_bready    in,out 1     write response handshake
-axi_bid                   in    4      queue number
-axi_bresp                 in    2      OKAY (0) or an error
-========================= ===== ====== =================================================
+========================= ====== ====== =================================================
+Port                      Dir    Width  Value or use
+========================= ====== ====== =================================================
+axi_arvalid, axi_arready  out,in 1      read address handshake
+axi_arid                  out    4      queue number
+axi_araddr                out    48     64-byte aligned line address
+axi_arlen                 out    8      1 (two beats)
+axi_arsize                out    3      5 (32 bytes a beat)
+axi_arburst               out    2      1 (INCR)
+axi_arlock                out    1      0
+axi_arcache               out    4      4'b0011
+axi_arprot                out    3      3'b010
+axi_arqos                 out    4      0
+axi_rvalid, axi_rready    in,out 1      read data handshake
+axi_rid                   in     4      queue number of the beat
+axi_rdata                 in     256    two commands a beat
+axi_rresp                 in     2      OKAY (0) or an error
+axi_rlast                 in     1      set on the second beat
+axi_awvalid, axi_awready  out,in 1      write address handshake
+axi_awid                  out    4      queue number
+axi_awaddr                out    48     completion address, 4-byte aligned
+axi_awlen                 out    8      0 (one beat)
+axi_awsize                out    3      2 (4 bytes)
+axi_awburst               out    2      1 (INCR)
+axi_awlock                out    1      0
+axi_awcache               out    4      4'b0011
+axi_awprot                out    3      3'b010
+axi_awqos                 out    4      0
+axi_wvalid, axi_wready    out,in 1      write data handshake
+axi_wdata                 out    256    the sync's 32-bit data in every 32-bit lane
+axi_wstrb                 out    32     four bytes at awaddr[4:2]
+axi_wlast                 out    1      1
+axi_bvalid, axi_bready    in,out 1      write response handshake
+axi_bid                   in     4      queue number
+axi_bresp                 in     2      OKAY (0) or an error
+========================= ====== ====== =================================================
 
 At most one read is outstanding for each queue, so read IDs are never reused
 before their data returns. Beats of different IDs may be interleaved by the
@@ -103,30 +103,30 @@ handshake. ``axi_bready`` is high while the write waits for its response.
 The lookup port serves the translation pipeline. Requests and fills use
 valid and ready. The response has no ready. Its signals are listed below.
 
-========================= ===== ====== =================================================
-Port                      Dir   Width  Function
-========================= ===== ====== =================================================
-xlt_req_valid             in    1      lookup request
-xlt_req_ready             out   1      lookup accepted
-xlt_req_vmid              in    16     VMID
-xlt_req_asid              in    16     ASID
-xlt_req_vpn               in    36     virtual page number VA[47:12]
-xlt_rsp_valid             out   1      response, exactly four cycles after the request
-xlt_rsp_tc_hit            out   1      translation cache hit
-xlt_rsp_tc_way            out   3      way of the translation cache hit
-xlt_rsp_wc_hit            out   1      walk cache hit
-xlt_rsp_wc_way            out   2      way of the walk cache hit
-xlt_rsp_gen               out   16     invalidation generation of the lookup
-xlt_fill_valid            in    1      tag fill
-xlt_fill_ready            out   1      fill accepted
-xlt_fill_target           in    1      0 translation cache, 1 walk cache
-xlt_fill_set              in    8      set (walk cache: bits 5:0)
-xlt_fill_way              in    3      way (walk cache: bits 1:0)
-xlt_fill_vmid             in    16     VMID of the new entry
-xlt_fill_asid             in    16     ASID of the new entry
-xlt_fill_vpn              in    36     VA[47:12] of the new entry
-xlt_fill_gen              in    16     generation returned by the lookup that missed
-========================= ===== ====== =================================================
+========================= ====== ====== =================================================
+Port                      Dir    Width  Function
+========================= ====== ====== =================================================
+xlt_req_valid             in     1      lookup request
+xlt_req_ready             out    1      lookup accepted
+xlt_req_vmid              in     16     VMID
+xlt_req_asid              in     16     ASID
+xlt_req_vpn               in     36     virtual page number VA[47:12]
+xlt_rsp_valid             out    1      response, exactly four cycles after the request
+xlt_rsp_tc_hit            out    1      translation cache hit
+xlt_rsp_tc_way            out    3      way of the translation cache hit
+xlt_rsp_wc_hit            out    1      walk cache hit
+xlt_rsp_wc_way            out    2      way of the walk cache hit
+xlt_rsp_gen               out    16     invalidation generation of the lookup
+xlt_fill_valid            in     1      tag fill
+xlt_fill_ready            out    1      fill accepted
+xlt_fill_target           in     1      0 translation cache, 1 walk cache
+xlt_fill_set              in     8      set (walk cache: bits 5:0)
+xlt_fill_way              in     3      way (walk cache: bits 1:0)
+xlt_fill_vmid             in     16     VMID of the new entry
+xlt_fill_asid             in     16     ASID of the new entry
+xlt_fill_vpn              in     36     VA[47:12] of the new entry
+xlt_fill_gen              in     16     generation returned by the lookup that missed
+========================= ====== ====== =================================================
 
 When a request is accepted in cycle c, ``xlt_rsp_valid`` is high in cycle
 c+4 with its answer, and in no other cycle for that request. Responses come
@@ -140,15 +140,15 @@ are ignored for the walk cache.
 
 The configuration ring ports are on ``ring_clk``. They are listed below.
 
-========================= ===== ====== =================================================
-Port                      Dir   Width  Function
-========================= ===== ====== =================================================
-ring_node_id              in    4      this node's number, a static strap
-ring_in_valid             in    1      a flit is present on ring_in_data
-ring_in_data              in    16     incoming flit
-ring_out_valid            out   1      a flit is present on ring_out_data
-ring_out_data             out   16     outgoing flit
-========================= ===== ====== =================================================
+========================= ====== ====== =================================================
+Port                      Dir    Width  Function
+========================= ====== ====== =================================================
+ring_node_id              in     4      this node's number, a static strap
+ring_in_valid             in     1      a flit is present on ring_in_data
+ring_in_data              in     16     incoming flit
+ring_out_valid            out    1      a flit is present on ring_out_data
+ring_out_data             out    16     outgoing flit
+========================= ====== ====== =================================================
 
 2.5 Integration requirements
 ----------------------------

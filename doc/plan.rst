@@ -267,17 +267,17 @@ Core      184.680      123.120      22,737.8
 The floorplan follows the data flow from west to east. Its regions are
 listed below.
 
-================== ================================================= ============================
-Region             Contents                                          Place
-================== ================================================= ============================
-Ring               ring node, crossing FIFOs, registers              west edge, middle
-Queue context      32x46 SRAM                                        north-west corner
-Fetch and prefetch AXI read logic, two 128x64 SRAMs facing each other north edge, west half
-Command path       decoder, heads, crossbar, completion              centre
-Match array        eight tag SRAMs, walk cache, compare slices       east, rows along north and
-                                                                     south edges
-Lookup port        request, fill and response registers, arbiter     east edge, between the rows
-================== ================================================= ============================
+================== =================================================== ============================
+Region             Contents                                            Place
+================== =================================================== ============================
+Ring               ring node, crossing FIFOs, registers                west edge, middle
+Queue context      32x46 SRAM                                          north-west corner
+Fetch and prefetch AXI read logic, two 128x64 SRAMs facing each other   north edge, west half
+Command path       decoder, heads, crossbar, completion                centre
+Match array        eight tag SRAMs, walk cache, compare slices         east, rows along north and
+                                                                       south edges
+Lookup port        request, fill and response registers, arbiter       east edge, between the rows
+================== =================================================== ============================
 
 The macro positions are given below (lower-left and upper-right corners in
 um). The eight tag macros form two rows of four, flush with the north and
@@ -342,7 +342,29 @@ and 0.5 mW for the 32x46).
 
 The flow is one Tcl script a stage, each reading the previous checkpoint and
 writing its own, driven by make, with the stages rerun when the content of
-their inputs changes. The technology set-up is generated at build time from
+their inputs changes. The stages and their checkpoints under ``build/iqe``
+are listed below.
+
+=========== ============ ====================================================
+Checkpoint  Stage        Work
+=========== ============ ====================================================
+1_synth     synthesis    ASAP7 netlist
+2_floorplan floorplan    outline, macros, pins, taps, scan flops
+2_grid      supply grid  core and macro grids (section 8)
+3_place     placement    placement, scan stitching, repair
+4_cts       clock tree   clock trees and repair after them
+5_route     routing      global route, repair, detailed route
+5_eco       ECO          repair on the routed block's own extraction
+6_final     finishing    fill, final checks, extracted timing
+7_gds       GDS          merge with the cell layouts
+=========== ============ ====================================================
+
+The ECO stage passes the routed checkpoint on unchanged when the block meets
+setup, hold and the slew, capacitance and fanout limits on its own
+extraction at SS and FF in both modes. Otherwise it repairs what fails and
+routes the touched nets again incrementally.
+
+The technology set-up is generated at build time from
 the installed kit and only removes or tightens. Each stage from synthesis
 through the clock tree carries a setup margin above the sign-off uncertainty
 of 35 ps, given with its reason in the margin table (90 ps in synthesis, 70 ps

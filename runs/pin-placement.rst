@@ -3,9 +3,9 @@
 .. Record of the clock and reset pin placement
 .. ============================================================================
 
-===============================
+================================
 Clock and reset pins at the band
-===============================
+================================
 
 The first placement of the complete RTL had clk and rst_n among the scan pins
 at the south-west corner. Its worst paths ran from rst_n, which fans out to

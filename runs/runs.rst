@@ -12,23 +12,24 @@ it ran on. Slacks are at the SS corner with 5% derates and 35 ps setup
 uncertainty, with ideal clocks before the clock tree. A dash means that the
 stage was not reached, so the figure was not measured.
 
-============================ ========= =========== ======== ======== ====== ========== ===== ========== =========
-Run                          Commit    Stage       WNS (ps) TNS (ps) Hold   Overflow   DRC   Area (um2) Instances
-============================ ========= =========== ======== ======== ====== ========== ===== ========== =========
-synth-slots4                 275d7a6   synthesis   -33 (1)  .        .      .          .     11,543     25,327
-place-slots4-west-clock (2)  .         placement   -55.4    -162.8   .      0.10 (3)   .     .          .
-place-slots4-south-clock (2) .         placement   +30.4    0        .      0.10 (3)   .     .          .
-place-slots4                 275d7a6   placement   +78.3    0        .      0.10 (3)   .     12,421     29,841
-synth-slots6                 (4)       synthesis   -32 (1)  .        .      .          .     11,941     28,246
-place-slots6                 (4)       placement   +146.8   0        .      0.10 (3)   .     12,864     33,071
-first-pass-turned            2e37ea5   route       +45.9    0        +34.5  306 (5)    13,078 13,449   .
-first-pass                   (6)       final       +130.2   0        -22.2  306 (5)    0      .          93,441 (7)
-grid-stacks                  5a343c1   final       +132.6   0        -18.7  63 (5)     0      13,402     93,995 (8)
-outline                      c57b1a0   final       +74.9    0        +10.9  105 (5)    0      .          94,053 (9)
-estimates                    b1f3985   final       +59.0    0        +12.2  113 (5)    0      13,360     92,517 (9)
-table                        b6bda1b   final       +46.7    0        +9.7   86 (5)     0      .          .
-table2                       99f334c   final       +73.8    0        +11.2  97 (5)     0      13,381     93,188 (10)
-============================ ========= =========== ======== ======== ====== ========== ===== ========== =========
+============================ ======= ========= ======== ======== ===== ======== ====== ========== ===========
+Run                          Commit  Stage     WNS (ps) TNS (ps) Hold  Overflow DRC    Area (um2) Instances
+============================ ======= ========= ======== ======== ===== ======== ====== ========== ===========
+synth-slots4                 275d7a6 synthesis -33 (1)  .        .     .        .      11,543     25,327
+place-slots4-west-clock (2)  .       placement -55.4    -162.8   .     0.10 (3) .      .          .
+place-slots4-south-clock (2) .       placement +30.4    0        .     0.10 (3) .      .          .
+place-slots4                 275d7a6 placement +78.3    0        .     0.10 (3) .      12,421     29,841
+synth-slots6                 (4)     synthesis -32 (1)  .        .     .        .      11,941     28,246
+place-slots6                 (4)     placement +146.8   0        .     0.10 (3) .      12,864     33,071
+first-pass-turned            2e37ea5 route     +45.9    0        +34.5 306 (5)  13,078 13,449     .
+first-pass                   (6)     final     +130.2   0        -22.2 306 (5)  0      .          93,441 (7)
+grid-stacks                  5a343c1 final     +132.6   0        -18.7 63 (5)   0      13,402     93,995 (8)
+outline                      c57b1a0 final     +74.9    0        +10.9 105 (5)  0      .          94,053 (9)
+estimates                    b1f3985 final     +59.0    0        +12.2 113 (5)  0      13,360     92,517 (9)
+eco-weak (11)                02109c2 final     +80.1    0        +3.7  92 (5)   0      13,210     91,370
+table                        b6bda1b final     +46.7    0        +9.7  86 (5)   0      .          .
+table2                       99f334c final     +73.8    0        +11.2 97 (5)   0      13,381     93,188 (10)
+============================ ======= ========= ======== ======== ===== ======== ====== ========== ===========
 
 Notes to the table:
 
@@ -53,7 +54,12 @@ Notes to the table:
 10. Estimates from the fitted RC table alone, with lone and crowded
     capacitance per layer (see the record of the estimates). Fill cells
     included. Sign-off's slack check passed on this layout and on that of
-    run table; neither had a whole sign-off run.
+    run table. The layout of run table2 passed a whole sign-off run on
+    commit e2dae88.
+11. Clock tree and routing with a hold margin of -20 ps in place of 15 ps,
+    then the ECO stage, which cleared 465 hold misses. Fill cells included
+    (54,086 of them). The layout was not taken through a whole sign-off run
+    (see the record of the ECO stage).
 
 Area is the standard-cell and macro area reported by the stage, macros
 (7,964 um2) included. Hold, routing overflow and DRC are not measured before

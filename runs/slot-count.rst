@@ -3,9 +3,9 @@
 .. Record of the predicate-slot count decision
 .. ============================================================================
 
-=======================================
+========================================
 Predicate-slot count from the first size
-=======================================
+========================================
 
 The design plan sets NUM_SLOTS within 2 to 6 so that the instance count,
 with what the later stages add, comes nearest the planned 50,000. The first
