@@ -40,10 +40,10 @@ STAMP_INPUTS_tech      = flow/scripts/tech_setup.tcl $(FLOW_HOME)/platforms/asap
                          $(FLOW_HOME)/platforms/asap7/setRC.tcl $(wildcard $(RC_FITTED))
 STAMP_INPUTS_synth     = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FUNC) $(MARGINS) tools/synth.tcl \
                          tools/tools.mk flow/settings.mk $(TECH_TCL)
-STAMP_INPUTS_floorplan = $(FLOORPLAN_SCRIPTS) $(SYNTH_NET) $(SYNTH_SDC) $(MARGINS) flow/settings.mk \
+STAMP_INPUTS_floorplan = $(LAYOUT_HOOKS) $(FLOORPLAN_SCRIPTS) $(SYNTH_NET) $(SYNTH_SDC) $(MARGINS) flow/settings.mk \
                          flow/layout.mk $(TECH_TCL)
-STAMP_INPUTS_grid      = $(GRID_SCRIPTS) $(FLOOR_ODB) flow/settings.mk flow/layout.mk $(TECH_TCL)
-STAMP_INPUTS_place     = $(PLACE_SCRIPTS) $(GRID_ODB) $(SYNTH_SDC) $(MARGINS) flow/settings.mk \
+STAMP_INPUTS_grid      = $(LAYOUT_HOOKS) $(GRID_SCRIPTS) $(FLOOR_ODB) flow/settings.mk flow/layout.mk $(TECH_TCL)
+STAMP_INPUTS_place     = $(LAYOUT_HOOKS) $(PLACE_SCRIPTS) $(GRID_ODB) $(SYNTH_SDC) $(MARGINS) flow/settings.mk \
                          flow/layout.mk $(TECH_TCL)
 STAMP_WORDS_floorplan  = $(CORE_ROWS) $(CORE_SITES) $(PLACE_DENSITY)
 STAMP_WORDS_place      = $(PLACE_DENSITY)

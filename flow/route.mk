@@ -27,16 +27,16 @@ ROUTE_ENV  = FLOW_TECH=$(TECH_TCL) FLOW_MARGINS=$(MARGINS) FLOW_THREADS=$(THREAD
 .PHONY: cts route eco finish gds views routed-picture
 
 # ---------------------------------------------------------------- content stamps
-STAMP_INPUTS_cts    = flow/scripts/cts.tcl $(PLACE_ODB) $(SYNTH_SDC) $(SDC_SHIFT) $(MARGINS) \
+STAMP_INPUTS_cts    = $(LAYOUT_HOOKS) flow/scripts/cts.tcl $(PLACE_ODB) $(SYNTH_SDC) $(SDC_SHIFT) $(MARGINS) \
                       flow/settings.mk flow/route.mk $(TECH_TCL)
-STAMP_INPUTS_route  = flow/scripts/route.tcl $(CTS_ODB) $(SYNTH_SDC) $(SDC_SHIFT) $(MARGINS) \
+STAMP_INPUTS_route  = $(LAYOUT_HOOKS) flow/scripts/route.tcl $(CTS_ODB) $(SYNTH_SDC) $(SDC_SHIFT) $(MARGINS) \
                       flow/settings.mk flow/route.mk $(TECH_TCL)
-STAMP_INPUTS_eco    = flow/scripts/eco.tcl flow/scripts/def_changes.py $(ROUTE_ODB) $(SYNTH_SDC) \
+STAMP_INPUTS_eco    = $(LAYOUT_HOOKS) flow/scripts/eco.tcl flow/scripts/def_changes.py $(ROUTE_ODB) $(SYNTH_SDC) \
                       $(SDC_SHIFT) flow/route.mk $(TECH_TCL)
-STAMP_INPUTS_finish = flow/scripts/finish.tcl $(ECO_ODB) $(SYNTH_SDC) $(SDC_SHIFT) \
+STAMP_INPUTS_finish = $(LAYOUT_HOOKS) flow/scripts/finish.tcl $(ECO_ODB) $(SYNTH_SDC) $(SDC_SHIFT) \
                       flow/route.mk $(TECH_TCL)
 STAMP_INPUTS_gds    = flow/scripts/gds.py $(FINAL_DEF) flow/route.mk $(TECH_TCL)
-STAMP_INPUTS_views  = flow/scripts/views.tcl $(FINAL_ODB) $(SYNTH_SDC) $(SDC_SHIFT) flow/route.mk $(TECH_TCL)
+STAMP_INPUTS_views  = $(LAYOUT_HOOKS) flow/scripts/views.tcl $(FINAL_ODB) $(SYNTH_SDC) $(SDC_SHIFT) flow/route.mk $(TECH_TCL)
 
 $(STAMP_DIR)/cts.sha:    $(PLACE_ODB)
 $(STAMP_DIR)/route.sha:  $(CTS_ODB)

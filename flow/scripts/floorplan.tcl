@@ -149,7 +149,10 @@ puts [format "floorplan: die %.3f x %.3f um, margins %.3f um north and south, %.
   [expr {$aspect * $die_height}] $die_height $core_space $side_space]
 initialize_floorplan -rows $rows -sites $sites -core_space [list $core_space $core_space $side_space $side_space] -site $site
 source $platform_dir/openRoad/make_tracks.tcl
-align_tracks
+if {![info exists ::env(FLOW_TRACKS_HOOK)] || ![file isfile $::env(FLOW_TRACKS_HOOK)]} {
+  error "floorplan: no track hook, which aligns the tracks to the sites"
+}
+source $::env(FLOW_TRACKS_HOOK)
 
 set core     [$block getCoreArea]
 set die      [$block getDieArea]
