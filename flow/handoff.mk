@@ -132,7 +132,7 @@ margin-table:
 # with its generator, the cell lists, the RC table with the report of its
 # fit, and the margin table with its measurement.
 HANDOFF_DIR   ?= $(BUILD)/handoff
-RC_FIT_REPORT ?= $(RC_FIT_DIR)/rc_fit.rpt
+RC_FIT_REPORT ?= $(RC_FIT_COMMITTED)
 
 kit-handoff:
 	rm -rf $(HANDOFF_DIR)
