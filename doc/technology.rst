@@ -72,7 +72,7 @@ barred                                      lockup latch is needed
                                             flops
 ``DFFHQNx*`` of RVT      synthesis          registers are mapped on the first Vt, as the clock
 and SLVT barred                             tree is; the layout steps may resize them, and
-                                            6,702 of 6,773 registers of run estimates are RVT
+                                            6,287 of 6,773 registers of run table2 are RVT
 Clock tree cells         clock tree         buffers (``BUFx*``) and inverters (``INVx*``,
                                             ``CKINVDCx*``) of LVT with x4 drive and up
 Tie, tap and fill        all                LVT ``TIEHIx1``, ``TIELOx1``, ``TAPCELL``,
@@ -120,20 +120,20 @@ repair chooses its buffers among the cells that the don't-use list allows.
 2.1 Use on the routed block
 ---------------------------
 
-The cells of each kind in the final netlist of run estimates (layout of
-commit b1f3985), as ``make kit-handoff`` counts them, are listed below.
+The cells of each kind in the final netlist of run table2 (layout of
+commit 99f334c), as ``make kit-handoff`` counts them, are listed below.
 
 ==================== ================================================================
 Kind                 Cells
 ==================== ================================================================
-Port buffers         462 ``BUFx2`` LVT
-Hold buffers         3,209 ``BUFx2`` and 1,805 ``BUFx4``, all RVT
-Clock tree           358 LVT buffers from ``BUFx4`` to ``BUFx24``, no inverters
-Registers            6,702 RVT, 70 LVT and 1 SLVT scan flops (``SDFHx1`` to ``SDFHx4``)
+Port buffers         447 ``BUFx2`` LVT
+Hold buffers         3,621 ``BUFx2`` and 1,637 ``BUFx4``, all RVT
+Clock tree           365 LVT buffers from ``BUFx4`` to ``BUFx16f`` and 3 inverters
+Registers            6,287 RVT, 480 LVT and 6 SLVT scan flops (``SDFHx1`` to ``SDFHx4``)
 Clock gates          64 ``ICGx1`` RVT, instantiated by the RTL
-Tie cells            3 ``TIEHIx1`` LVT and 30 ``TIELOx1`` RVT
+Tie cells            3 ``TIEHIx1`` LVT and 31 ``TIELOx1`` RVT
 Taps                 3,547 ``TAPCELL`` LVT
-Fill and decap       53,592 in all three Vt
+Fill and decap       53,941 in all three Vt
 ==================== ================================================================
 
 2.2 Vt rules
@@ -213,33 +213,36 @@ sign-off read the same layout and netlist. It writes
 flow/margins_measured.txt. A positive difference is optimism of the stage,
 which its margin must cover.
 
-The figures of run estimates (layout of commit b1f3985, whole sign-off run
-of commit 26cd5b8, sign-off setup slack +68.36 ps) are listed below, in ps.
+The figures of run table2 (layout of commit 99f334c, whole sign-off run
+of commit e2dae88 on the same layout, sign-off setup slack +77.59 ps) are
+listed below, in ps.
 
 =============== ======== ============ ============ ============ =======================================
 Stage           Margin   Stage slack  Difference   Margin left  Reason of the margin
 =============== ======== ============ ============ ============ =======================================
-Synthesis       90       +58.46       -9.90        +99.90       wires by fan-out, ideal clocks, no
+Synthesis       90       +58.46       -19.13       +109.13      wires by fan-out, ideal clocks, no
                                                                 scan mux or hold buffers yet
 Floorplan       70       not timed    -            -            macros and pins fixed, cell positions
                                                                 still unknown
-Placement       45       +112.98      +44.62       +0.38        Steiner wires on unfitted RC, clock
-                                                                still ideal
-Clock tree      25       +55.61       -12.75       +37.75       propagated clock; estimated against
+Placement       45       +115.78      +38.19       +6.81        Steiner wires on the fitted table,
+                                                                clock still ideal
+Clock tree      25       +45.36       -32.23       +57.23       propagated clock; estimated against
                                                                 extracted parasitics remains
-Global route    none     +59.93       -8.43        -            after repair
-Final           none     +59.00       -9.36        -            on the block's own extraction
+Global route    none     +72.44       -5.15        -            after repair
+Final           none     +73.79       -3.80        -            on the block's own extraction
 =============== ======== ============ ============ ============ =======================================
 
 The synthesis slack is its estimate of the layout (-31.54 ps with the
 margin inside the uncertainty), with the margin added back. The floorplan
 step neither times nor repairs, so its margin is applied by no step.
 
-Placement used its whole margin, and a next block should keep it. Synthesis
-and the clock tree came out pessimistic, by 9.90 ps and 12.75 ps. These
-figures come from one block and one run, and a next block can lower those
-two margins only after measuring its own table. Each difference compares
-worst slacks, which may lie on different paths at each stage.
+Placement used most of its margin (38 ps of 45), and a next block should
+keep it. Synthesis and the clock tree came out pessimistic, by 19.13 ps and
+32.23 ps. The clock tree figure matches the post-CTS slack correlation of
+the same run, whose median lies 27.3 ps under sign-off. These figures come
+from one block and one run, and a next block can lower those two margins
+only after measuring its own table. Each difference compares worst slacks,
+which may lie on different paths at each stage.
 
 5 Hand-off folder
 =================
