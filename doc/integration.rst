@@ -14,8 +14,8 @@ Willowherb-IQE integration
 125.424 um (23,596.8 um2), 1.5 times as wide as it is high, with the wide side
 north. Signals use M1 to M7, and the supply grid uses M8 and M9.
 
-The figures in these notes come from run estimates (layout and whole
-sign-off run of commit b1f3985).
+The figures in these notes come from run table2 (layout of commit
+99f334c), with the whole sign-off run of commit e2dae88 on that layout.
 
 2 Hand-off views
 ================
@@ -85,33 +85,32 @@ late arrival in an input's -max and an output's -min, the early arrival in
 the other two. Clocks are propagated. The reason for each exception is given
 in constraints/iqe_func.sdc and constraints/iqe_shift.sdc.
 
-The arrivals held in the delays are listed below (views of run estimates,
-written on commit 714c671).
+The arrivals held in the delays are listed below (views of run table2,
+written on commit 791bad8).
 
 ======== =========== ============================ ============================
 Corner   Clock       Early arrival (ps)           Late arrival (ps)
 ======== =========== ============================ ============================
-SS       clk         187.198                      219.414
-SS       ring_clk    79.818                       94.859
-TT       clk         137.938                      163.866
-TT       ring_clk    59.774                       70.468
-FF       clk         111.756                      131.587
-FF       ring_clk    48.158                       56.427
+SS       clk         186.186                      220.640
+SS       ring_clk    73.414                       89.334
+TT       clk         138.032                      163.398
+TT       ring_clk    55.456                       66.214
+FF       clk         111.971                      130.513
+FF       ring_clk    44.973                       53.332
 ======== =========== ============================ ============================
 
-At SS an AXI input, for example, has -max 819.414 ps (600 + 219.414) and
--min 187.198 ps, and an AXI output -max 412.802 ps (600 - 187.198) and
--min -219.414 ps. Because the driving cells of the constraints are left out
+At SS an AXI input, for example, has -max 820.640 ps (600 + 220.640) and
+-min 186.186 ps, and an AXI output -max 413.814 ps (600 - 186.186) and
+-min -220.640 ps. Because the driving cells of the constraints are left out
 at the clock ports too, these arrivals lie below the ones that sign-off
-resolves: the mean arrival at SS was 203.3 ps for clk and 87.8 ps for
-ring_clk without them, against 212.9 ps and 102.8 ps with them. The top's
-own clock driver takes their place.
+resolves with them (mean arrival at SS 214.1 ps for clk and 95.3 ps for
+ring_clk). The top's own clock driver takes their place.
 
 When ``make views`` writes a file, it reads it back alone and compares each
 port's worst setup and hold slack with those of the referenced constraints.
 The inputs keep their slack exactly. An output loses the credit for the clock
 path that its launching register shares with the reference register, which
-a plain number cannot give: at most 13.4 ps at SS, 11.6 ps at TT and 9.2 ps
+a plain number cannot give: at most 7.8 ps at SS, 5.9 ps at TT and 8.3 ps
 at FF, so the plain files are pessimistic there by that much.
 
 ``make check-views`` reads each constraints file with only the kit's LEF and
@@ -128,14 +127,14 @@ among them. The worst slacks read so are listed below.
 Constraints         Setup (ps)   Hold (ps)    Sign-off     Sign-off
                                               setup (ps)   hold (ps)
 =================== ============ ============ ============ ============
-iqe_func_ss.sdc     +59.00       +17.52       +68.36       +17.39
-iqe_func_tt.sdc     +209.05      +15.33       +208.21      +16.76
-iqe_func_ff.sdc     +274.43      +12.21       +273.08      +11.89
+iqe_func_ss.sdc     +73.79       +31.03       +77.59       +33.01
+iqe_func_tt.sdc     +222.71      +19.66       +218.99      +21.01
+iqe_func_ff.sdc     +295.74      +11.22       +292.86      +11.25
 =================== ============ ============ ============ ============
 
-The sign-off figures are those of the whole sign-off run of commit 26cd5b8 on
+The sign-off figures are those of the whole sign-off run of commit e2dae88 on
 the same layout, which extracts the parasitics afresh and keeps the driving
-cells. The 9.4 ps between the two setup figures at SS also stands between the
+cells. The 3.8 ps between the two setup figures at SS also stands between the
 flow's final report and sign-off. Its cause was not traced.
 
 3 Pins
@@ -170,8 +169,8 @@ extraction (``make clock-report``).
 =========== ========== =========================== ============
 Clock       Registers  Insertion delay (ps)        Skew (ps)
 =========== ========== =========================== ============
-clk         6,522      218.5 to 261.1, mean 231.2  42.5
-ring_clk    263        109.3 to 118.1, mean 111.9  8.8
+clk         6,522      215.1 to 265.3, mean 231.4  50.2
+ring_clk    263        103.9 to 107.5, mean 105.3  3.5
 =========== ========== =========================== ============
 
 The port budgets of the constraints are given from the mean clock arrival at
@@ -182,9 +181,9 @@ port registers are listed below.
 =========== ========== ============= ============================
 Interface   Clock      Registers     Arrivals (ps)
 =========== ========== ============= ============================
-``axi_``    clk        408           226.6 to 235.6
-``xlt_``    clk        192           231.9 to 245.4
-``ring_``   ring_clk   263           109.3 to 118.1
+``axi_``    clk        408           217.3 to 242.5
+``xlt_``    clk        192           231.4 to 248.7
+``ring_``   ring_clk   263           103.9 to 107.5
 =========== ========== ============= ============================
 
 The budgets are 600 ps for the AXI ports and the other core ports, 420 ps for
@@ -202,8 +201,8 @@ listed below.
 =================== ============ =================================================
 Figure              Value        Note
 =================== ============ =================================================
-Setup               +68.4 ps     worst over both modes and corners
-Hold                +11.9 ps     worst over both modes and corners
+Setup               +77.6 ps     worst over both modes and corners
+Hold                +11.3 ps     worst over both modes and corners
 Static drop         1.15%        VDD, 1.03% on VSS, with the macros' assumed
                                  power
 Power               68.8 mW      at TT, from the bench's activity
