@@ -10,8 +10,10 @@ Surviving mutants
 1 Runs
 ======
 
-The mutation check of the sign-off command was run on the testbench of three
-commits, as listed below. Its draw was the same each time, since the RTL did not change.
+The mutation check of the sign-off command was run on the testbench of four
+commits, as listed below. The RTL did not change between them, so the same
+mutants were drawn each time. Mutant numbers are those of the run in which
+they are named.
 
 =========== ====================================== ============ ============
 Commit      Run                                    All (bar 26) Control (14)
@@ -19,23 +21,32 @@ Commit      Run                                    All (bar 26) Control (14)
 b1f3985     whole sign-off run estimates           26 of 30     18 of 20
 ba90d45     lock, design, bench, coverage, mutants 28 of 30     17 of 20
 26cd5b8     whole sign-off run                     28 of 30     18 of 20
+e5587a6     mutants                                29 of 30     18 of 20
 =========== ====================================== ============ ============
+
+The run of e5587a6 printed ``29 of 30 caught`` and ``18 of 20 caught``. Its
+survivors are 23 (all), 95 and 101 (control). Number 95 is the change that
+the earlier runs numbered 93 (the register read data reloaded on any queue
+context response), and its number 93 is now a caught mutant of the register
+decode.
 
 2 Tests added
 =============
 
-Three tests were added for the survivors of run estimates. Each was seen to
-fail with its mutation applied by hand to a copy of the RTL and to pass on
-the RTL itself.
+Three tests were added for the survivors of run estimates, and a fourth for
+mutant 7 later. Each was seen to fail with its mutation applied by hand to a
+copy of the RTL and to pass on the RTL itself.
 
-====== ================================== =========================================
-Mutant Test (run)                         Result in the sign-off run of ba90d45
-====== ================================== =========================================
-9      test_error_per_queue (errors)      caught
-12     test_single_page_turns (sync)      caught
-7      test_fill_cancels_writeback_loaded survived: the fill window depends on the
-       (ordering)                         arbiter's timing
-====== ================================== =========================================
+====== ==================================== =========================================
+Mutant Test (run)                           Result
+====== ==================================== =========================================
+9      test_error_per_queue (errors)        caught in the run of ba90d45
+12     test_single_page_turns (sync)        caught in the run of ba90d45
+7      test_fill_cancels_writeback_loaded   survived in the run of ba90d45: the queue
+       (ordering)                           never held more than two entries
+7      test_fill_cancels_youngest_writeback caught in the run of e5587a6, by
+       (ordering)                           ``test=ordering,seed=3``
+====== ==================================== =========================================
 
 Mutant 91 (the drop of ``xlt_req_ready`` before the first reserved cycle of
 a new scan) was caught in run estimates by the ordering run's check of the
@@ -48,15 +59,19 @@ and which two depends on the ring and AXI timing. test_scan_entry_phases
 the scan has started in all four phases, and fails with mutant 91 applied
 to a copy of the RTL in both simulators.
 
-Mutant 7 still has no test that catches it. The sign-off check mutates the
-RTL after synthesis has unrolled its loops, and the mutant disables only
-the compare of the youngest of the four write-back queue entries, where the
-hand mutation had disabled all four. During test_fill_cancels_writeback_loaded
-the queue never held more than two entries. A catching test needs a fill
-written while four write-backs are queued and the youngest is for the
-fill's set and way, which takes a scan with hits under full lookup load and
-a fill timed to the set that the scan read last. The scan pointer is not
-visible at the ports, and no such stimulus was written.
+The sign-off check mutates the RTL after synthesis has unrolled its loops,
+and mutant 7 disables only the compare of the youngest of the four
+write-back queue entries, where the first hand mutation had disabled all
+four. test_fill_cancels_youngest_writeback (commit e5587a6) queues four
+write-backs from a block of four sets under a lookup in every cycle, and
+times the fill of the block's last set from the ready drop of a lone
+write-back ahead of the block (bench README, section 5). With only that
+compare disabled in a copy of the RTL, the fills offered 10, 13, 16 and 19
+cycles after the drop are lost, and the ordering run fails for seeds 1 to 9
+in the simulator and for seed 3 in Verilator. Two further copies of that
+mutant with the scan pointer reset to set 100 or 201 fail in the same four
+cases, so the aim does not depend on where the scans start. The RTL itself
+passes all eleven runs.
 
 3 Survivors that no port shows
 ==============================
@@ -70,8 +85,9 @@ Mutant Reason
 23     Bit 8 of walk cache way 2 inverted on write. The compare slices read
        only bits 63:10 of each way, bits 9:0 are only carried through the
        read-modify-write, and scan_out is tied low in the RTL.
-93     The register read data reloaded on any queue context response. It
-       differs only for a write, whose response carries no data.
+95     The register read data reloaded on any queue context response. It
+       differs only for a write, whose response carries no data. (Number 93
+       in the runs of b1f3985, ba90d45 and 26cd5b8.)
 101    A slot's drain queue taken on the inverted retire condition. A sync
        can then be granted one or two cycles earlier, but its completion
        write still starts at least seven cycles after the retirement, after
