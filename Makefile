@@ -146,10 +146,10 @@ ci-flow: place
 # Continuous integration
 # ============================================================================
 
-# The sign-off command judges the lock, the design description, the bench and
-# the mutants on the RTL; the flow then runs through placement with its own
-# checks.
-CI_CHECKS ?= lock,design,bench,mutants
+# The sign-off command judges the lock, the design description, the bench,
+# the mutants and the coverage on the RTL; the flow then runs through
+# placement with its own checks.
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
 	signoff run signoff/iqe.toml --only $(CI_CHECKS) --out $(BUILD)/ci/signoff
