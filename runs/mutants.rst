@@ -10,7 +10,7 @@ Surviving mutants
 1 Runs
 ======
 
-The mutation check of the sign-off command was run on the testbench of four
+The mutation check of the sign-off command was run on the testbench of five
 commits, as listed below. The RTL did not change between them, so the same
 mutants were drawn each time. Mutant numbers are those of the run in which
 they are named.
@@ -22,10 +22,11 @@ b1f3985     whole sign-off run estimates           26 of 30     18 of 20
 ba90d45     lock, design, bench, coverage, mutants 28 of 30     17 of 20
 26cd5b8     whole sign-off run                     28 of 30     18 of 20
 e5587a6     mutants                                29 of 30     18 of 20
+e691db4     design, bench, coverage, mutants       29 of 30     18 of 20
 =========== ====================================== ============ ============
 
-The run of e5587a6 printed ``29 of 30 caught`` and ``18 of 20 caught``. Its
-survivors are 23 (all), 95 and 101 (control). Number 95 is the change that
+The runs of e5587a6 and e691db4 printed ``29 of 30 caught`` and ``18 of 20
+caught``. Their survivors are 23 (all), 95 and 101 (control). Number 95 is the change that
 the earlier runs numbered 93 (the register read data reloaded on any queue
 context response), and its number 93 is now a caught mutant of the register
 decode.
