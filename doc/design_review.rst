@@ -16,7 +16,10 @@ severity, the fix that the plan or the specification now holds, and the test
 or run that covers it. Test names are those of the testbench (its runs are
 given in parentheses), and model names are the Murphi models of the ordering
 protocol. DR rows come from the first review and SR rows from a second
-review of the plan. A cover marked open has not passed yet.
+review of the plan. A cover marked open has not passed yet. Every test named
+below passed in the sign-off command's bench check of commit e691db4. Both
+models passed and all seven bad variants were caught (``make -C model all
+bad``) on commit e8214bf, whose model files are those of e691db4.
 
 .. list-table::
    :header-rows: 1
@@ -49,14 +52,17 @@ review of the plan. A cover marked open has not passed yet.
      - high
      - Every walk cache write is a locked read and write whose read also
        clears ways matching active predicates.
-     - test_walk_fill_during_scan (ordering), cycle model bad variant 3
+     - test_walk_fill_meets_scan, test_walk_fill_during_scan (ordering),
+       cycle model bad variant 3
    * - DR-04
      - One global generation discarded about 95% of fills at a realistic
        predicate rate.
      - medium
      - The last eight predicates are kept with their numbers, and a fill is
        invalidated only by a later matching one or by age.
-     - fill acceptance printed by test_workload (151 of 158 fills kept)
+     - fill acceptance printed by test_workload (151 of 158 fills kept), at
+       one predicate per 60 cycles over 8 VMIDs and walks of 20 to 300
+       cycles, which is not the rate of the finding; no bar is set
    * - DR-05
      - During a scan every lookup of its VMID missed, even for entries filled
        after the scan had cleared their set, and a second fill left two
@@ -72,7 +78,8 @@ review of the plan. A cover marked open has not passed yet.
      - high
      - Pointers are cleared through a request and acknowledge handshake that
        holds until acknowledged, and ports stay not ready until it ends.
-     - test_core_reset (one-cycle reset), test_ring (ring reset alone)
+     - test_core_reset (one-cycle reset, reset stepped across a register
+       read), test_ring (ring reset alone, stepped through a register read)
    * - DR-07
      - AXI transfers outstanding across a core reset leave stale beats or a
        W without its AW in the interconnect.
@@ -93,14 +100,14 @@ review of the plan. A cover marked open has not passed yet.
      - A 256-cycle clear of all tag macros after every core reset, with
        lookup and fill ready low until it ends.
      - every run checks ready low for the clear; the four-state
-       simulation of the synthesized netlist (make four-state)
+       simulation of the RTL (make four-state)
    * - DR-10
      - With scan_en held by case analysis in both modes, the scan-enable
        network is never timed.
      - high
      - scan_en is held at 0 in func only and is a timed input in shift.
-     - early sign-off run in both modes (sdc, constrained); whole sign-off
-       run estimates in both modes (slack, sdc, constrained)
+     - early sign-off run in both modes (make early: sdc, constrained);
+       whole sign-off run estimates in both modes (slack, sdc, constrained)
    * - DR-11
      - With axi_arready captured in a register, an accepted AR is driven
        again in the next cycle and accepted twice.
@@ -115,7 +122,7 @@ review of the plan. A cover marked open has not passed yet.
      - medium
      - The match array takes about 130 um in the south, and the command path
        moves west.
-     - run place-slots6 and the floorplan check
+     - run place-slots6 and make check-floorplan
    * - DR-13
      - The instance count taken at synthesis leaves out what later stages
        add, which would set NUM_SLOTS for size alone.
@@ -129,8 +136,8 @@ review of the plan. A cover marked open has not passed yet.
      - medium
      - Rails reach vertical M9 straps through via stacks, and M8 ties the M9
        straps over the macros.
-     - floorplan check; grid and ir (1.15% drop) of the whole sign-off run
-       estimates
+     - make check-floorplan (grid layers); grid and ir (1.15% drop) of the
+       whole sign-off run estimates
    * - DR-15
      - A predicate written into a slot after a lookup's read cycle was never
        compared with it, yet the rule promised suppression.
@@ -174,4 +181,5 @@ review of the plan. A cover marked open has not passed yet.
      - medium
      - The ring node records the request and answers it with an error when
        the core is reset.
-     - test_core_reset (request in progress answered with ERROR)
+     - test_core_reset (request in progress answered with ERROR, reset
+       stepped across a register read)
