@@ -35,6 +35,17 @@ run_layout_hook = FLOW_ESTIMATE_HOOK=$(3) FLOW_TRACKS_HOOK=tools/tracks.tcl \
 # $(call run_simulation,FILE_LIST,TOP,SEED)
 run_simulation = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 
+# $(call run_simulation_activity,FILE_LIST,TOP,SEED,TIMESCALE,ACTIVITY,SCOPE)
+# The bench sources carry no timescale, so the bench's own must be given:
+# without it the clock half periods round to whole nanoseconds. Unpacked
+# arrays are written to the activity only with +vcd_arrays.
+run_simulation_activity = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --timescale $(4) \
+                          --threads 1 --build-threads 1 +vcd_arrays --activity $(5) --activity-scope $(6)
+
+# $(call run_simulation_waveform,FILE_LIST,TOP,SEED,TIMESCALE,VCD)
+run_simulation_waveform = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --timescale $(4) \
+                          --threads 1 --build-threads 1 +vcd_arrays -vcd $(5)
+
 # ---------------------------------------------------------------- equivalence
 # $(call run_equivalence,NETLIST,STAGES_DIR_OR_NETLIST,WORK_DIR)
 run_equivalence = tclsh tools/eqcheck_job.tcl $(TECH_TCL) $(1) $(2) $(3) $(THREADS) $(DESIGN_JSON) \
