@@ -1,6 +1,6 @@
 # ============================================================================
 # tests.mk
-# Scan shift simulation of the placed and final netlists
+# Scan shift of the netlists and toggle coverage of the RTL
 # ============================================================================
 
 SCAN_SHIFT_DIR    := $(BUILD)/scan_shift
@@ -83,3 +83,63 @@ scan-shift-final: $(SCAN_SHIFT_PLACE)/$(DESIGN)_placed.v $(FINAL_ODB)
 	  && test "$$(tail -n 1 $(SCAN_SHIFT_DIR)/final/run.log)" = "SCAN SHIFT PASS" \
 	  || { tail -20 $(SCAN_SHIFT_DIR)/final/run.log; exit 1; }
 	@echo "SCAN SHIFT PASS (final netlist)"
+
+# ============================================================================
+# Toggle coverage
+# ============================================================================
+
+# The eleven bench runs of the design description, each with its activity
+# for the DUT scope. The report counts every RTL bit that rose and fell in
+# one run at least.
+TOGGLE_DIR       := $(BUILD)/coverage
+TOGGLE_RUNS_DIR  := $(TOGGLE_DIR)/runs
+TOGGLE_REPORT    := $(TOGGLE_DIR)/toggle.rpt
+TOGGLE_MISSES    := $(TOGGLE_DIR)/toggle_untoggled.txt
+TOGGLE_MODELS    := $(wildcard tb/cells/*.sv tb/macros/*.sv)
+TOGGLE_DUT       := dut
+TOGGLE_WAVES_DIR := $(TOGGLE_DIR)/waves
+
+BENCH_TOP       := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+BENCH_TIMESCALE := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["timescale"])')
+BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk"))')
+
+TOGGLE_SCRIPT = python3 tests/toggle/toggle_coverage.py --design $(DESIGN_JSON) --scope $(BENCH_TOP)/$(TOGGLE_DUT) \
+                --models $(TOGGLE_MODELS) --threads $(THREADS)
+
+.PHONY: toggle-coverage toggle-coverage-waves
+
+# $(call toggle_runs,SIMULATION_MACRO,OUT_DIR,SUFFIX)
+# One line a run (name, seed, plusargs) from the design description. A run
+# counts only with exit status 0 and BENCH PASS in its log.
+define toggle_runs
+rm -rf $(2)
+mkdir -p $(2)
+python3 -c 'import json, re; \
+  [print(re.search(r"\+test=(\w+)", p).group(1), re.search(r"\+seed=(\d+)", p).group(1), p, sep="\t") \
+   for p in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' > $(2)/runs.tsv
+printf '%s\n' $(RTL_FILES) $(TOGGLE_MODELS) $(BENCH_FILES) > $(2)/files.f
+while IFS=$$'\t' read -r name seed plusargs; do \
+  { cat $(2)/files.f; printf '%s\n' $$plusargs +period_ns=$(BENCH_PERIOD_NS); } > $(2)/$$name.f; \
+  $(call $(1),$(2)/$$name.f,$(BENCH_TOP),$$seed,$(BENCH_TIMESCALE),$(2)/$$name.$(3),$(BENCH_TOP).$(TOGGLE_DUT)) \
+    > $(2)/$$name.log 2>&1 || { tail -20 $(2)/$$name.log; echo "toggle_coverage: run $$name failed"; exit 1; }; \
+  grep -qx "BENCH PASS" $(2)/$$name.log || { tail -20 $(2)/$$name.log; echo "toggle_coverage: run $$name did not pass"; exit 1; }; \
+  test -s $(2)/$$name.$(3) || { echo "toggle_coverage: run $$name wrote no $(3) file"; exit 1; }; \
+  echo "toggle_coverage: run $$name passed"; \
+done < $(2)/runs.tsv
+endef
+
+toggle-coverage:
+	$(call toggle_runs,run_simulation_activity,$(TOGGLE_RUNS_DIR),saif)
+	$(TOGGLE_SCRIPT) --activity-dir $(TOGGLE_RUNS_DIR) --commit $$(git describe --always --dirty --abbrev=7) \
+	  --report $(TOGGLE_REPORT) --untoggled $(TOGGLE_MISSES)
+
+# ---------------------------------------------------------------- waveform cross-check
+# The same runs dumped as waveforms, to count rises and falls apart where
+# the activity gives only their sum.
+toggle-coverage-waves: toggle-coverage
+	$(call toggle_runs,run_simulation_waveform,$(TOGGLE_WAVES_DIR),vcd)
+	$(TOGGLE_SCRIPT) --activity-dir $(TOGGLE_RUNS_DIR) --waveform-dir $(TOGGLE_WAVES_DIR) \
+	  --commit $$(git describe --always --dirty --abbrev=7) \
+	  --report $(TOGGLE_DIR)/toggle_waves.rpt --untoggled $(TOGGLE_DIR)/toggle_waves_untoggled.txt
+	rm -f $(TOGGLE_WAVES_DIR)/*.vcd
