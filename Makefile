@@ -201,7 +201,7 @@ model:
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
 OWN_CHECKS  := four-state scan-shift scan-shift-cut scan-shift-final check-counts \
                check-wirecap check-slack clock-report check-scripts-fail check-views \
-               check-handoff-fail worst-paths instance-counts
+               check-handoff-fail worst-paths instance-counts toggle-coverage-waves toggle-coverage-fail
 
 signoff:
 	$(MAKE) gds views routed-picture

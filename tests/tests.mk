@@ -107,7 +107,7 @@ BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] fo
 TOGGLE_SCRIPT = python3 tests/toggle/toggle_coverage.py --design $(DESIGN_JSON) --scope $(BENCH_TOP)/$(TOGGLE_DUT) \
                 --models $(TOGGLE_MODELS) --threads $(THREADS)
 
-.PHONY: toggle-coverage toggle-coverage-waves
+.PHONY: toggle-coverage toggle-coverage-waves toggle-coverage-fail
 
 # $(call toggle_runs,SIMULATION_MACRO,OUT_DIR,SUFFIX)
 # One line a run (name, seed, plusargs) from the design description. A run
@@ -143,3 +143,71 @@ toggle-coverage-waves: toggle-coverage
 	  --commit $$(git describe --always --dirty --abbrev=7) \
 	  --report $(TOGGLE_DIR)/toggle_waves.rpt --untoggled $(TOGGLE_DIR)/toggle_waves_untoggled.txt
 	rm -f $(TOGGLE_WAVES_DIR)/*.vcd
+
+# ---------------------------------------------------------------- bad inputs
+# Each case is a copy of the real runs' folder with one fault, so that only
+# the fault differs. The waveform case gives every run the first half of one
+# dump.
+TOGGLE_BAD_DIR := $(TOGGLE_DIR)/bad_inputs
+
+# $(call toggle_bad_copy,CASE)
+toggle_bad_copy = mkdir -p $(TOGGLE_BAD_DIR)/$(1) && ln -sf $(abspath $(TOGGLE_RUNS_DIR))/*.saif $(TOGGLE_BAD_DIR)/$(1)/
+
+# $(call toggle_bad_run,CASE,EXTRA)
+toggle_bad_run = $(TOGGLE_SCRIPT) --activity-dir $(TOGGLE_BAD_DIR)/$(1) $(2) --report $(TOGGLE_BAD_DIR)/$(1).rpt \
+                 --untoggled $(TOGGLE_BAD_DIR)/$(1).txt > $(TOGGLE_BAD_DIR)/$(1).log 2>&1
+
+toggle-coverage-fail: toggle-coverage
+	rm -rf $(TOGGLE_BAD_DIR)
+	mkdir -p $(TOGGLE_BAD_DIR)
+	$(call toggle_bad_copy,cut)
+	rm $(TOGGLE_BAD_DIR)/cut/regs.saif
+	head -n 20000 $(TOGGLE_RUNS_DIR)/regs.saif > $(TOGGLE_BAD_DIR)/cut/regs.saif
+	$(call toggle_bad_copy,garbled)
+	rm $(TOGGLE_BAD_DIR)/garbled/regs.saif
+	awk '!done && NR > 5000 && /\(TC [0-9]+\)\)$$/ { sub(/\(TC [0-9]+\)/, "(TC lots)"); done = 1 } { print }' \
+	  $(TOGGLE_RUNS_DIR)/regs.saif > $(TOGGLE_BAD_DIR)/garbled/regs.saif
+	$(call toggle_bad_copy,missing)
+	rm $(TOGGLE_BAD_DIR)/missing/axi_stress.saif
+	$(call toggle_bad_copy,times)
+	rm $(TOGGLE_BAD_DIR)/times/ring.saif
+	awk '!done && NR > 5000 && /\(T0 [0-9]+\)/ { match($$0, /\(T0 [0-9]+\)/); \
+	  $$0 = substr($$0, 1, RSTART + 3) (substr($$0, RSTART + 4, RLENGTH - 5) + 1) substr($$0, RSTART + RLENGTH - 1); done = 1 } \
+	  { print }' $(TOGGLE_RUNS_DIR)/ring.saif > $(TOGGLE_BAD_DIR)/times/ring.saif
+	$(call toggle_bad_copy,short)
+	rm $(TOGGLE_BAD_DIR)/short/opcodes.saif
+	awk '!done && NR > 5000 && /\(TC [0-9]+\)\)$$/ { done = 1; next } { print }' \
+	  $(TOGGLE_RUNS_DIR)/opcodes.saif > $(TOGGLE_BAD_DIR)/short/opcodes.saif
+	$(call toggle_bad_copy,tie)
+	rm $(TOGGLE_BAD_DIR)/tie/sync.saif
+	awk '/^\(INSTANCE $(TOGGLE_DUT)$$/ { top = 1 } top && /^\(scan_en \(T0 [0-9]+\) \(T1 0\)/ { \
+	  split($$0, field, /[ ()]+/); $$0 = "(scan_en (T0 " field[4] - 1000 ") (T1 1000) (TX " field[8] ") (TC 2))"; top = 0 } \
+	  { print }' $(TOGGLE_RUNS_DIR)/sync.saif > $(TOGGLE_BAD_DIR)/tie/sync.saif
+	mkdir -p $(TOGGLE_BAD_DIR)/waves_cut
+	printf '%s\n' $(RTL_FILES) $(TOGGLE_MODELS) $(BENCH_FILES) +test=regs +seed=1 +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(TOGGLE_BAD_DIR)/waves_cut/regs.f
+	$(call run_simulation_waveform,$(TOGGLE_BAD_DIR)/waves_cut/regs.f,$(BENCH_TOP),1,$(BENCH_TIMESCALE),\
+	  $(TOGGLE_BAD_DIR)/waves_cut/full.vcd) > $(TOGGLE_BAD_DIR)/waves_cut/regs.log 2>&1
+	head -c $$(( $$(stat -c %s $(TOGGLE_BAD_DIR)/waves_cut/full.vcd) / 2 )) $(TOGGLE_BAD_DIR)/waves_cut/full.vcd \
+	  > $(TOGGLE_BAD_DIR)/waves_cut/cut.vcd
+	rm $(TOGGLE_BAD_DIR)/waves_cut/full.vcd
+	cut -f1 $(TOGGLE_RUNS_DIR)/runs.tsv | while read -r name; do ln -sf cut.vcd $(TOGGLE_BAD_DIR)/waves_cut/$$name.vcd; done
+	misses=0; passes=0; \
+	$(call expect_failure,toggle_coverage cut activity,was cut off,$(TOGGLE_BAD_DIR)/cut.log,\
+	  $(call toggle_bad_run,cut)); \
+	$(call expect_failure,toggle_coverage garbled transition count,is not a number,$(TOGGLE_BAD_DIR)/garbled.log,\
+	  $(call toggle_bad_run,garbled)); \
+	$(call expect_failure,toggle_coverage missing run,missing activity,$(TOGGLE_BAD_DIR)/missing.log,\
+	  $(call toggle_bad_run,missing)); \
+	$(call expect_failure,toggle_coverage times off by 1 ps,do not add up,$(TOGGLE_BAD_DIR)/times.log,\
+	  $(call toggle_bad_run,times)); \
+	$(call expect_failure,toggle_coverage run with one bit fewer,lists other nets,$(TOGGLE_BAD_DIR)/short.log,\
+	  $(call toggle_bad_run,short)); \
+	$(call expect_failure,toggle_coverage tied scan_en that toggles,taken as tied,$(TOGGLE_BAD_DIR)/tie.log,\
+	  $(call toggle_bad_run,tie)); \
+	$(call expect_failure,toggle_coverage cut waveform,was cut off,$(TOGGLE_BAD_DIR)/waves.log,\
+	  $(call toggle_bad_copy,waves) && \
+	  $(call toggle_bad_run,waves,--waveform-dir $(TOGGLE_BAD_DIR)/waves_cut)); \
+	echo "toggle_coverage_fail: $$passes passed, $$misses failed"; \
+	test $$misses -eq 0
+
