@@ -700,6 +700,10 @@ def main():
         ]
         for (name, _), (_, wrong) in zip(runs, checks):
             lines.append(f"{name:<12} {len(wrong):>38}")
+        miscounted = set().union(*(wrong for _, wrong in checks))
+        if miscounted:
+            lines += ["", "Bits miscounted in one run at least (two transitions, one way, with X between)", ""]
+            lines += [f"  {owner[key]} {'/'.join(key[0] + (key[1],))}" for key in sorted(miscounted)[:60]]
         lines += [
             "",
             f"From the dumps: {len(exact)} of {total} bits rose and fell in one run ({percent(len(exact), total)}%)",
