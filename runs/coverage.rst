@@ -39,7 +39,8 @@ The run of e691db4 (``--only design,bench,coverage,mutants``) printed:
 
 The check printed no toggle figure. It holds only emitted Verilog, and RTL
 with no procedure or branch, to toggles, and it judged every module of this
-RTL by lines and branches. No toggle figure is claimed here.
+RTL by lines and branches. The toggle figure of the same runs is measured
+outside the check, in section 4.
 
 The check joined CI with commit e8214bf (``CI_CHECKS`` in the Makefile). A
 CI run of that commit from a fresh clone with an empty HOME passed in 299 s,
@@ -85,3 +86,153 @@ iqe_tag_arb.sv:249,                                               (72, 32 and 10
 iqe_writeback_queue.sv:176                                        saturation, so that arm is reached only after
                                                                   an assertion has failed
 =============================== ================================= ==============================================
+
+4 Toggle coverage
+=================
+
+``make toggle-coverage`` runs the eleven bench runs of ``design.json`` in the
+simulator, with the same files, top ``iqe_tb``, plusargs and
+``+period_ns=1.176``, and writes the activity (SAIF) of every net and
+variable below ``iqe_tb.dut``. ``tests/toggle/toggle_coverage.py`` merges
+the eleven runs and counts a bit as toggled when it rose and fell in one
+run at least. It writes ``build/coverage/toggle.rpt`` and lists every bit
+that did not toggle, with its class, in ``build/coverage/toggle_untoggled.txt``.
+The specification sets no bar for toggle coverage, so the figure is reported
+and not judged.
+
+4.1 Bits counted
+----------------
+
+Every bit of every net and variable of the RTL instances inside the DUT is
+counted. This includes registers, ports, unpacked arrays (such as the head
+and tail counts of ``iqe_fetch``) and bits tied to a constant. A port is
+counted in each instance that has it, so a signal that crosses a module
+boundary is counted on both sides. Bits that drive nothing are counted as
+well, because the script cannot tell them apart.
+
+Tied bits are counted and also shown as a class of their own. The script
+takes a bit as tied when the RTL drives it with a literal (an ``assign`` or
+a port connection, such as ``axi_arburst`` or ``entry_valid`` of the
+history comparators), when it is wired to such a bit, or when the bench
+ties it at the DUT ports (``scan_en`` and ``scan_in``). A tied bit that
+moves in any run stops the script. Constants made through parameters or
+logic are not found this way and fall into the held classes.
+
+The insides of the cell and macro models are left out, because they are
+not RTL. They are listed below with their bits.
+
+=================== ============ ==================================
+Model               Bits         Instances
+=================== ============ ==================================
+ICGx1_ASAP7_75t_R   320          64 clock gates (``u_icg``)
+fakeram_256x64      132,184      8 translation cache tag memories
+fakeram7_64x256     16,905       walk cache memory
+fakeram7_128x64     16,660       2 prefetch memories
+fakeram_32x46       1,572        queue context memory
+=================== ============ ==================================
+
+4.2 Figure
+----------
+
+The run of commit 3d2fc8f gave the figures below.
+
+================================= ===================== ===========
+Count                             Bits                  Share
+================================= ===================== ===========
+all RTL bits                      41,157 of 58,260      70.64%
+all RTL bits less the tied ones   41,157 of 58,024      70.93%
+================================= ===================== ===========
+
+The bits that did not toggle fall into the classes below.
+
+============ ======== ==========================================================
+Class        Bits     Meaning
+============ ======== ==========================================================
+tied         236      tied to a constant in the RTL or by the bench
+one way      1,466    a single transition in a run, never two
+held 0       14,200   never 1 in any run
+held 1       480      never 0 in any run
+through X    721      took both values, but only through X
+============ ======== ==========================================================
+
+The modules are listed below from the lowest figure up, with all their
+instances together.
+
+==================== ========== ======== ========= =========
+Module               Instances  Bits     Toggled   Share
+==================== ========== ======== ========= =========
+iqe_regs             1          2,322    1,071     46.12%
+iqe_sram_walk        1          521      267       51.25%
+iqe_fetch            1          2,875    1,606     55.86%
+iqe_pred_match       80         12,248   7,587     61.94%
+iqe_sram_tag         8          1,112    714       64.21%
+iqe_tag_arb          1          1,567    1,013     64.65%
+iqe_match_way        12         10,416   7,062     67.80%
+iqe_match            1          3,538    2,531     71.54%
+iqe_clock_gate       64         256      192       75.00%
+iqe_completion       1          578      435       75.26%
+iqe_prefetch         1          854      652       76.35%
+iqe_top              1          4,723    3,623     76.71%
+iqe_scan_ctrl        1          1,750    1,361     77.77%
+iqe_head_arb         1          2,541    2,062     81.15%
+iqe_order_xbar       1          2,698    2,192     81.25%
+iqe_lookup           1          1,707    1,392     81.55%
+iqe_slot             6          1,998    1,655     82.83%
+iqe_decode           1          4,564    3,791     83.06%
+iqe_writeback_queue  1          380      356       93.68%
+iqe_sram_prefetch    2          276      268       97.10%
+iqe_ring_node        1          452      445       98.45%
+iqe_qctx             1          308      307       99.68%
+iqe_async_fifo       2          388      387       99.74%
+iqe_sram_qctx        1          100      100       100.00%
+iqe_sync_cell        12         88       88        100.00%
+==================== ========== ======== ========= =========
+
+Most misses are upper bits of wide fields that the bench keeps small. The
+16-bit head and tail counts of the 16 queues never set bits 9 to 15 and
+seldom bits 4 to 8, so 166 of the 256 bits of every copy of them stay at 0
+(in ``iqe_regs``, ``iqe_fetch``, ``iqe_prefetch`` and ``iqe_top``). Bits 11
+to 15 of ASID and VMID stay at 0 in every predicate and entry that the
+comparators see, as do several upper VPN bits, and 127 of the 256 bits of
+the walk cache's write and read data stay at 0. The clock gates miss only
+their ``scan_en`` input, which the bench ties low. Lines and branches are
+nearly all covered (section 1), so these misses are mostly data values
+that no test drives rather than logic that no test reaches.
+
+4.3 Direction of transitions
+----------------------------
+
+The activity gives the number of transitions of a bit between 0 and 1, not
+their direction, and leaves out transitions into and out of X. Two rises
+with X between them therefore count as a rise and a fall. ``make
+toggle-coverage-waves`` dumps the same eleven runs as waveforms and counts
+rises and falls apart. On commit 3d2fc8f the rises and falls of every bit
+in every run added up to the transitions of its activity. On their own,
+the opcodes, slots, ring and workload runs would have counted 10, 12, 12
+and 10 bits wrongly (write-back queue entries and register read data that
+pass through X). Each of these bits rose and fell in another run, so the
+dumps gave the same 41,157 bits as the activity.
+
+4.4 Runs and checks
+-------------------
+
+The runs are the simulator's, not the Verilator runs of the sign-off
+command. The bench's traffic from other ring nodes is drawn with
+``$urandom``, which takes the simulator's seed, so the target gives the
+simulator each run's seed number. A run's stimulus can still differ from
+the Verilator run of the same plusargs, and the two were not compared.
+Every run ended with ``BENCH PASS``, and a run that does not stops the
+target.
+
+On this machine the eleven runs took 10.8 s in sequence with one thread
+each, and the script took 6.4 s with four processes. ``make
+toggle-coverage`` took 17 s and ``make toggle-coverage-waves`` 48 s.
+
+``make toggle-coverage-fail`` gives the script seven bad inputs made from
+the real activity and expects each to stop it with its own message. These
+are a cut activity file, a garbled transition count, a missing run, times
+that do not add up to the run's duration, a run with one bit fewer, a tied
+``scan_en`` that toggles and a cut waveform dump. All seven stopped it on
+commit 3d2fc8f. Both toggle targets are among the own checks of the whole
+sign-off and are not part of CI.
+
