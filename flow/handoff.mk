@@ -9,7 +9,7 @@ VIEWS_CHECK_DIR := $(CHECK_DIR)/views
 VIEWS_CHECK_SDC ?= $(VIEWS_SDC)
 VIEWS_CHECK_LIB ?= $(VIEWS_DIR)
 
-# Laypnr and OpenSTA print warnings and errors in these forms.
+# The layout tool and OpenSTA print warnings and errors in these forms.
 LOG_FAULT := ^\[(WARNING|ERROR)|^(Warning|Error)[: ]
 
 # $(call check_view,KIND,CORNER,SDC,VIEWS,LOG)
