@@ -15,7 +15,9 @@ Willowherb-IQE integration
 north. Signals use M1 to M7, and the supply grid uses M8 and M9.
 
 The figures in these notes come from run table2 (layout of commit
-99f334c), with the whole sign-off run of commit e2dae88 on that layout.
+99f334c), with the whole sign-off run of commit e2dae88 on that layout. The
+whole sign-off run of commit b02b904, whose figures runs/signoff.csv
+records, gave the same figures on the same layout.
 
 2 Hand-off views
 ================

@@ -16,9 +16,22 @@ c57b1a0) estimated wires from the first fitted RC table alone. Run estimates
 extraction rules in place of the table. Run table (commit b6bda1b) went back
 to the fitted table, refitted as section 2 describes, with lone and crowded
 capacitance per layer. Run table2 (commit 99f334c) is the same flow with the
-table refitted on run table's own layout. Sign-off figures of outline and
-estimates come from whole sign-off runs, and those of table and table2 from
-``signoff run --only slack`` on each layout.
+table refitted on run table's own layout.
+
+The sign-off figures come from the runs listed below. Each run that was
+repeated on the same layout gave the same figures.
+
+========== ======================================================================
+Run        Sign-off runs on its layout
+========== ======================================================================
+outline    whole sign-off run of commit c57b1a0
+estimates  whole sign-off runs of commits b1f3985 and 26cd5b8
+table      ``signoff run --only slack`` alone
+table2     ``signoff run --only slack``, then the whole sign-off runs of commits
+           e2dae88 and b02b904 (with ``--record``, whose figures are in
+           runs/signoff.csv) and of ``make signoff`` from a fresh clone of
+           commit 648bc59, and the release run of commit df809b3
+========== ======================================================================
 
 The figures of the four runs are compared below.
 
@@ -33,6 +46,7 @@ Post-CTS minus sign-off, median         -47.9 ps  -9.6 ps   -21.9 ps  -27.3 ps
 Endpoints within 60 ps (bar 95%)        79.9%     100.0%    99.5%     98.0%
 Wire capacitance, worst layer within    .         67.6%     66.6%     66.7%
 Wire capacitance, best layer within     .         82.4%     80.9%     84.8%
+Whole sign-off run                      PASS      PASS      not run   PASS
 ======================================= ========= ========= ========= =========
 
 2 Pre-route estimation on the fitted table
@@ -192,6 +206,8 @@ signoff/pending with the figures of attempt 3.
 4 Not checked
 =============
 
-The correlation figures of runs table and table2 come from sign-off's slack
-check alone. Their layouts were not taken through a whole sign-off run. The
-probes of section 3.3 were judged in sample and never built into the flow.
+The layout of run table was timed by sign-off's slack check alone and was
+never taken through a whole sign-off run, so its sign-off figures cover
+setup and hold only. The layout of run table2 passed the whole sign-off
+runs of section 1. The probes of section 3.3 were judged in sample and
+never built into the flow.

@@ -54,8 +54,10 @@ Notes to the table:
 10. Estimates from the fitted RC table alone, with lone and crowded
     capacitance per layer (see the record of the estimates). Fill cells
     included. Sign-off's slack check passed on this layout and on that of
-    run table. The layout of run table2 passed a whole sign-off run on
-    commit e2dae88.
+    run table, which was not taken further. The layout of run table2 passed
+    the whole sign-off runs of commits e2dae88 and b02b904 (with
+    ``--record``) with the same figures, and again in ``make signoff`` from
+    a fresh clone of commit 648bc59 (release 1.0).
 11. Clock tree and routing with a hold margin of -20 ps in place of 15 ps,
     then the ECO stage, which cleared 465 hold misses. Fill cells included
     (54,086 of them). The layout was not taken through a whole sign-off run
