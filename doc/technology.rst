@@ -141,10 +141,13 @@ Fill and decap       53,941 in all three Vt
 
 Synthesis mixes LVT, RVT and SLVT for logic and maps every register to LVT.
 The clock tree, the port buffers, the tie, tap and fill cells of the set-up
-are LVT. SLVT is limited to 35% of the instances (fill and decap excluded),
-which ``make check-counts`` checks at placement, after the clock tree and on
-the final block. The final block holds 13.90% LVT, 85.33% RVT and 0.77% SLVT
-of 38,913 cells (same run).
+are LVT. SLVT is limited to 35% of the instances, which ``make
+check-counts`` checks at placement, after the clock tree and on the final
+block. It counts every instance but the fill and decap cells, so the taps
+and the 12 macros are included. The final block of run table2 holds 428
+SLVT cells among 39,247 such instances (1.09%), with 6,022 LVT and 32,785
+RVT cells (``make check-counts`` on commit a72fcb4). The use list of the
+hand-off counts the same way.
 
 The register rule holds in synthesis only. The layout steps' list does not
 bar the scan flops of RVT and SLVT, and placement repair moved 6,238 of the
@@ -271,5 +274,6 @@ MANIFEST                       sha256 sums, commit and layout
 
 ``make check-handoff-fail`` runs the margin table on a sign-off report of
 another layout and on a placement log without its slack, the cell lists on
-a missing netlist and the hand-off on a report of another RC table, and each
-must fail with its own message.
+a missing netlist and on a netlist with an instance of an unknown master,
+and the hand-off on a report of another RC table, and each must fail with
+its own message.

@@ -76,6 +76,7 @@ check-handoff-fail:
 	  [report["inputs"].__setitem__(path, "0" * 64) for path in report["inputs"] if path.endswith("6_final/iqe.def")]; \
 	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_FULL)/report.json $(HANDOFF_BAD_DIR)/report_other_layout.json
 	echo 'rc_fit: wrote $(HANDOFF_BAD_DIR)/rc_trial.tcl' > $(HANDOFF_BAD_DIR)/rc_fit_other.rpt
+	sed '0,/^ BUFx2_ASAP7_75t_L /s// BUFx2_SPARE /' $(FINAL_DIR)/$(DESIGN).v > $(HANDOFF_BAD_DIR)/unknown_master.v
 	misses=0; passes=0; \
 	$(call expect_failure,views_check SDC of the flow,is not a constraint command,$(VIEWS_BAD_DIR)/flow_variables.log,\
 	  $(call bad_view,sdc,$(VIEWS_BAD_DIR)/flow_variables.sdc,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/flow_variables.log)); \
@@ -102,6 +103,10 @@ check-handoff-fail:
 	$(call expect_failure,cell_lists missing netlist,missing input,$(HANDOFF_BAD_DIR)/cell_lists.log,\
 	  tclsh flow/scripts/cell_lists.tcl $(TECH_TCL) $(HANDOFF_BAD_DIR)/missing.v $(SLVT_MAX_PCT) $(HANDOFF_BAD_DIR)/cells \
 	  > $(HANDOFF_BAD_DIR)/cell_lists.log 2>&1); \
+	$(call expect_failure,cell_lists instance of an unknown master,neither a standard cell nor a macro,\
+	  $(HANDOFF_BAD_DIR)/cell_lists_master.log,\
+	  tclsh flow/scripts/cell_lists.tcl $(TECH_TCL) $(HANDOFF_BAD_DIR)/unknown_master.v $(SLVT_MAX_PCT) \
+	  $(HANDOFF_BAD_DIR)/cells_master > $(HANDOFF_BAD_DIR)/cell_lists_master.log 2>&1); \
 	$(call expect_failure,kit-handoff RC report of another table,is not the report of,$(HANDOFF_BAD_DIR)/kit.log,\
 	  $(MAKE) --no-print-directory kit-handoff HANDOFF_DIR=$(HANDOFF_BAD_DIR)/handoff \
 	  RC_FIT_REPORT=$(HANDOFF_BAD_DIR)/rc_fit_other.rpt > $(HANDOFF_BAD_DIR)/kit.log 2>&1); \

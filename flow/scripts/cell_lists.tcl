@@ -114,17 +114,26 @@ proc used {group} {
   return $rows
 }
 
+# The share is taken of every instance but fill and decap, macros included,
+# as make check-counts takes it.
 set vt_count {}
+set macros 0
 set counted 0
 foreach key [array names masters] {
   set master [lindex [split $key ,] 1]
-  if {[regexp {^(FILLER|DECAP)} $master] || ![regexp {_ASAP7_75t_(\w+)$} $master -> tag]} {
+  if {[regexp {^(FILLER|DECAP)} $master]} {
     continue
   }
-  dict incr vt_count $tag $masters($key)
+  if {[regexp {_ASAP7_75t_(\w+)$} $master -> tag]} {
+    dict incr vt_count $tag $masters($key)
+  } elseif {$master in $macro_names} {
+    incr macros $masters($key)
+  } else {
+    fail "$master in $netlist is neither a standard cell nor a macro"
+  }
   incr counted $masters($key)
 }
-if {$counted == 0} {
+if {$counted == $macros} {
   fail "$netlist holds no standard cells"
 }
 
@@ -149,13 +158,14 @@ foreach {group title} {
     puts $out [format "%-24s %6d" {*}$row]
   }
 }
-puts $out "\n# Vt share of the instances, fill and decap excluded (SLVT bar $slvt_limit%)"
+puts $out "\n# Vt share of the $counted instances, fill and decap excluded, macros included (SLVT bar $slvt_limit%)"
 set vt_tags {LVT L RVT R SLVT SL}
 foreach vt $vt_order {
   set tag [dict get $vt_tags $vt]
   set count [expr {[dict exists $vt_count $tag] ? [dict get $vt_count $tag] : 0}]
   puts $out [format "%-24s %6d %6.2f%%" $vt $count [expr {100.0 * $count / $counted}]]
 }
+puts $out [format "%-24s %6d %6.2f%%" macros $macros [expr {100.0 * $macros / $counted}]]
 puts $out "\n# Platform don't-use entries and the lists that keep them"
 foreach entry $platform_dont_use {
   set kept {}
@@ -166,4 +176,4 @@ foreach entry $platform_dont_use {
 close $out
 
 puts "cell_lists: [llength $dont_use_cells] don't-use patterns, [llength $cts_buffers] clock buffers,\
-  [llength $cts_inverters] clock inverters, $counted cells counted in [file tail $netlist]"
+  [llength $cts_inverters] clock inverters, $counted instances counted in [file tail $netlist]"
