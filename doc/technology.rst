@@ -273,7 +273,7 @@ MANIFEST                       sha256 sums, commit and layout
 ============================== ================================================
 
 ``make check-handoff-fail`` runs the margin table on a sign-off report of
-another layout and on a placement log without its slack, the cell lists on
-a missing netlist and on a netlist with an instance of an unknown master,
-and the hand-off on a report of another RC table, and each must fail with
-its own message.
+another layout and on a floorplan or placement log without its slack, the
+cell lists on a missing netlist and on a netlist with an instance of an
+unknown master, and the hand-off on a report of another RC table, and each
+must fail with its own message.

@@ -60,7 +60,7 @@ bad_view = $(call check_view,$(1),ss,$(2),$(3),$(4)); $(call view_verdict,$(4))
 
 check-handoff-fail:
 	rm -rf $(HANDOFF_BAD_DIR)
-	mkdir -p $(VIEWS_BAD_DIR)/views $(HANDOFF_BAD_DIR)/stages/3_place
+	mkdir -p $(VIEWS_BAD_DIR)/views $(HANDOFF_BAD_DIR)/stages/3_place $(HANDOFF_BAD_DIR)/stages_floorplan/2_floorplan
 	for view in iqe.lef iqe.v iqe.spef; do ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_BAD_DIR)/views/$$view; done
 	sed 's/pin("axi_arready")/pin("axi_arready_spare")/' $(VIEWS_DIR)/iqe_ss.lib > $(VIEWS_BAD_DIR)/views/iqe_ss.lib
 	cp $(VIEWS_DIR)/work/func_source.sdc $(VIEWS_BAD_DIR)/flow_variables.sdc
@@ -72,6 +72,11 @@ check-handoff-fail:
 	grep -v '^set_input_delay' $(VIEWS_DIR)/iqe_func_ss.sdc > $(VIEWS_BAD_DIR)/no_input_delays.sdc
 	for stage in 1_synth 2_floorplan 4_cts 5_route 6_final; do ln -s $(abspath $(BUILD)/$(DESIGN))/$$stage $(HANDOFF_BAD_DIR)/stages/$$stage; done
 	grep -v '^worst slack' $(PLACE_DIR)/place.log > $(HANDOFF_BAD_DIR)/stages/3_place/place.log
+	for stage in 1_synth 3_place 4_cts 5_route 6_final; do \
+	  ln -s $(abspath $(BUILD)/$(DESIGN))/$$stage $(HANDOFF_BAD_DIR)/stages_floorplan/$$stage; \
+	done
+	grep -v '^floorplan: worst setup slack' $(FLOOR_DIR)/floorplan.log \
+	  > $(HANDOFF_BAD_DIR)/stages_floorplan/2_floorplan/floorplan.log
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 	  [report["inputs"].__setitem__(path, "0" * 64) for path in report["inputs"] if path.endswith("6_final/iqe.def")]; \
 	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_FULL)/report.json $(HANDOFF_BAD_DIR)/report_other_layout.json
@@ -100,6 +105,11 @@ check-handoff-fail:
 	  python3 flow/scripts/margin_table.py --margins $(MARGINS) --stages $(HANDOFF_BAD_DIR)/stages \
 	  --signoff-report $(SIGNOFF_FULL)/report.json --run bad --out $(HANDOFF_BAD_DIR)/margins.txt \
 	  > $(HANDOFF_BAD_DIR)/margin_place.log 2>&1); \
+	$(call expect_failure,margin_table floorplan log without its slack,reports no setup slack,\
+	  $(HANDOFF_BAD_DIR)/margin_floorplan.log,\
+	  python3 flow/scripts/margin_table.py --margins $(MARGINS) --stages $(HANDOFF_BAD_DIR)/stages_floorplan \
+	  --signoff-report $(SIGNOFF_FULL)/report.json --run bad --out $(HANDOFF_BAD_DIR)/margins.txt \
+	  > $(HANDOFF_BAD_DIR)/margin_floorplan.log 2>&1); \
 	$(call expect_failure,cell_lists missing netlist,missing input,$(HANDOFF_BAD_DIR)/cell_lists.log,\
 	  tclsh flow/scripts/cell_lists.tcl $(TECH_TCL) $(HANDOFF_BAD_DIR)/missing.v $(SLVT_MAX_PCT) $(HANDOFF_BAD_DIR)/cells \
 	  > $(HANDOFF_BAD_DIR)/cell_lists.log 2>&1); \

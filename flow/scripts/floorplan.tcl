@@ -485,3 +485,23 @@ source $script_dir/scan_swap.tcl
 report_design_area
 write_db  $out_dir/iqe.odb
 write_def $out_dir/iqe.def
+
+# ============================================================================
+# Timing against the margin
+# ============================================================================
+
+# The scan netlist is timed after the checkpoint is written, with ideal
+# clocks and without wires, since no cell is placed yet. Nothing is repaired
+# here, so high-fanout nets still drive their loads unbuffered.
+source $::env(FLOW_MARGINS)
+set uncertainty [expr {35 + [floorplan_setup_margin]}]
+set_clock_uncertainty -setup $uncertainty [all_clocks]
+
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {fanout capacitance slew}
+with_output_to_variable worst_text { report_worst_slack -max -digits 2 }
+if {![regexp {worst slack max (-?[0-9.]+)} $worst_text -> worst]} {
+  error "floorplan: no worst setup slack in: $worst_text"
+}
+puts [format "floorplan: worst setup slack %.2f ps at %.0f ps uncertainty, ideal clocks, no wires" \
+  $worst $uncertainty]

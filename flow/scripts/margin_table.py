@@ -14,11 +14,12 @@ from pathlib import Path
 UNCERTAINTY_PS = 35.0
 
 # Where each stage reports its worst setup slack in functional mode at SS.
-# Synthesis times with its margin inside the setup uncertainty, so its
-# margin is added back; the other stages time at the constraints' 35 ps.
+# Synthesis and the floorplan time with their margin inside the setup
+# uncertainty, so the margin is added back; the other stages time at the
+# constraints' 35 ps.
 STAGES = [
     ("synthesis",    "1_synth/reports/estimate.rpt", r"slack (-?\d+(?:\.\d+)?)\s*$", "min", True),
-    ("floorplan",    "2_floorplan/floorplan.log",    None,                              None,  False),
+    ("floorplan",    "2_floorplan/floorplan.log",    r"^floorplan: worst setup slack (-?\d+(?:\.\d+)?) ps", "last", True),
     ("place",        "3_place/place.log",            r"^worst slack max (-?\d+(?:\.\d+)?)", "last", False),
     ("cts",          "4_cts/cts.log",                r"^cts: func_slow\s+setup\s+(-?\d+(?:\.\d+)?)", "last", False),
     ("global route", "5_route/route.log",            r"^repaired: func_slow\s+setup\s+(-?\d+(?:\.\d+)?)", "last", False),
@@ -40,6 +41,7 @@ def sha256(path):
 
 
 def read_margins(path):
+    """Setup margins by stage. Rows of other checks are not measured here."""
     text = Path(path).read_text()
     block = re.search(r"set margin_table \{(.*?)\n\}", text, re.S)
     if not block:
@@ -49,10 +51,11 @@ def read_margins(path):
         line = line.strip()
         if not line:
             continue
-        row = re.match(r"^(\w+)\s+(\d+(?:\.\d+)?)\s+\{(.*)\}$", line)
+        row = re.match(r"^(\w+)\s+(setup|hold)\s+(\d+(?:\.\d+)?)\s+\{(.*)\}$", line)
         if not row:
             fail(f"{path}: margin line not understood: {line}")
-        margins[row.group(1)] = (float(row.group(2)), row.group(3))
+        if row.group(2) == "setup":
+            margins[row.group(1)] = (float(row.group(3)), row.group(4))
     return margins
 
 
@@ -60,8 +63,6 @@ def stage_slack(stages_dir, log, pattern, pick):
     path = stages_dir / log
     if not path.is_file():
         fail(f"missing stage log {path}")
-    if pattern is None:
-        return None, path
     found = [float(match.group(1)) for match in re.finditer(pattern, path.read_text(), re.M)]
     if not found:
         fail(f"{path} reports no setup slack")
@@ -112,11 +113,9 @@ def main():
         if stage not in margins and stage in ("synthesis", "floorplan", "place", "cts"):
             fail(f"{args.margins} gives no margin for {stage}")
         note = str(path.relative_to(stages_dir))
-        if slack is not None and margin_inside:
+        if margin_inside:
             note += f", {slack:+.2f} at {UNCERTAINTY_PS + margin:.0f} ps"
             slack += margin
-        if slack is None:
-            note = "not timed by the stage"
         rows.append((stage, margin, slack, note))
     for stage in margins:
         if stage not in [row[0] for row in rows]:
@@ -133,20 +132,21 @@ def main():
         f"# Layout: {checkpoints['layout'][0]} sha256 {checkpoints['layout'][1][:16]},"
         f" netlist sha256 {checkpoints['netlist'][1][:16]}, as sign-off read them",
         f"# Worst setup slack in functional mode at SS, ps, at the constraints' {UNCERTAINTY_PS:.0f} ps uncertainty.",
+        "# Only the setup margins of flow/margins.tcl are measured here.",
         "# Difference is the stage's slack less sign-off's, so a positive one is optimism",
         "# that the stage's margin must cover. Margin left is the margin less the difference.",
         "#",
         f"# {'stage':<13}{'margin':>7}{'stage':>10}{'sign-off':>10}{'difference':>12}{'margin left':>13}  slack from",
     ]
     for stage, margin, slack, note in rows:
-        difference = None if slack is None else slack - signoff
-        left = None if difference is None or margin is None else margin - difference
+        difference = slack - signoff
+        left = None if margin is None else margin - difference
         lines.append(
             f"{stage:<15}{number(margin, False):>7}{number(slack):>10}{number(signoff):>10}"
             f"{number(difference):>12}{number(left):>13}  {note}"
         )
     Path(args.out).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines[7:]))
+    print("\n".join(lines[8:]))
     print(f"margin_table: wrote {args.out}")
 
 
