@@ -208,44 +208,51 @@ attempts.
 4 Margin table
 ==============
 
-flow/margins.tcl holds the setup margin of each stage above the 35 ps setup
-uncertainty, with its reason. ``make margin-table`` measures each stage's
-worst setup slack in functional mode at SS from its log under build/iqe and
-sign-off's from the whole sign-off run's report, after checking that
-sign-off read the same layout and netlist. It writes
-flow/margins_measured.txt. A positive difference is optimism of the stage,
-which its margin must cover.
+flow/margins.tcl holds the margin of each stage above the uncertainty of
+the constraints, one row for each stage and check with its reason. It gives
+setup margins only, on top of the 35 ps setup uncertainty. ``make
+margin-table`` measures each stage's worst setup slack in functional mode
+at SS from its log under build/iqe and sign-off's from the whole sign-off
+run's report, after checking that sign-off read the same layout and
+netlist. It writes flow/margins_measured.txt. A positive difference is
+optimism of the stage, which its margin must cover.
 
-The figures of run table2 (layout of commit 99f334c, whole sign-off run
-of commit e2dae88 on the same layout, sign-off setup slack +77.59 ps) are
-listed below, in ps.
+The figures of run table2 (layout of commit 99f334c, floorplan stage rerun
+on commit 42e6c63 with an unchanged database, whole sign-off run of commit
+b02b904 on the same layout, sign-off setup slack +77.59 ps) are listed
+below, in ps.
 
 =============== ======== ============ ============ ============ =======================================
 Stage           Margin   Stage slack  Difference   Margin left  Reason of the margin
 =============== ======== ============ ============ ============ =======================================
 Synthesis       90       +58.46       -19.13       +109.13      wires by fan-out, ideal clocks, no
                                                                 scan mux or hold buffers yet
-Floorplan       70       not timed    -            -            macros and pins fixed, cell positions
-                                                                still unknown
-Placement       45       +115.78      +38.19       +6.81        Steiner wires on the fitted table,
-                                                                clock still ideal
+Floorplan       70       +46.80       -30.79       +100.79      scan flops in, timed with ideal clocks
+                                                                and no wires, before any buffering
+Placement       45       +115.78      +38.19       +6.81        Steiner wires on the placement values
+                                                                of the fitted RC table, clock still
+                                                                ideal
 Clock tree      25       +45.36       -32.23       +57.23       propagated clock; estimated against
                                                                 extracted parasitics remains
 Global route    none     +72.44       -5.15        -            after repair
 Final           none     +73.79       -3.80        -            on the block's own extraction
 =============== ======== ============ ============ ============ =======================================
 
-The synthesis slack is its estimate of the layout (-31.54 ps with the
-margin inside the uncertainty), with the margin added back. The floorplan
-step neither times nor repairs, so its margin is applied by no step.
+The synthesis and floorplan slacks are timed with the margin inside the
+uncertainty (-31.54 ps and -23.20 ps) and listed with the margin added
+back. The floorplan times the scan netlist after its checkpoint is written,
+and repairs nothing. No cell is placed yet, so the nets have no wires, and
+the high-fanout nets are not yet buffered. Its worst path runs from
+``rst_n`` through unbuffered nets of 98 and 46 loads, with slews of 142 ps
+and 298 ps, and the stage came out 30.79 ps pessimistic.
 
 Placement used most of its margin (38 ps of 45), and a next block should
-keep it. Synthesis and the clock tree came out pessimistic, by 19.13 ps and
-32.23 ps. The clock tree figure matches the post-CTS slack correlation of
-the same run, whose median lies 27.3 ps under sign-off. These figures come
-from one block and one run, and a next block can lower those two margins
-only after measuring its own table. Each difference compares worst slacks,
-which may lie on different paths at each stage.
+keep it. Synthesis, the floorplan and the clock tree came out pessimistic,
+by 19.13 ps, 30.79 ps and 32.23 ps. The clock tree figure matches the
+post-CTS slack correlation of the same run, whose median lies 27.3 ps under
+sign-off. These figures come from one block and one run, and a next block
+can lower those margins only after measuring its own table. Each difference
+compares worst slacks, which may lie on different paths at each stage.
 
 5 Hand-off folder
 =================
