@@ -41,7 +41,8 @@ iqe.v                make views   routed netlist for timing, without fill,
 iqe_pg.v             make views   routed netlist with supply connections and
                                   every cell, for layout versus schematic
 iqe.spef             make views   extracted parasitics (the kit has one set
-                                  of extraction rules for every corner)
+                                  of extraction rules for every corner),
+                                  heavier than sign-off's (section 2.2)
 iqe_ss.lib           make views   timing model at SS
 iqe_tt.lib           make views   timing model at TT
 iqe_ff.lib           make views   timing model at FF
@@ -134,10 +135,25 @@ iqe_func_tt.sdc     +222.71      +19.66       +218.99      +21.01
 iqe_func_ff.sdc     +295.74      +11.22       +292.86      +11.25
 =================== ============ ============ ============ ============
 
-The sign-off figures are those of the whole sign-off run of commit e2dae88 on
-the same layout, which extracts the parasitics afresh and keeps the driving
-cells. The 3.8 ps between the two setup figures at SS also stands between the
-flow's final report and sign-off. Its cause was not traced.
+The sign-off figures are those of the whole sign-off runs of commits
+e2dae88 and b02b904 on the same layout, which extract the parasitics with
+OpenRCX and keep the driving cells. The 3.8 ps between the two setup
+figures at SS, which also stands between the flow's final report and
+sign-off, lies between the worst slacks of two different paths. The views'
+SPEF comes from the layout tool's own extractor, as the final stage's does,
+and holds 9.1% more wire capacitance than sign-off's extraction, so paths
+between registers read slower. The worst of them, into
+``u_prefetch.held[8][3]``, has +73.79 ps with the views and +86.43 ps at
+sign-off. Without the driving cells the paths from the inputs read faster.
+Sign-off's worst path, from ``rst_n`` into the first stage of the ring
+FIFO's write request synchronizer, has +84.51 ps with the views and +77.59
+ps at sign-off.
+
+Over the endpoints at SS the views are slower than sign-off by a median
+2.84 ps on paths that start inside the block, and by 15.57 ps or more for a
+tenth of them. They are faster by a median 6.89 ps on paths from the
+inputs. The record of the view timing (runs/) gives the timing runs
+that traced this. The TT and FF figures were not traced.
 
 3 Pins
 ======

@@ -84,6 +84,10 @@ on the layout of run table2. Later commits rebuild that layout unchanged.
   numbers 23, 95 and 101, which change nothing that the ports can show.
 * Nine points of the RTL stay uncovered by the bench (two lines and seven
   branches), which the ports cannot reach.
+* The hand-off SPEF and timing models carry the layout tool's own
+  extraction, with 9.1% more wire capacitance than sign-off's, so their
+  paths between registers at SS are a median 2.84 ps slower than sign-off
+  times them (record of the view timing, traced after the release).
 
 4 Report lines
 ==============

@@ -252,7 +252,10 @@ by 19.13 ps, 30.79 ps and 32.23 ps. The clock tree figure matches the
 post-CTS slack correlation of the same run, whose median lies 27.3 ps under
 sign-off. These figures come from one block and one run, and a next block
 can lower those margins only after measuring its own table. Each difference
-compares worst slacks, which may lie on different paths at each stage.
+compares worst slacks, which may lie on different paths at each stage. The
+final stage is 3.80 ps under sign-off because its worst path is another
+than sign-off's, and its extraction puts 9.1% more capacitance on the
+wires (see the record of the view timing in runs/).
 
 5 Hand-off folder
 =================
