@@ -4,7 +4,7 @@
 # ============================================================================
 
 .PHONY: rc-fit check-wirecap check-slack check-slack-standin check-counts check-scripts-fail clock-report \
-        instance-counts worst-paths
+        instance-counts worst-paths power-split
 
 OPENROAD     ?= openroad
 PLATFORM_RC  := $(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -175,6 +175,20 @@ instance-counts:
 	  --hold-chains $(FINAL_DEF) --report $(COUNTS_DIR)/instance_kinds.rpt
 
 # ============================================================================
+# Power by kind
+# ============================================================================
+
+# The power figure of a sign-off run split by instance kind, with the macro
+# power that the configuration assumes beside Liberty's.
+SIGNOFF_RUN     ?= $(SIGNOFF_FULL)
+SIGNOFF_CONFIG  := signoff/iqe.toml
+POWER_SPLIT     := python3 flow/scripts/power_split.py --config $(SIGNOFF_CONFIG)
+
+power-split:
+	mkdir -p $(CHECK_DIR)
+	$(POWER_SPLIT) --signoff $(SIGNOFF_RUN) --report $(CHECK_DIR)/power_split.rpt
+
+# ============================================================================
 # Failure of the checks on bad inputs
 # ============================================================================
 
@@ -270,3 +284,4 @@ check-scripts-fail:
 	  > $(BAD_DIR)/worst_paths.log 2>&1); \
 	echo "check_scripts_fail: $$passes passed, $$misses failed"; \
 	test $$misses -eq 0
+
