@@ -4,7 +4,7 @@
 # ============================================================================
 
 .PHONY: rc-fit check-wirecap check-slack check-slack-standin check-counts check-scripts-fail clock-report \
-        instance-counts worst-paths power-split
+        instance-counts worst-paths power-split power-split-fail
 
 OPENROAD     ?= openroad
 PLATFORM_RC  := $(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -285,3 +285,71 @@ check-scripts-fail:
 	echo "check_scripts_fail: $$passes passed, $$misses failed"; \
 	test $$misses -eq 0
 
+# ---------------------------------------------------------------- power split
+# Each case is a run folder that links the real report and layout and holds
+# a faulty copy of the instance table, or the real table with a faulty
+# report or configuration.
+POWER_BAD_DIR   := $(CHECK_DIR)/power_bad
+POWER_TABLE     := $(SIGNOFF_RUN)/power/instances.tsv
+
+# $(call power_bad_run_folder,CASE)
+power_bad_run_folder = mkdir -p $(POWER_BAD_DIR)/$(1)/power $(POWER_BAD_DIR)/$(1)/layout; \
+	ln -sf $(abspath $(SIGNOFF_RUN))/report.json $(POWER_BAD_DIR)/$(1)/report.json; \
+	ln -sf $(abspath $(SIGNOFF_RUN))/layout/final.def $(POWER_BAD_DIR)/$(1)/layout/final.def
+
+# $(call power_bad_run,CASE,EXTRA)
+power_bad_run = $(POWER_SPLIT) --signoff $(POWER_BAD_DIR)/$(1) $(2) --report $(POWER_BAD_DIR)/$(1).rpt \
+                > $(POWER_BAD_DIR)/$(1).log 2>&1
+
+power-split-fail:
+	rm -rf $(POWER_BAD_DIR)
+	mkdir -p $(POWER_BAD_DIR)
+	$(call power_bad_run_folder,cut_line)
+	{ head -n 50000 $(POWER_TABLE); sed -n '50001p' $(POWER_TABLE) | cut -c1-30 | tr -d '\n'; } \
+	  > $(POWER_BAD_DIR)/cut_line/power/instances.tsv
+	$(call power_bad_run_folder,cut_rows)
+	head -n 50000 $(POWER_TABLE) > $(POWER_BAD_DIR)/cut_rows/power/instances.tsv
+	$(call power_bad_run_folder,garbled)
+	awk -F'\t' -v OFS='\t' 'NR == 40000 { $$5 = "lots" } { print }' $(POWER_TABLE) \
+	  > $(POWER_BAD_DIR)/garbled/power/instances.tsv
+	$(call power_bad_run_folder,no_leakage)
+	cut -f1-4,6 $(POWER_TABLE) > $(POWER_BAD_DIR)/no_leakage/power/instances.tsv
+	$(call power_bad_run_folder,foreign_cell)
+	awk -F'\t' -v OFS='\t' '!done && $$2 ~ /^AO32x1_/ { $$2 = "NAND2_X1"; done = 1 } { print }' $(POWER_TABLE) \
+	  > $(POWER_BAD_DIR)/foreign_cell/power/instances.tsv
+	$(call power_bad_run_folder,macro_raised)
+	awk -F'\t' -v OFS='\t' -v CONVFMT=%.17g '!done && $$2 ~ /^fakeram/ { $$3 += 0.001; $$6 += 0.001; done = 1 } { print }' \
+	  $(POWER_TABLE) > $(POWER_BAD_DIR)/macro_raised/power/instances.tsv
+	$(call power_bad_run_folder,missing_table)
+	$(call power_bad_run_folder,no_power_check)
+	ln -sf $(abspath $(POWER_TABLE)) $(POWER_BAD_DIR)/no_power_check/power/instances.tsv
+	rm $(POWER_BAD_DIR)/no_power_check/report.json
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["checks"]["power"]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_RUN)/report.json $(POWER_BAD_DIR)/no_power_check/report.json
+	awk '/^\[power.macro_mw\]/ { skip = 1 } skip && /^$$/ { skip = 0 } !skip { print }' signoff/iqe.limits.toml \
+	  > $(POWER_BAD_DIR)/limits_no_macro_power.toml
+	$(call power_bad_run_folder,no_macro_power)
+	ln -sf $(abspath $(POWER_TABLE)) $(POWER_BAD_DIR)/no_macro_power/power/instances.tsv
+	sed 's|"signoff/iqe.limits.toml"|"$(POWER_BAD_DIR)/limits_no_macro_power.toml"|' $(SIGNOFF_CONFIG) \
+	  > $(POWER_BAD_DIR)/no_macro_power.toml
+	misses=0; passes=0; \
+	$(call expect_failure,power_split table cut in a line,fields where the header has,$(POWER_BAD_DIR)/cut_line.log,\
+	  $(call power_bad_run,cut_line)); \
+	$(call expect_failure,power_split table cut at a line end,lacks .* instances of,$(POWER_BAD_DIR)/cut_rows.log,\
+	  $(call power_bad_run,cut_rows)); \
+	$(call expect_failure,power_split garbled leakage,is not a number,$(POWER_BAD_DIR)/garbled.log,\
+	  $(call power_bad_run,garbled)); \
+	$(call expect_failure,power_split table without leakage,has no column leakage_w,$(POWER_BAD_DIR)/no_leakage.log,\
+	  $(call power_bad_run,no_leakage)); \
+	$(call expect_failure,power_split cell of no kit,kind is unknown,$(POWER_BAD_DIR)/foreign_cell.log,\
+	  $(call power_bad_run,foreign_cell)); \
+	$(call expect_failure,power_split macro raised by 1 mW,does not add up,$(POWER_BAD_DIR)/macro_raised.log,\
+	  $(call power_bad_run,macro_raised)); \
+	$(call expect_failure,power_split missing table,missing instance table,$(POWER_BAD_DIR)/missing_table.log,\
+	  $(call power_bad_run,missing_table)); \
+	$(call expect_failure,power_split report without its power check,has no power check,$(POWER_BAD_DIR)/no_power_check.log,\
+	  $(call power_bad_run,no_power_check)); \
+	$(call expect_failure,power_split configuration without macro power,macro_power_mw .* against,$(POWER_BAD_DIR)/no_macro_power.log,\
+	  $(call power_bad_run,no_macro_power,--config $(POWER_BAD_DIR)/no_macro_power.toml)); \
+	echo "power_split_fail: $$passes passed, $$misses failed"; \
+	test $$misses -eq 0
