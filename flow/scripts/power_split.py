@@ -43,8 +43,7 @@ GROUPS = [
 ASSUMED = "macros, assumed"
 
 # Sign-off's own groups are shown beside the split and not judged, because
-# sign-off puts a cell into its clock group by the nets that it drives, not
-# by its kind.
+# sign-off sorts cells by rules of its own, not by these kinds.
 SIGNOFF_GROUPS = [
     ("clock_power_mw", ["clock-tree buffers", "clock gates"]),
     ("sequential_power_mw", ["registers"]),
