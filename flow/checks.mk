@@ -4,7 +4,7 @@
 # ============================================================================
 
 .PHONY: rc-fit check-wirecap check-slack check-slack-standin check-counts check-scripts-fail clock-report \
-        instance-counts worst-paths
+        instance-counts worst-paths hold-chains
 
 OPENROAD     ?= openroad
 PLATFORM_RC  := $(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -174,6 +174,32 @@ instance-counts:
 	  $(foreach stage,$(INSTANCE_STAGES),--stage $(stage)=$(BUILD)/$(DESIGN)/$(stage)/$(DESIGN).def) \
 	  --hold-chains $(FINAL_DEF) --report $(COUNTS_DIR)/instance_kinds.rpt
 
+# ---------------------------------------------------------------- hold chains
+# Every hold buffer chain of the final block, timed at its endpoint on
+# sign-off's parasitics, one corner and one mode a session.
+HOLD_DIR        := $(CHECK_DIR)/hold_chains
+HOLD_PARASITICS ?= $(SIGNOFF_FULL)/parasitics
+HOLD_RUN        ?= the final layout on sign-off parasitics of $(SIGNOFF_FULL)
+
+# $(call hold_chains_env,CORNER,MODE,SPEF,OUT)
+hold_chains_env = $(CHECK_ENV) FLOW_FINAL=$(FINAL_ODB) FLOW_SPEF=$(3) FLOW_CORNER=$(1) FLOW_MODE=$(2) \
+                  FLOW_SDC=$(if $(filter func,$(2)),$(SDC_FUNC),$(SDC_SHIFT)) FLOW_OUT=$(4)
+
+hold-chains:
+	rm -rf $(HOLD_DIR)
+	mkdir -p $(HOLD_DIR)
+	$(call hold_chains_env,ff,func,$(HOLD_PARASITICS)/FF.spef,$(HOLD_DIR)/ff_func.tsv) \
+	  $(call run_layout,flow/scripts/hold_chains.tcl,$(HOLD_DIR)/ff_func.log)
+	$(call hold_chains_env,ff,shift,$(HOLD_PARASITICS)/FF.spef,$(HOLD_DIR)/ff_shift.tsv) \
+	  $(call run_layout,flow/scripts/hold_chains.tcl,$(HOLD_DIR)/ff_shift.log)
+	$(call hold_chains_env,ss,func,$(HOLD_PARASITICS)/SS.spef,$(HOLD_DIR)/ss_func.tsv) \
+	  $(call run_layout,flow/scripts/hold_chains.tcl,$(HOLD_DIR)/ss_func.log)
+	$(call hold_chains_env,ss,shift,$(HOLD_PARASITICS)/SS.spef,$(HOLD_DIR)/ss_shift.tsv) \
+	  $(call run_layout,flow/scripts/hold_chains.tcl,$(HOLD_DIR)/ss_shift.log)
+	python3 flow/scripts/hold_report.py --run "$(HOLD_RUN)" \
+	  $(foreach corner,ff ss,$(foreach mode,func shift,--table $(corner):$(mode)=$(HOLD_DIR)/$(corner)_$(mode).tsv)) \
+	  --report $(HOLD_DIR)/hold_chains.rpt
+
 # ============================================================================
 # Failure of the checks on bad inputs
 # ============================================================================
@@ -218,6 +244,12 @@ check-scripts-fail:
 	grep -v '^end$$' $(SIGNOFF_FULL)/timing/func/FF/sta.tsv > $(BAD_DIR)/signoff_cut_run/timing/func/FF/sta.tsv
 	grep -v '^set layer_crowding' $(TECH_DIR)/rc.tcl > $(BAD_DIR)/rc_plain.tcl
 	echo 'set layer_crowding {M2 0.6 1.7 M3 0.5}' >> $(BAD_DIR)/rc_plain.tcl
+	for table in hold_garbled hold_garbled_shift hold_garbled_ss hold_garbled_ss_shift; do \
+	  printf 'corner\tmode\tchain\tclass\tbuffers\tendpoint\tstartpoint\tslack\thold_time\tlaunch_clock\tcapture_clock\tcrpr\tdata_delay\tbuffer_delay\n' \
+	    > $(BAD_DIR)/$$table.tsv; \
+	done
+	printf 'ff\tfunc\thold1\ta scan input\t1\tr2/SI\tr1/QN\t2O.5\t9.8\t110.0\t120.0\t-8.0\t40.0\t15.0\n' \
+	  >> $(BAD_DIR)/hold_garbled.tsv
 	misses=0; passes=0; \
 	$(call expect_failure,net_parasitics missing DEF,no routed DEF,$(BAD_DIR)/net_parasitics.log,\
 	  $(CHECK_ENV) FLOW_DEF=$(BAD_DIR)/missing.def FLOW_OUT=$(BAD_DIR)/nets.tsv \
@@ -268,5 +300,12 @@ check-scripts-fail:
 	$(call expect_failure,worst_paths cut sign-off timing,cut off,$(BAD_DIR)/worst_paths.log,\
 	  python3 flow/scripts/worst_paths.py --signoff $(BAD_DIR)/signoff_cut_run --report $(BAD_DIR)/worst_paths.rpt \
 	  > $(BAD_DIR)/worst_paths.log 2>&1); \
+	$(call expect_failure,hold_chains missing SPEF,missing input,$(BAD_DIR)/hold_chains.log,\
+	  $(call hold_chains_env,ff,func,$(BAD_DIR)/missing.spef,$(BAD_DIR)/hold_chains.tsv) \
+	  $(call run_layout,flow/scripts/hold_chains.tcl,$(BAD_DIR)/hold_chains.log)); \
+	$(call expect_failure,hold_report garbled slack,cannot be parsed,$(BAD_DIR)/hold_report.log,\
+	  python3 flow/scripts/hold_report.py --run bad --table ff:func=$(BAD_DIR)/hold_garbled.tsv \
+	  --table ff:shift=$(BAD_DIR)/hold_garbled_shift.tsv --table ss:func=$(BAD_DIR)/hold_garbled_ss.tsv \
+	  --table ss:shift=$(BAD_DIR)/hold_garbled_ss_shift.tsv --report $(BAD_DIR)/hold.rpt > $(BAD_DIR)/hold_report.log 2>&1); \
 	echo "check_scripts_fail: $$passes passed, $$misses failed"; \
 	test $$misses -eq 0

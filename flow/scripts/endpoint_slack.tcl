@@ -8,6 +8,8 @@ set spef_file [expr {[info exists ::env(FLOW_SPEF)] ? $::env(FLOW_SPEF) : ""}]
 set sdc_func  $::env(FLOW_SDC)
 set rc_table  $::env(FLOW_RC)
 set out_file  $::env(FLOW_OUT)
+set delay     [expr {[info exists ::env(FLOW_DELAY)] ? $::env(FLOW_DELAY) : "max"}]
+set corner    [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "ss"}]
 source $::env(FLOW_TECH)
 
 set_thread_count $::env(FLOW_THREADS)
@@ -22,17 +24,21 @@ foreach path [list $cts_db $sdc_func $rc_table] {
     fail "missing input $path"
   }
 }
+if {$delay ni {max min} || $corner ni {ss ff}} {
+  fail "unknown path delay $delay or corner $corner"
+}
 
 # ============================================================================
 # Design
 # ============================================================================
 
-# Functional mode at the slow corner alone, as sign-off times it
+# One mode at one corner, as sign-off times it: setup at the slow corner
+# and, for hold, the fast one
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-foreach lib $lib_files_ss {
+foreach lib [set lib_files_$corner] {
   read_liberty $lib
 }
 read_db $cts_db
@@ -67,7 +73,7 @@ if {$spef_file eq ""} {
 set out [open $out_file w]
 puts $out [join {endpoint role slack_ps} \t]
 set written 0
-foreach end [sta::find_timing_paths -path_delay max -group_path_count 10000000] {
+foreach end [sta::find_timing_paths -path_delay $delay -group_path_count 10000000] {
   puts $out [join [list [sta::get_full_name [$end pin]] [$end check_role] \
     [format %.3f [expr {[$end slack] * 1e12}]]] \t]
   incr written
