@@ -110,11 +110,17 @@ def def_connections(path):
                 words = line.split()
                 masters[words[1]] = words[2]
             elif section == "nets":
+                # The pins come first in a net's statement. After the first
+                # "+" come its wires, whose points look alike: ( x y ).
                 if line.lstrip().startswith("- "):
                     current = line.split()[1]
                     nets[current] = []
+                    in_pins = True
                 if current is not None:
-                    nets[current] += re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line)
+                    if in_pins:
+                        text = line.split("+")[0]
+                        nets[current] += re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text)
+                        in_pins = "+" not in line
                     if ";" in line:
                         current = None
     if not nets:
