@@ -20,3 +20,21 @@ set margin_table {
 foreach {stage margin reason} $margin_table {
     proc ${stage}_setup_margin {} [list return $margin]
 }
+
+# ---------------------------------------------------------------- hold margin table
+# Hold margins in ps, on top of the 10 ps hold uncertainty of the SDC, at
+# the steps that repair hold. Each covers the optimism of the step's
+# estimate at the fast corner against extraction, measured endpoint by
+# endpoint (flow/margins_measured.txt). The ECO stage times the extracted
+# layout, as sign-off does, and pads only what misses there.
+#   stage       ps   reason
+set hold_margin_table {
+    cts         5    {placement wires and M5 clock wires; 99% of endpoints within 30 ps of a miss read under 4.4 ps optimistic}
+    route       0    {global-route wires, within 4.1 ps of extraction at 99% of endpoints; the ECO stage pads what still misses}
+    eco         5    {extracted wires, within 0.1 ps of sign-off; a few ps in hand, since new cells' wires change the coupling of their neighbours}
+}
+
+# Gives cts_hold_margin, route_hold_margin and eco_hold_margin.
+foreach {stage margin reason} $hold_margin_table {
+    proc ${stage}_hold_margin {} [list return $margin]
+}

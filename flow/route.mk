@@ -32,7 +32,7 @@ STAMP_INPUTS_cts    = $(LAYOUT_HOOKS) flow/scripts/cts.tcl $(PLACE_ODB) $(SYNTH_
 STAMP_INPUTS_route  = $(LAYOUT_HOOKS) flow/scripts/route.tcl $(CTS_ODB) $(SYNTH_SDC) $(SDC_SHIFT) $(MARGINS) \
                       flow/settings.mk flow/route.mk $(TECH_TCL)
 STAMP_INPUTS_eco    = $(LAYOUT_HOOKS) flow/scripts/eco.tcl flow/scripts/def_changes.py $(ROUTE_ODB) $(SYNTH_SDC) \
-                      $(SDC_SHIFT) flow/route.mk $(TECH_TCL)
+                      $(SDC_SHIFT) $(MARGINS) flow/route.mk $(TECH_TCL)
 STAMP_INPUTS_finish = $(LAYOUT_HOOKS) flow/scripts/finish.tcl $(ECO_ODB) $(SYNTH_SDC) $(SDC_SHIFT) \
                       flow/route.mk $(TECH_TCL)
 STAMP_INPUTS_gds    = flow/scripts/gds.py $(FINAL_DEF) flow/route.mk $(TECH_TCL)

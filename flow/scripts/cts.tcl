@@ -17,7 +17,6 @@ set_thread_count $::env(FLOW_THREADS)
 # tree is held to that in the slow corner, which leaves room for routing.
 set clock_wire_layer M5
 set tree_max_slew    60
-set hold_margin      15
 
 # ============================================================================
 # Design
@@ -49,6 +48,12 @@ source $rc_file
 set_wire_rc -clock -layer $clock_wire_layer
 if {[info exists ::env(FLOW_ESTIMATE_HOOK)]} {
   source $::env(FLOW_ESTIMATE_HOOK)
+}
+
+# Options of hold repair that the layout tool adds
+set hold_repair_options {}
+if {[info exists ::env(FLOW_HOLD_HOOK)]} {
+  source $::env(FLOW_HOLD_HOOK)
 }
 set_dont_use $dont_use_cells
 
@@ -272,7 +277,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin [cts_setup_margin]
 
 estimate_parasitics -placement
-repair_timing -hold -setup_margin [cts_setup_margin] -hold_margin $hold_margin
+repair_timing -hold -setup_margin [cts_setup_margin] -hold_margin [cts_hold_margin] {*}$hold_repair_options
 
 detailed_placement
 check_placement

@@ -8,16 +8,15 @@ set sdc_func   $::env(FLOW_SDC)
 set sdc_shift  $::env(FLOW_SDC_SHIFT)
 set out_dir    $::env(FLOW_OUT)
 source $::env(FLOW_TECH)
+source $::env(FLOW_MARGINS)
 
 set_thread_count $::env(FLOW_THREADS)
 
 # ---------------------------------------------------------------- eco settings
-# A violation is any negative slack on the block's own extraction. Hold is
-# repaired with a few ps in hand, since the new cells' wires change the
-# coupling of their neighbours. The routing settings are those of the
-# routing stage.
+# A violation is any negative slack on the block's own extraction. The
+# routing settings are those of the routing stage.
 set setup_margin     0
-set hold_margin      5
+set hold_margin      [eco_hold_margin]
 set layer_adjustment 0.25
 set route_iterations 64
 set rules_file       $platform_dir/rcx_patterns.rules
@@ -49,6 +48,12 @@ set_mode func
 source $rc_file
 if {[info exists ::env(FLOW_ESTIMATE_HOOK)]} {
   source $::env(FLOW_ESTIMATE_HOOK)
+}
+
+# Options of hold repair that the layout tool adds
+set hold_repair_options {}
+if {[info exists ::env(FLOW_HOLD_HOOK)]} {
+  source $::env(FLOW_HOLD_HOOK)
 }
 set_dont_use $dont_use_cells
 
@@ -178,7 +183,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
 
 # Cells that kept their master stay where they are. Only new and resized
 # cells are legalized, and the locks are taken off again afterwards.

@@ -14,7 +14,6 @@ set_thread_count $::env(FLOW_THREADS)
 
 # ---------------------------------------------------------------- route settings
 set layer_adjustment 0.25
-set hold_margin      15
 set route_iterations 64
 
 # ============================================================================
@@ -42,6 +41,12 @@ set_mode func
 source $rc_file
 if {[info exists ::env(FLOW_ESTIMATE_HOOK)]} {
   source $::env(FLOW_ESTIMATE_HOOK)
+}
+
+# Options of hold repair that the layout tool adds
+set hold_repair_options {}
+if {[info exists ::env(FLOW_HOLD_HOOK)]} {
+  source $::env(FLOW_HOLD_HOOK)
 }
 set_dont_use $dont_use_cells
 
@@ -97,7 +102,7 @@ report_scenes global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [route_hold_margin] {*}$hold_repair_options
 detailed_placement
 check_placement
 set report $out_dir/congestion_repair.rpt
