@@ -18,6 +18,11 @@ set_thread_count $::env(FLOW_THREADS)
 set clock_wire_layer M5
 set tree_max_slew    60
 
+# The memories are clocked ahead of the registers that feed them. Their
+# inputs need 50 ps of hold at every corner, while their input setup paths
+# had 90 ps and more to spare at SS with the pins on the leaves.
+set macro_clock_levels 4
+
 # ============================================================================
 # Design
 # ============================================================================
@@ -215,8 +220,8 @@ proc driver_of {net} {
 
 # A fakeram clock pin loads 25 fF, as much as a whole leaf of registers, so
 # it is not hung on a leaf directly. Each macro gets a copy of the leaf
-# driver nearest its pin, fed from the same parent net and placed at the
-# pin, and so sees the latency of the registers around it.
+# driver nearest its pin, placed at the pin and fed from macro_clock_levels
+# levels above that leaf, never above the macro's own clock root.
 set macro_index 0
 foreach {pin root_name} $macro_clock_pins {
   set root [$block findNet $root_name]
@@ -237,6 +242,15 @@ foreach {pin root_name} $macro_clock_pins {
   set leaf_driver [[driver_of $best] getInst]
   set parent [[$leaf_driver findITerm A] getNet]
   set master [$leaf_driver getMaster]
+  set levels 1
+  while {$levels < $macro_clock_levels && [$parent getName] ne $root_name} {
+    set driver [driver_of $parent]
+    if {$driver eq "" || ![is_tree_cell [[$driver getInst] getMaster]]} {
+      break
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    incr levels
+  }
   set copy [odb::dbInst_create $block $master "clkbuf_macro_$macro_index"]
   set copy_net [odb::dbNet_create $block "clknet_macro_$macro_index"]
   $copy_net setSigType CLOCK
@@ -246,8 +260,8 @@ foreach {pin root_name} $macro_clock_pins {
   $copy setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}]
   $copy setPlacementStatus PLACED
   incr macro_index
-  puts [format "cts: %-36s beside %-28s %6.1f um from its nearest register" [[$pin getInst] getName] \
-    [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  puts [format "cts: %-36s beside %-28s %6.1f um from its nearest register, fed from %s" [[$pin getInst] getName] \
+    [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] [$parent getName]]
 }
 global_connect
 detailed_placement
