@@ -267,6 +267,120 @@ global_connect
 detailed_placement
 
 # ============================================================================
+# Scan chains by clock leaf
+# ============================================================================
+
+# Neighbours on a chain hold only by their clock-to-output against the skew
+# between their clock pins, so each chain is reordered to take the flops of
+# one leaf in a run. Leaves follow the order in which placement's chain met
+# them, and flops keep their order within a leaf. The last flop stays last,
+# since placement kept synchronizer first stages off the chain ends.
+set scan_chains 9
+
+proc scan_source {net} {
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm SI] ne "NULL"} {
+      return $inst
+    }
+    if {![is_tree_cell [$inst getMaster]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set moved_links 0
+set leaf_runs 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set last [scan_source [$bterm getNet]]
+  if {$last eq ""} {
+    error "cts: scan_out\[$chain\] is not driven by a scan flop"
+  }
+  set order [list $last]
+  while {1} {
+    set source [scan_source [[[lindex $order 0] findITerm SI] getNet]]
+    if {$source eq ""} {
+      break
+    }
+    set order [linsert $order 0 $source]
+  }
+  set first_net [[[lindex $order 0] findITerm SI] getNet]
+
+  set keyed {}
+  set index 0
+  foreach inst [lrange $order 0 end-1] {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend members $leaf $index
+    lappend keyed [list $leaf $index $inst]
+    incr index
+  }
+  set rank {}
+  dict for {leaf indices} $members {
+    set sum 0
+    foreach i $indices {
+      incr sum $i
+    }
+    dict set rank $leaf [expr {double($sum) / [llength $indices]}]
+  }
+  set ::scan_leaf_rank $rank
+  set sorted [lsort -command {apply {{a b} {
+    set rank_a [dict get $::scan_leaf_rank [lindex $a 0]]
+    set rank_b [dict get $::scan_leaf_rank [lindex $b 0]]
+    if {$rank_a != $rank_b} {
+      return [expr {$rank_a < $rank_b ? -1 : 1}]
+    }
+    return [expr {[lindex $a 1] - [lindex $b 1]}]
+  }}} $keyed]
+  unset members
+
+  set new_order [concat [lmap item $sorted {lindex $item 2}] [list [lindex $order end]]]
+  set previous $first_net
+  set previous_leaf ""
+  foreach inst $new_order {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne $previous} {
+      $si disconnect
+      $si connect $previous
+      incr moved_links
+    }
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$leaf ne $previous_leaf} {
+      incr leaf_runs
+      set previous_leaf $leaf
+    }
+    set previous [[$inst findITerm QN] getNet]
+  }
+  puts [format "cts: scan chain %d, %d flops under %d leaves" $chain [llength $new_order] \
+    [llength [dict keys $rank]]]
+}
+
+# Buffers that fed only scan inputs are left without loads
+set removed 0
+foreach inst [$block getInsts] {
+  if {![is_tree_cell [$inst getMaster]] || [string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "cts: $moved_links scan links moved, $leaf_runs leaf runs in all, $removed buffers without loads removed"
+
+# ============================================================================
 # Propagated constraints
 # ============================================================================
 
