@@ -384,13 +384,15 @@ puts "cts: $moved_links scan links moved, $leaf_runs leaf runs in all, $removed 
 # Propagated constraints
 # ============================================================================
 
-# The port budgets are given again from the real clock arrival.
+# The port budgets are given again from the real clock arrival. Their
+# reference is the register nearest the mean arrival when the SDC is read,
+# so the wires come first, as in sign-off.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc -mode func  $sdc_func
 read_sdc -mode shift $sdc_shift
 set_mode func
 
-estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 report_scenes tree

@@ -62,10 +62,15 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer
 
 # ---------------------------------------------------------------- timing on extraction
 # The timer sees the extraction only through a SPEF file (see finish.tcl).
+# The SDC follows, since the port budgets take their reference register
+# from the clock arrival at the time they are read.
 proc time_extracted {name} {
   extract_parasitics -ext_model_file $::rules_file
   write_spef $::out_dir/$name.spef
   read_spef  $::out_dir/$name.spef
+  read_sdc -mode func  $::sdc_func
+  read_sdc -mode shift $::sdc_shift
+  set_mode func
 }
 
 # Worst slack and TNS of each scene, in ps, and the counts of violations

@@ -129,6 +129,11 @@ if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
 write_spef $out_dir/iqe.spef
 read_spef  $out_dir/iqe.spef
 
+# Port budgets from the reference register of the extracted clock
+read_sdc -mode func  $sdc_func
+read_sdc -mode shift $sdc_shift
+set_mode func
+
 foreach name {func_slow func_fast shift_slow shift_fast} {
   set scene [sta::find_scene $name]
   set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]

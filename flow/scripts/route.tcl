@@ -96,6 +96,11 @@ if {[catch {global_route -congestion_report_file $report -guide_file $out_dir/ro
 puts "route: [count_markers $report] gcell edges over the adjusted capacity"
 
 estimate_parasitics -global_routing
+
+# Port budgets from the reference register that the routed clock gives
+read_sdc -mode func  $sdc_func
+read_sdc -mode shift $sdc_shift
+set_mode func
 report_scenes global_route
 
 # ---------------------------------------------------------------- repair on global routes
