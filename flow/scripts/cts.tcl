@@ -407,7 +407,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin [cts_setup_margin]
 
 estimate_parasitics -placement
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -setup_margin [cts_setup_margin] -hold_margin [cts_hold_margin] {*}$hold_repair_options
+set_dont_use [get_lib_cells $hold_delay_cells]
 
 detailed_placement
 check_placement

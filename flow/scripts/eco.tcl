@@ -188,7 +188,9 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
+set_dont_use [get_lib_cells $hold_delay_cells]
 
 # Cells that kept their master stay where they are. Only new and resized
 # cells are legalized, and the locks are taken off again afterwards.

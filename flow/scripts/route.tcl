@@ -107,7 +107,9 @@ report_scenes global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin [route_hold_margin] {*}$hold_repair_options
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 check_placement
 set report $out_dir/congestion_repair.rpt

@@ -23,6 +23,7 @@
 #                        first Vt, for synthesis
 #   cts_buffers          clock-tree buffers, x4 drive and up, first Vt
 #   cts_inverters        clock-tree inverters, x4 drive and up, first Vt
+#   hold_delay_cells     delay cells barred from every step but hold repair
 #   tie_high, tie_low    {cell pin}
 #   site                 core placement site
 #   tap_cell             well tap
@@ -197,6 +198,13 @@ foreach pattern $synth_dont_use_cells {
     if {![llength [matching_cells $pattern]]} { fail "don't-use pattern $pattern matches no cell" }
 }
 
+# ---------------------------------------------------------------- hold delay cells
+# Hold repair alone may take the delay cells, which the platform's list bars
+# with the other weak *xp* cells. At FF an HB4xp67 gives 35 ps, twice the
+# delay of a BUFx2 for each um2.
+set hold_delay_cells [matching_cells HB*xp67_ASAP7_75t_R]
+if {[llength $hold_delay_cells] != 4} { fail "expected four HB*xp67 delay cells, found $hold_delay_cells" }
+
 # ---------------------------------------------------------------- clock tree
 set first_tag [dict get $vt_suffix [lindex $vt_order 0]]
 
@@ -315,7 +323,7 @@ set tracks_tcl        [need_file $platform_dir/openRoad/make_tracks.tcl]
 set exported {
     tech_dir platform_dir vt_order tech_lef cell_lefs macro_names macro_lefs macro_libs
     lib_files_ss lib_files_tt lib_files_ff dont_use_cells synth_dont_use_cells
-    cts_buffers cts_inverters tie_high tie_low site tap_cell fill_cells tracks_tcl
+    cts_buffers cts_inverters hold_delay_cells tie_high tie_low site tap_cell fill_cells tracks_tcl
     routing_layers layer_directions signal_layers min_routing_layer max_routing_layer
     min_clock_layer grid_layers rc_file layer_rc via_resistance signal_wire_rc
     clock_wire_rc layer_crowding rc_fitted
