@@ -31,7 +31,7 @@ foreach {stage margin reason} $margin_table {
 set hold_margin_table {
     cts         5    {placement wires and M5 clock wires; 99% of endpoints within 30 ps of a miss read under 4.4 ps optimistic}
     route       0    {global-route wires, within 4.1 ps of extraction at 99% of endpoints; the ECO stage pads what still misses}
-    eco         5    {extracted wires, within 0.1 ps of sign-off; a few ps in hand, since new cells' wires change the coupling of their neighbours}
+    eco         8    {extracted wires and port budgets read 2.6 ps optimistic against sign-off; 5 ps left in hand for the top, where hold reads worse than in the block alone}
 }
 
 # Gives cts_hold_margin, route_hold_margin and eco_hold_margin.
