@@ -17,7 +17,11 @@ set_thread_count $::env(FLOW_THREADS)
 # tree is held to that in the slow corner, which leaves room for routing.
 set clock_wire_layer M5
 set tree_max_slew    60
-set hold_margin      15
+
+# The memories are clocked ahead of the registers that feed them. Their
+# inputs need 50 ps of hold at every corner, while their input setup paths
+# had 90 ps and more to spare at SS with the pins on the leaves.
+set macro_clock_levels 4
 
 # ============================================================================
 # Design
@@ -49,6 +53,12 @@ source $rc_file
 set_wire_rc -clock -layer $clock_wire_layer
 if {[info exists ::env(FLOW_ESTIMATE_HOOK)]} {
   source $::env(FLOW_ESTIMATE_HOOK)
+}
+
+# Options of hold repair that the layout tool adds
+set hold_repair_options {}
+if {[info exists ::env(FLOW_HOLD_HOOK)]} {
+  source $::env(FLOW_HOLD_HOOK)
 }
 set_dont_use $dont_use_cells
 
@@ -210,8 +220,8 @@ proc driver_of {net} {
 
 # A fakeram clock pin loads 25 fF, as much as a whole leaf of registers, so
 # it is not hung on a leaf directly. Each macro gets a copy of the leaf
-# driver nearest its pin, fed from the same parent net and placed at the
-# pin, and so sees the latency of the registers around it.
+# driver nearest its pin, placed at the pin and fed from macro_clock_levels
+# levels above that leaf, never above the macro's own clock root.
 set macro_index 0
 foreach {pin root_name} $macro_clock_pins {
   set root [$block findNet $root_name]
@@ -232,6 +242,15 @@ foreach {pin root_name} $macro_clock_pins {
   set leaf_driver [[driver_of $best] getInst]
   set parent [[$leaf_driver findITerm A] getNet]
   set master [$leaf_driver getMaster]
+  set levels 1
+  while {$levels < $macro_clock_levels && [$parent getName] ne $root_name} {
+    set driver [driver_of $parent]
+    if {$driver eq "" || ![is_tree_cell [[$driver getInst] getMaster]]} {
+      break
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    incr levels
+  }
   set copy [odb::dbInst_create $block $master "clkbuf_macro_$macro_index"]
   set copy_net [odb::dbNet_create $block "clknet_macro_$macro_index"]
   $copy_net setSigType CLOCK
@@ -241,23 +260,139 @@ foreach {pin root_name} $macro_clock_pins {
   $copy setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}]
   $copy setPlacementStatus PLACED
   incr macro_index
-  puts [format "cts: %-36s beside %-28s %6.1f um from its nearest register" [[$pin getInst] getName] \
-    [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  puts [format "cts: %-36s beside %-28s %6.1f um from its nearest register, fed from %s" [[$pin getInst] getName] \
+    [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] [$parent getName]]
 }
 global_connect
 detailed_placement
 
 # ============================================================================
+# Scan chains by clock leaf
+# ============================================================================
+
+# Neighbours on a chain hold only by their clock-to-output against the skew
+# between their clock pins, so each chain is reordered to take the flops of
+# one leaf in a run. Leaves follow the order in which placement's chain met
+# them, and flops keep their order within a leaf. The last flop stays last,
+# since placement kept synchronizer first stages off the chain ends.
+set scan_chains 9
+
+proc scan_source {net} {
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm SI] ne "NULL"} {
+      return $inst
+    }
+    if {![is_tree_cell [$inst getMaster]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set moved_links 0
+set leaf_runs 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set last [scan_source [$bterm getNet]]
+  if {$last eq ""} {
+    error "cts: scan_out\[$chain\] is not driven by a scan flop"
+  }
+  set order [list $last]
+  while {1} {
+    set source [scan_source [[[lindex $order 0] findITerm SI] getNet]]
+    if {$source eq ""} {
+      break
+    }
+    set order [linsert $order 0 $source]
+  }
+  set first_net [[[lindex $order 0] findITerm SI] getNet]
+
+  set keyed {}
+  set index 0
+  foreach inst [lrange $order 0 end-1] {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend members $leaf $index
+    lappend keyed [list $leaf $index $inst]
+    incr index
+  }
+  set rank {}
+  dict for {leaf indices} $members {
+    set sum 0
+    foreach i $indices {
+      incr sum $i
+    }
+    dict set rank $leaf [expr {double($sum) / [llength $indices]}]
+  }
+  set ::scan_leaf_rank $rank
+  set sorted [lsort -command {apply {{a b} {
+    set rank_a [dict get $::scan_leaf_rank [lindex $a 0]]
+    set rank_b [dict get $::scan_leaf_rank [lindex $b 0]]
+    if {$rank_a != $rank_b} {
+      return [expr {$rank_a < $rank_b ? -1 : 1}]
+    }
+    return [expr {[lindex $a 1] - [lindex $b 1]}]
+  }}} $keyed]
+  unset members
+
+  set new_order [concat [lmap item $sorted {lindex $item 2}] [list [lindex $order end]]]
+  set previous $first_net
+  set previous_leaf ""
+  foreach inst $new_order {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne $previous} {
+      $si disconnect
+      $si connect $previous
+      incr moved_links
+    }
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$leaf ne $previous_leaf} {
+      incr leaf_runs
+      set previous_leaf $leaf
+    }
+    set previous [[$inst findITerm QN] getNet]
+  }
+  puts [format "cts: scan chain %d, %d flops under %d leaves" $chain [llength $new_order] \
+    [llength [dict keys $rank]]]
+}
+
+# Buffers that fed only scan inputs are left without loads
+set removed 0
+foreach inst [$block getInsts] {
+  if {![is_tree_cell [$inst getMaster]] || [string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "cts: $moved_links scan links moved, $leaf_runs leaf runs in all, $removed buffers without loads removed"
+
+# ============================================================================
 # Propagated constraints
 # ============================================================================
 
-# The port budgets are given again from the real clock arrival.
+# The port budgets are given again from the real clock arrival. Their
+# reference is the register nearest the mean arrival when the SDC is read,
+# so the wires come first, as in sign-off.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc -mode func  $sdc_func
 read_sdc -mode shift $sdc_shift
 set_mode func
 
-estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 report_scenes tree
@@ -272,7 +407,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin [cts_setup_margin]
 
 estimate_parasitics -placement
-repair_timing -hold -setup_margin [cts_setup_margin] -hold_margin $hold_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -setup_margin [cts_setup_margin] -hold_margin [cts_hold_margin] {*}$hold_repair_options
+set_dont_use [get_lib_cells $hold_delay_cells]
 
 detailed_placement
 check_placement

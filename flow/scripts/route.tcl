@@ -14,7 +14,6 @@ set_thread_count $::env(FLOW_THREADS)
 
 # ---------------------------------------------------------------- route settings
 set layer_adjustment 0.25
-set hold_margin      15
 set route_iterations 64
 
 # ============================================================================
@@ -42,6 +41,12 @@ set_mode func
 source $rc_file
 if {[info exists ::env(FLOW_ESTIMATE_HOOK)]} {
   source $::env(FLOW_ESTIMATE_HOOK)
+}
+
+# Options of hold repair that the layout tool adds
+set hold_repair_options {}
+if {[info exists ::env(FLOW_HOLD_HOOK)]} {
+  source $::env(FLOW_HOLD_HOOK)
 }
 set_dont_use $dont_use_cells
 
@@ -91,13 +96,20 @@ if {[catch {global_route -congestion_report_file $report -guide_file $out_dir/ro
 puts "route: [count_markers $report] gcell edges over the adjusted capacity"
 
 estimate_parasitics -global_routing
+
+# Port budgets from the reference register that the routed clock gives
+read_sdc -mode func  $sdc_func
+read_sdc -mode shift $sdc_shift
+set_mode func
 report_scenes global_route
 
 # ---------------------------------------------------------------- repair on global routes
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin [route_hold_margin] {*}$hold_repair_options
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 check_placement
 set report $out_dir/congestion_repair.rpt
