@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # margin_table.py
-# Stage setup margins against measured slack differences
+# Stage margins against measured slack differences
 # ============================================================================
 
 import argparse
@@ -12,6 +12,7 @@ import sys
 from pathlib import Path
 
 UNCERTAINTY_PS = 35.0
+HOLD_UNCERTAINTY_PS = 10.0
 
 # Where each stage reports its worst setup slack in functional mode at SS.
 # Synthesis and the floorplan time with their margin inside the setup
@@ -24,6 +25,15 @@ STAGES = [
     ("cts",          "4_cts/cts.log",                r"^cts: func_slow\s+setup\s+(-?\d+(?:\.\d+)?)", "last", False),
     ("global route", "5_route/route.log",            r"^repaired: func_slow\s+setup\s+(-?\d+(?:\.\d+)?)", "last", False),
     ("final",        "6_final/finish.log",           r"^final: func_slow\s+setup\s+(-?\d+(?:\.\d+)?)", "last", False),
+]
+
+
+# Where each stage that repairs hold reports its worst hold slack at FF, in
+# functional and shift mode; the least of the two is taken.
+HOLD_STAGES = [
+    ("cts",   "4_cts/cts.log",     r"^cts: (?:func|shift)_fast\s+setup\s+\S+\s+tns\s+\S+\s+hold\s+(-?\d+(?:\.\d+)?)"),
+    ("route", "5_route/route.log", r"^repaired: (?:func|shift)_fast\s+setup\s+\S+\s+tns\s+\S+\s+hold\s+(-?\d+(?:\.\d+)?)"),
+    ("eco",   "5_eco/eco.log",     r"^(?:before|after): (?:func|shift)_fast\s+setup\s+\S+\s+tns\s+\S+\s+hold\s+(-?\d+(?:\.\d+)?)"),
 ]
 
 
@@ -41,12 +51,12 @@ def sha256(path):
 
 
 def read_margins(path):
-    """Setup margins by stage. Rows of other checks are not measured here."""
+    """Margins by check and stage."""
     text = Path(path).read_text()
     block = re.search(r"set margin_table \{(.*?)\n\}", text, re.S)
     if not block:
         fail(f"{path} has no margin_table")
-    margins = {}
+    margins = {"setup": {}, "hold": {}}
     for line in block.group(1).splitlines():
         line = line.strip()
         if not line:
@@ -54,18 +64,19 @@ def read_margins(path):
         row = re.match(r"^(\w+)\s+(setup|hold)\s+(\d+(?:\.\d+)?)\s+\{(.*)\}$", line)
         if not row:
             fail(f"{path}: margin line not understood: {line}")
-        if row.group(2) == "setup":
-            margins[row.group(1)] = (float(row.group(3)), row.group(4))
+        margins[row.group(2)][row.group(1)] = (float(row.group(3)), row.group(4))
     return margins
 
 
-def stage_slack(stages_dir, log, pattern, pick):
+def stage_slack(stages_dir, log, pattern, pick, check="setup"):
     path = stages_dir / log
     if not path.is_file():
         fail(f"missing stage log {path}")
     found = [float(match.group(1)) for match in re.finditer(pattern, path.read_text(), re.M)]
     if not found:
-        fail(f"{path} reports no setup slack")
+        fail(f"{path} reports no {check} slack")
+    if pick == "last two":
+        return min(found[-2:]), path
     return (min(found) if pick == "min" else found[-1]), path
 
 
@@ -102,24 +113,37 @@ def main():
         if sha256(local) != read[0]:
             fail(f"sign-off did not read this {name}: {local} differs from the one in {report_path}")
         checkpoints[name] = (local, read[0])
-    if "setup_slack_func_SS_ns" not in report["figures"]:
-        fail(f"{report_path} has no setup_slack_func_SS_ns")
+    for figure in ("setup_slack_func_SS_ns", "hold_slack_func_FF_ns", "hold_slack_shift_FF_ns"):
+        if figure not in report["figures"]:
+            fail(f"{report_path} has no {figure}")
     signoff = 1000.0 * report["figures"]["setup_slack_func_SS_ns"]
+    signoff_hold = 1000.0 * min(report["figures"]["hold_slack_func_FF_ns"], report["figures"]["hold_slack_shift_FF_ns"])
 
     rows = []
     for stage, log, pattern, pick, margin_inside in STAGES:
         slack, path = stage_slack(stages_dir, log, pattern, pick)
-        margin, reason = margins.get(stage, (None, "no margin"))
-        if stage not in margins and stage in ("synthesis", "floorplan", "place", "cts"):
+        margin, reason = margins["setup"].get(stage, (None, "no margin"))
+        if stage not in margins["setup"] and stage in ("synthesis", "floorplan", "place", "cts"):
             fail(f"{args.margins} gives no margin for {stage}")
         note = str(path.relative_to(stages_dir))
         if margin_inside:
             note += f", {slack:+.2f} at {UNCERTAINTY_PS + margin:.0f} ps"
             slack += margin
         rows.append((stage, margin, slack, note))
-    for stage in margins:
+    for stage in margins["setup"]:
         if stage not in [row[0] for row in rows]:
-            fail(f"{args.margins} has a margin for {stage}, which no stage log gives")
+            fail(f"{args.margins} has a setup margin for {stage}, which no stage log gives")
+
+    hold_rows = []
+    for stage, log, pattern in HOLD_STAGES:
+        if stage not in margins["hold"]:
+            fail(f"{args.margins} gives no hold margin for {stage}")
+        # The ECO stage prints its timing before and, if it repaired, after
+        slack, path = stage_slack(stages_dir, log, pattern, "last two", "hold")
+        hold_rows.append((stage, margins["hold"][stage][0], slack, str(path.relative_to(stages_dir))))
+    for stage in margins["hold"]:
+        if stage not in [row[0] for row in hold_rows]:
+            fail(f"{args.margins} has a hold margin for {stage}, which no stage log gives")
 
     def number(value, sign=True):
         if value is None:
@@ -132,7 +156,6 @@ def main():
         f"# Layout: {checkpoints['layout'][0]} sha256 {checkpoints['layout'][1][:16]},"
         f" netlist sha256 {checkpoints['netlist'][1][:16]}, as sign-off read them",
         f"# Worst setup slack in functional mode at SS, ps, at the constraints' {UNCERTAINTY_PS:.0f} ps uncertainty.",
-        "# Only the setup margins of flow/margins.tcl are measured here.",
         "# Difference is the stage's slack less sign-off's, so a positive one is optimism",
         "# that the stage's margin must cover. Margin left is the margin less the difference.",
         "#",
@@ -145,8 +168,22 @@ def main():
             f"{stage:<15}{number(margin, False):>7}{number(slack):>10}{number(signoff):>10}"
             f"{number(difference):>12}{number(left):>13}  {note}"
         )
+    lines += [
+        "#",
+        f"# Worst hold slack at FF, the less of functional and shift mode, ps, at the constraints'",
+        f"# {HOLD_UNCERTAINTY_PS:.0f} ps hold uncertainty, after the stage's repair. A positive difference is",
+        "# optimism that the stage's hold margin must cover.",
+        "#",
+        f"# {'stage':<13}{'margin':>7}{'stage':>10}{'sign-off':>10}{'difference':>12}{'margin left':>13}  slack from",
+    ]
+    for stage, margin, slack, note in hold_rows:
+        difference = slack - signoff_hold
+        lines.append(
+            f"{stage:<15}{number(margin, False):>7}{number(slack):>10}{number(signoff_hold):>10}"
+            f"{number(difference):>12}{number(margin - difference):>13}  {note}"
+        )
     Path(args.out).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines[8:]))
+    print("\n".join(lines[7:]))
     print(f"margin_table: wrote {args.out}")
 
 
