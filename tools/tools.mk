@@ -17,17 +17,17 @@ run_synthesis = $(SYNTH_TOOL) tools/synth.tcl $(TECH_TCL) $(1) $(THREADS) $(DESI
 # ---------------------------------------------------------------- layout
 # Hooks that the layout scripts source; every layout stage's stamp counts
 # them.
-LAYOUT_HOOKS := tools/estimates.tcl tools/tracks.tcl tools/hold.tcl
+LAYOUT_HOOKS := tools/estimates.tcl tools/tracks.tcl tools/hold.tcl tools/setup.tcl
 
 # $(call run_layout,SCRIPT,LOG)
 # The layout scripts source FLOW_ESTIMATE_HOOK after the RC table, when set.
-run_layout = FLOW_ESTIMATE_HOOK=tools/estimates.tcl FLOW_TRACKS_HOOK=tools/tracks.tcl FLOW_HOLD_HOOK=tools/hold.tcl \
+run_layout = FLOW_ESTIMATE_HOOK=tools/estimates.tcl FLOW_TRACKS_HOOK=tools/tracks.tcl FLOW_HOLD_HOOK=tools/hold.tcl FLOW_SETUP_HOOK=tools/setup.tcl \
              $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1) \
              > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 # $(call run_layout_hook,SCRIPT,LOG,HOOK) runs a script with another estimate
 # hook, for the bad-input cases of the checks.
-run_layout_hook = FLOW_ESTIMATE_HOOK=$(3) FLOW_TRACKS_HOOK=tools/tracks.tcl FLOW_HOLD_HOOK=tools/hold.tcl \
+run_layout_hook = FLOW_ESTIMATE_HOOK=$(3) FLOW_TRACKS_HOOK=tools/tracks.tcl FLOW_HOLD_HOOK=tools/hold.tcl FLOW_SETUP_HOOK=tools/setup.tcl \
                   $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1) \
                   > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
