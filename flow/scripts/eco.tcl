@@ -55,6 +55,12 @@ set hold_repair_options {}
 if {[info exists ::env(FLOW_HOLD_HOOK)]} {
   source $::env(FLOW_HOLD_HOOK)
 }
+
+# Options of setup repair after the clock tree that the layout tool adds
+set late_setup_repair_options {}
+if {[info exists ::env(FLOW_SETUP_HOOK)]} {
+  source $::env(FLOW_SETUP_HOOK)
+}
 set_dont_use $dont_use_cells
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -187,7 +193,7 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$late_setup_repair_options
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use [get_lib_cells $hold_delay_cells]

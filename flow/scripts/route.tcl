@@ -48,6 +48,12 @@ set hold_repair_options {}
 if {[info exists ::env(FLOW_HOLD_HOOK)]} {
   source $::env(FLOW_HOLD_HOOK)
 }
+
+# Options of setup repair after the clock tree that the layout tool adds
+set late_setup_repair_options {}
+if {[info exists ::env(FLOW_SETUP_HOOK)]} {
+  source $::env(FLOW_SETUP_HOOK)
+}
 set_dont_use $dont_use_cells
 
 proc report_scenes {stage} {
@@ -106,7 +112,7 @@ report_scenes global_route
 # ---------------------------------------------------------------- repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 {*}$late_setup_repair_options
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin [route_hold_margin] {*}$hold_repair_options
 set_dont_use [get_lib_cells $hold_delay_cells]
