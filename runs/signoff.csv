@@ -1,15 +1,15 @@
 name,figure,value
 iqe,bench_scan_cycles,1029
-iqe,cell_area_um2,4957.8
+iqe,cell_area_um2,4956.98
 iqe,core_area_um2,22737.8
 iqe,die_area_um2,23596.8
 iqe,excepted_endpoints,184
 iqe,exceptions,5
-iqe,hold_slack_ns,0.00594
+iqe,hold_slack_ns,0.005855
 iqe,max_delays_ns,1.176
 iqe,period_ns,1.176
-iqe,power_mw,68.4381
-iqe,setup_slack_ns,0.068036
+iqe,power_mw,68.445
+iqe,setup_slack_ns,0.063195
 iqe,synth_cells,28234
 iqe,timed_endpoints,37001
-iqe,wire_length_um,314958
+iqe,wire_length_um,314997
