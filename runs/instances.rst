@@ -11,63 +11,64 @@ Instance count by stage
 ========
 
 The block grows from 28,246 instances in synthesis (28,234 cells and the
-twelve macros) to 39,247 routed, fill cells left out. ``make
+twelve macros) to 34,782 routed, fill cells left out. ``make
 instance-counts`` counts each kind in the synthesized netlist and in each
-stage's DEF. The figures below are those of run table2 (commit 99f334c).
+stage's DEF. The figures below are those of run recovery2 (commit
+5b7a936), the layout of release 1.1.
 
 ====================== ========= ========= ======= ======= ======= =======
 Kind                   Synthesis Floorplan Place   CTS     Route   Final
 ====================== ========= ========= ======= ======= ======= =======
-Logic                  21,397    21,397    21,446  21,445  21,445  21,445
+Logic                  21,397    21,397    21,446  21,393  21,393  21,393
 Flops                  6,773     6,773     6,773   6,773   6,773   6,773
 Clock gates            64        64        64      64      64      64
 Macros                 12        12        12      12      12      12
 Clock-tree buffers     0         0         0       368     368     368
 Scan-enable buffers    0         0         232     232     232     232
-Hold buffers           0         0         21      4,766   5,258   5,258
-Repair buffers         0         0         1,097   1,100   1,101   1,101
+Hold cells             0         0         21      768     832     869
+Repair buffers         0         0         1,097   1,077   1,077   1,077
 Port buffers           0         0         0       447     447     447
 Taps                   0         3,547     3,547   3,547   3,547   3,547
-Fill                   0         0         0       0       0       53,941
-Without fill           28,246    31,793    33,192  38,754  39,247  39,247
+Fill                   0         0         0       0       0       54,657
+Without fill           28,246    31,793    33,192  34,681  34,745  34,782
 ====================== ========= ========= ======= ======= ======= =======
 
 Kinds are told apart by master (fill, taps, macros, clock gates, flops) and,
-for buffers and inverters that later stages add, by the name prefix that
-each step gives them. Logic that repair remaps or clones keeps the logic
-kind, which is why it rises by 49 cells at placement.
+for buffers, inverters and delay cells that later stages add, by the name
+prefix that each step gives them. Logic that repair remaps or clones keeps
+the logic kind. It rises by 49 cells at placement and falls by 53 at the
+clock tree stage, where repair rebuilds cones of logic and the scan
+reorder removes the buffers that fed only scan inputs.
 
-2 Where the growth comes from
-=============================
+Release 1.0 (run table2, commit 99f334c) had, at the final stage, 21,445
+logic cells, 5,258 hold buffers, 1,101 repair buffers and 39,247 instances
+without fill, with the other kinds as above.
 
-Of the 11,001 instances added after synthesis, hold buffers are the largest
-share (5,258), then the taps (3,547), the repair buffers of placement
-(1,101), the port buffers (447), the clock trees (368) and the scan enable
-tree (232).
+2 Hold cells
+============
 
-``make instance-counts`` also traces the hold buffers of the final DEF,
-following each chain of them to its loads. The chains of run table2 are
-listed below by the loads that they reach.
+``make instance-counts`` also traces the hold cells of the final DEF,
+following each chain of them to its loads. The chains of run recovery2 and
+of run table2 are listed below by the loads that they reach.
 
-================================================= ====== =======
-Loads of the chain                                Chains Buffers
-================================================= ====== =======
-A scan input, with other logic on the same net    2,034  2,134
-A flop data input, with other logic               474    1,557
-Other logic only                                  349    894
-A macro input, with other logic                   155    673
-================================================= ====== =======
+============================ ========== ========= ========== =========
+Loads of the chain           Chains     Cells     Chains     Cells
+                             recovery2  recovery2 table2     table2
+============================ ========== ========= ========== =========
+A flop data input            467        786       474        1,557
+Other logic only             34         46        349        894
+A scan input                 31         37        2,014      2,071
+A macro input                0          0         155        673
+A scan input and other logic 0          0         20         63
+============================ ========== ========= ========== =========
 
-About 2,100 of them sit on the scan paths, where each scan flop's output
-drives the next flop's scan input on the same clock with little logic
-between, and hold is timed in shift mode at both corners. Chains into the
-macro inputs average more than four buffers each, in line with the hold
-time that the memories' views ask at every corner. 2,129 of the 3,012
-chains start at a flop, 55 at an input port and the rest at logic.
+Of the 869 hold cells of run recovery2, 767 are delay cells (HB1xp67 to
+HB4xp67) and 102 are buffers. The chains that remain mostly start at input
+ports, whose budgets count from the mean clock arrival (record of the hold
+recovery).
 
 3 Not checked
 =============
 
 The split by name prefix relies on the naming of the layout tool's steps.
-A buffer that a step named otherwise would count as logic. Why each hold
-chain is as long as it is was not analysed path by path.
+A buffer that a step named otherwise would count as logic.

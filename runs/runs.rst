@@ -29,6 +29,13 @@ estimates                    b1f3985 final     +59.0    0        +12.2 113 (5)  
 eco-weak (11)                02109c2 final     +80.1    0        +3.7  92 (5)   0      13,210     91,370
 table                        b6bda1b final     +46.7    0        +9.7  86 (5)   0      .          .
 table2                       99f334c final     +73.8    0        +11.2 97 (5)   0      13,381     93,188 (10)
+hold-m5 (12)                 .       final     +84.0    0        .     106 (5)  .      .          37,706 (13)
+hold-m6 (12)                 .       final     +57.7    0        .     77 (5)   .      .          37,202 (13)
+hold-m7 (12)                 .       final     +47.0    0        .     788 (5)  .      .          35,486 (13)
+hold-m8 (12)                 .       final     +44.4    0        .     127 (5)  .      .          35,536 (13)
+hold-m9 (12)                 .       final     +49.3    0        +8.2  100 (5)  0      13,026     89,427 (14)
+recovery                     3061b5c final     +49.3    0        +8.2  100 (5)  0      13,026     89,427 (14)
+place-m50 (15)               .       placement +152.2   0        .     .        .      12,865     33,305
 ============================ ======= ========= ======== ======== ===== ======== ====== ========== ===========
 
 Notes to the table:
@@ -62,6 +69,21 @@ Notes to the table:
     then the ECO stage, which cleared 465 hold misses. Fill cells included
     (54,086 of them). The layout was not taken through a whole sign-off run
     (see the record of the ECO stage).
+12. Hold recovery runs on the placement of run table2, each on the working
+    tree ahead of the commit that holds its change (see the record of the
+    hold recovery). Only the figures of that record were kept, so a dot in
+    these rows means that the figure was not recorded.
+13. Instances without fill.
+14. Fill cells included (54,649 of them; 34,778 without fill). Run hold-m9
+    gave the same final DEF as run recovery (sha256 ee72ffba45453442),
+    which commit 3061b5c and every later commit rebuild. The whole
+    sign-off run with ``--record`` on commit 3061b5c passed on it (see the
+    record of the hold recovery).
+15. Placement with a setup margin of 50 ps in place of 45, on the working
+    tree of commit 3763e19. No endpoint was under either margin, yet repair
+    resized 6,250 cells (5,241 of them to another Vt) and added 65 buffers,
+    so the margin stays at 45 ps and the run was not taken further (see the
+    record of the hold recovery).
 
 Area is the standard-cell and macro area reported by the stage, macros
 (7,964 um2) included. Hold, routing overflow and DRC are not measured before
