@@ -57,8 +57,9 @@ the reason given.
 ======================== ================== =====================================================
 Rule                     Steps              Reason
 ======================== ================== =====================================================
-``*x1p*_ASAP7*``,        all                kept from the platform's list
-``*xp*_ASAP7*`` barred
+``*x1p*_ASAP7*``,        all                kept from the platform's list; hold repair alone may
+``*xp*_ASAP7*`` barred                      use the delay cells ``HB1xp67`` to ``HB4xp67``, which
+                                            give twice a ``BUFx2``'s delay for each um2
 ``ICG*`` barred          all                the RTL instantiates its own clock gates, which stay;
                                             no tool may add more
 ``DFFHQx4*`` barred      all                it has a Q output and no scan twin, so the scan swap
@@ -72,7 +73,7 @@ barred                                      lockup latch is needed
                                             flops
 ``DFFHQNx*`` of RVT      synthesis          registers are mapped on the first Vt, as the clock
 and SLVT barred                             tree is; the layout steps may resize them, and
-                                            6,287 of 6,773 registers of run table2 are RVT
+                                            6,667 of 6,773 registers of run recovery2 are RVT
 Clock tree cells         clock tree         buffers (``BUFx*``) and inverters (``INVx*``,
                                             ``CKINVDCx*``) of LVT with x4 drive and up
 Tie, tap and fill        all                LVT ``TIEHIx1``, ``TIELOx1``, ``TAPCELL``,
@@ -115,25 +116,29 @@ use.txt              the cells of each kind that the routed block holds
 Port and hold buffers are set by the steps, not by the set-up. The clock
 tree step puts a ``BUFx2`` of the first Vt at every input that switches,
 except ``clk``, ``ring_clk`` and ``scan_en``, and sets it do-not-touch. Hold
-repair chooses its buffers among the cells that the don't-use list allows.
+repair chooses its buffers among the cells that the don't-use list allows
+and the delay cells, which the set-up lists as hold_delay_cells and frees
+for hold repair alone.
 
 2.1 Use on the routed block
 ---------------------------
 
-The cells of each kind in the final netlist of run table2 (layout of
-commit 99f334c), as ``make kit-handoff`` counts them, are listed below.
+The cells of each kind in the final netlist of run recovery2 (layout of
+commit 5b7a936), as ``make kit-handoff`` counts them, are listed below.
 
 ==================== ================================================================
 Kind                 Cells
 ==================== ================================================================
 Port buffers         447 ``BUFx2`` LVT
-Hold buffers         3,621 ``BUFx2`` and 1,637 ``BUFx4``, all RVT
+Hold buffers         767 delay cells (206 ``HB1xp67``, 72 ``HB2xp67``, 237
+                     ``HB3xp67``, 252 ``HB4xp67``), 82 ``BUFx2`` and 20 ``BUFx4``,
+                     all RVT
 Clock tree           365 LVT buffers from ``BUFx4`` to ``BUFx16f`` and 3 inverters
-Registers            6,287 RVT, 480 LVT and 6 SLVT scan flops (``SDFHx1`` to ``SDFHx4``)
+Registers            6,667 RVT, 104 LVT and 2 SLVT scan flops (``SDFHx1`` to ``SDFHx4``)
 Clock gates          64 ``ICGx1`` RVT, instantiated by the RTL
 Tie cells            3 ``TIEHIx1`` LVT and 31 ``TIELOx1`` RVT
 Taps                 3,547 ``TAPCELL`` LVT
-Fill and decap       53,941 in all three Vt
+Fill and decap       54,657 in all three Vt
 ==================== ================================================================
 
 2.2 Vt rules
@@ -144,15 +149,16 @@ The clock tree, the port buffers, the tie, tap and fill cells of the set-up
 are LVT. SLVT is limited to 35% of the instances, which ``make
 check-counts`` checks at placement, after the clock tree and on the final
 block. It counts every instance but the fill and decap cells, so the taps
-and the 12 macros are included. The final block of run table2 holds 428
-SLVT cells among 39,247 such instances (1.09%), with 6,022 LVT and 32,785
-RVT cells (``make check-counts`` on commit a72fcb4). The use list of the
-hand-off counts the same way.
+and the 12 macros are included. The final block of run recovery2 holds
+379 SLVT cells among 34,782 such instances (1.09%), as ``make
+check-counts`` gives it on commit 5b7a936. Release 1.0 (run table2) held
+428 of 39,247, counted the same way.
 
 The register rule holds in synthesis only. The layout steps' list does not
 bar the scan flops of RVT and SLVT, and placement repair moved 6,238 of the
-6,773 registers off LVT. After the clock tree 70 remained on LVT, and
-sign-off was met with the registers so. Synthesis also took its tie-low
+6,773 registers off LVT (run table2, whose placement run recovery2 keeps).
+The final block of run recovery2 keeps 104 on LVT, and sign-off was met
+with the registers so. Synthesis also took its tie-low
 cells from RVT. A next block that wants the register rule at every step
 must add ``SDFH*`` of RVT and SLVT to dont_use.txt.
 
@@ -197,11 +203,15 @@ The per-layer values and their change from the platform's are those of
 rc/rc_fit.rpt in the hand-off.
 
 With the table the post-CTS slack of the 2,000 worst endpoints lies within
-60 ps of sign-off for 98.0% of them (run table2, commit 99f334c), which
-meets the specification's bar. The wire capacitance correlation still
-fails on every layer from M2 to M7 (``make check-wirecap``): 66.7% to 84.8%
-of the nets lie within 15% against 90%, because the coupling that detailed
-routing gives a wire is not known from the global routes. A next block
+60 ps of sign-off for 99.9% of them (1,997, run recovery2, commit 5b7a936),
+which meets the specification's bar. This holds only while the stages
+after the clock tree leave the cells of paths that meet as they are (the
+setup hook in tools/): with repair at global route resizing 554 such cells
+for area, the same layout gave 76.6%. The wire capacitance correlation
+still fails on every layer from M2 to M7 (``make check-wirecap``, run
+recovery2): 71.9% to 83.2% of the nets lie within 15% against 90%,
+because the coupling that detailed routing gives a wire is not known from
+the global routes. A next block
 should expect the same spread. The record of the estimates gives the
 attempts.
 
@@ -209,53 +219,83 @@ attempts.
 ==============
 
 flow/margins.tcl holds the margin of each stage above the uncertainty of
-the constraints, one row for each stage and check with its reason. It gives
-setup margins only, on top of the 35 ps setup uncertainty. ``make
-margin-table`` measures each stage's worst setup slack in functional mode
-at SS from its log under build/iqe and sign-off's from the whole sign-off
+the constraints, one row for each stage and check with its reason: setup
+margins on top of the 35 ps setup uncertainty, and hold margins on top of
+the 10 ps hold uncertainty. A hold margin is the slack at which the stage's
+hold repair stops. ``make margin-table`` measures each stage's worst setup
+slack in functional mode at SS, and its worst hold slack at FF over both
+modes, from its log under build/iqe, and sign-off's from the whole sign-off
 run's report, after checking that sign-off read the same layout and
 netlist. It writes flow/margins_measured.txt. A positive difference is
 optimism of the stage, which its margin must cover.
 
-The figures of run table2 (layout of commit 99f334c, floorplan stage rerun
-on commit 42e6c63 with an unchanged database, whole sign-off run of commit
-b02b904 on the same layout, sign-off setup slack +77.59 ps) are listed
-below, in ps.
+The figures of run recovery2 (layout of commit 5b7a936, whole sign-off
+run with ``--record`` on the same commit, sign-off setup slack +63.20 ps
+and hold slack +5.85 ps) are listed below, in ps.
 
-=============== ======== ============ ============ ============ =======================================
-Stage           Margin   Stage slack  Difference   Margin left  Reason of the margin
-=============== ======== ============ ============ ============ =======================================
-Synthesis       90       +58.46       -19.13       +109.13      wires by fan-out, ideal clocks, no
-                                                                scan mux or hold buffers yet
-Floorplan       70       +46.80       -30.79       +100.79      scan flops in, timed with ideal clocks
-                                                                and no wires, before any buffering
-Placement       45       +115.78      +38.19       +6.81        Steiner wires on the placement values
-                                                                of the fitted RC table, clock still
-                                                                ideal
-Clock tree      25       +45.36       -32.23       +57.23       propagated clock; estimated against
-                                                                extracted parasitics remains
-Global route    none     +72.44       -5.15        -            after repair
-Final           none     +73.79       -3.80        -            on the block's own extraction
-=============== ======== ============ ============ ============ =======================================
+=============== ===== ======== ============ ============ ============ =====================================
+Stage           Check Margin   Stage slack  Difference   Margin left  Reason of the margin
+=============== ===== ======== ============ ============ ============ =====================================
+Synthesis       setup 90       +58.46       -4.74        +94.74       wires by fan-out, ideal clocks, no
+                                                                      scan mux or hold buffers yet
+Floorplan       setup 70       +46.80       -16.40       +86.40       scan flops in, timed with ideal
+                                                                      clocks and no wires, before any
+                                                                      buffering
+Placement       setup 45       +115.78      +52.59       -7.59        Steiner wires on the placement
+                                                                      values of the fitted RC table, clock
+                                                                      still ideal
+Clock tree      setup 25       +45.22       -17.98       +42.98       propagated clock; estimated against
+                                                                      extracted parasitics remains
+Global route    setup none     +42.38       -20.81       -            after repair
+Final           setup none     +48.65       -14.55       -            on the block's own extraction
+Clock tree      hold  5        +5.07        -0.78        +5.78        placement wires, 99% of the
+                                                                      endpoints near a miss within 4.4 ps
+Global route    hold  0        +0.50        -5.35        +5.35        within 4.1 ps of extraction at 99%
+                                                                      of the endpoints; the ECO stage pads
+                                                                      what still misses
+ECO             hold  8        +8.34        +2.49        +5.51        extraction and port budgets 2.6 ps
+                                                                      optimistic; about 5 ps left for a top
+=============== ===== ======== ============ ============ ============ =====================================
 
 The synthesis and floorplan slacks are timed with the margin inside the
 uncertainty (-31.54 ps and -23.20 ps) and listed with the margin added
 back. The floorplan times the scan netlist after its checkpoint is written,
 and repairs nothing. No cell is placed yet, so the nets have no wires, and
-the high-fanout nets are not yet buffered. Its worst path runs from
-``rst_n`` through unbuffered nets of 98 and 46 loads, with slews of 142 ps
-and 298 ps, and the stage came out 30.79 ps pessimistic.
+the high-fanout nets are not yet buffered.
 
-Placement used most of its margin (38 ps of 45), and a next block should
-keep it. Synthesis, the floorplan and the clock tree came out pessimistic,
-by 19.13 ps, 30.79 ps and 32.23 ps. The clock tree figure matches the
-post-CTS slack correlation of the same run, whose median lies 27.3 ps under
-sign-off. These figures come from one block and one run, and a next block
-can lower those margins only after measuring its own table. Each difference
-compares worst slacks, which may lie on different paths at each stage. The
-final stage is 3.80 ps under sign-off because its worst path is another
-than sign-off's, and its extraction puts 9.1% more capacitance on the
-wires (see the record of the view timing in runs/).
+The placement margin is 7.59 ps short of the measured difference, which is
+not the estimate's optimism alone. No endpoint was under the margin at
+placement, and the clock-tree stage resizes cells for area down towards its
+own margin (6,321 cells on run recovery2), which gives back the slack that
+placement leaves. With a margin of 50 ps, placement resized 6,250 cells on
+paths that met and its slack rose to +152.2 ps (run place-m50), so a larger
+margin raises the difference with it. The clock tree came out 17.98 ps
+pessimistic, which matches the post-CTS slack correlation of the same run,
+whose median lies 25.3 ps under sign-off. Each difference compares worst
+slacks, which may lie on different paths at each stage. The final stage is
+14.55 ps under sign-off on the worst path between registers because its
+extraction puts more capacitance on the wires (9.1% more on run table2,
+see the record of the view timing in runs/). These figures come from one
+block and one run, and a next block can lower its margins only after
+measuring its own table.
+
+The hold margins were set from endpoint-by-endpoint comparisons of each
+stage's estimate with sign-off's parasitics on the same netlist at FF (the
+record of the hold recovery in runs/). On run recovery2 each stage's hold
+repair ended within 0.5 ps above its margin, and sign-off read
++5.85 ps, which is left for a top where hold reads a few picoseconds worse
+than in the block alone.
+
+4.1 Repair options
+------------------
+
+Two options of the layout tool's repair, set in hooks in tools/, are part
+of the margins' meaning. Hold repair stops at the margin and pads no end
+that meets it narrowly, and setup repair after the clock tree changes only
+the cells of failing paths. Without the second, the routing stage resized
+cells on paths that met for area, and post-CTS slack no longer foretold
+sign-off (section 3). A next block with another layout tool must check
+that its repair does the same.
 
 5 Hand-off folder
 =================
