@@ -14,10 +14,10 @@ Willowherb-IQE integration
 125.424 um (23,596.8 um2), 1.5 times as wide as it is high, with the wide side
 north. Signals use M1 to M7, and the supply grid uses M8 and M9.
 
-The figures in these notes come from run table2 (layout of commit
-99f334c), with the whole sign-off run of commit e2dae88 on that layout. The
-whole sign-off run of commit b02b904, whose figures runs/signoff.csv
-records, gave the same figures on the same layout.
+The figures in these notes come from run recovery2 (layout of commit
+5b7a936, release 1.1), with the whole sign-off run with ``--record`` on
+that commit, whose figures runs/signoff.csv records. The pins, the outline
+and the supply straps are those of release 1.0.
 
 2 Hand-off views
 ================
@@ -88,33 +88,32 @@ late arrival in an input's -max and an output's -min, the early arrival in
 the other two. Clocks are propagated. The reason for each exception is given
 in constraints/iqe_func.sdc and constraints/iqe_shift.sdc.
 
-The arrivals held in the delays are listed below (views of run table2,
-written on commit 791bad8).
+The arrivals held in the delays are listed below (views of run recovery2,
+written on commit 5b7a936).
 
 ======== =========== ============================ ============================
 Corner   Clock       Early arrival (ps)           Late arrival (ps)
 ======== =========== ============================ ============================
-SS       clk         186.186                      220.640
-SS       ring_clk    73.414                       89.334
-TT       clk         138.032                      163.398
-TT       ring_clk    55.456                       66.214
-FF       clk         111.971                      130.513
-FF       ring_clk    44.973                       53.332
+SS       clk         208.761                      245.703
+SS       ring_clk    73.717                       89.056
+TT       clk         155.528                      180.537
+TT       ring_clk    55.319                       66.357
+FF       clk         125.651                      145.308
+FF       ring_clk    45.008                       53.340
 ======== =========== ============================ ============================
 
-At SS an AXI input, for example, has -max 820.640 ps (600 + 220.640) and
--min 186.186 ps, and an AXI output -max 413.814 ps (600 - 186.186) and
--min -220.640 ps. Because the driving cells of the constraints are left out
-at the clock ports too, these arrivals lie below the ones that sign-off
-resolves with them (mean arrival at SS 214.1 ps for clk and 95.3 ps for
-ring_clk). The top's own clock driver takes their place.
+At SS an AXI input, for example, has -max 845.703 ps (600 + 245.703) and
+-min 208.761 ps, and an AXI output -max 391.239 ps (600 - 208.761) and
+-min -245.703 ps. The driving cells of the constraints are left out at the
+clock ports too, so these arrivals hold no delay of a clock port driver.
+The top's own clock driver takes its place.
 
 When ``make views`` writes a file, it reads it back alone and compares each
 port's worst setup and hold slack with those of the referenced constraints.
 The inputs keep their slack exactly. An output loses the credit for the clock
 path that its launching register shares with the reference register, which
-a plain number cannot give: at most 7.8 ps at SS, 5.9 ps at TT and 8.3 ps
-at FF, so the plain files are pessimistic there by that much.
+a plain number cannot give: at most 28.4 ps at SS, 24.7 ps at TT and
+19.7 ps at FF, so the plain files are pessimistic there by that much.
 
 ``make check-views`` reads each constraints file with only the kit's LEF and
 Liberty of its corner, the timing netlist and the parasitics, and fails on a
@@ -130,30 +129,24 @@ among them. The worst slacks read so are listed below.
 Constraints         Setup (ps)   Hold (ps)    Sign-off     Sign-off
                                               setup (ps)   hold (ps)
 =================== ============ ============ ============ ============
-iqe_func_ss.sdc     +73.79       +31.03       +77.59       +33.01
-iqe_func_tt.sdc     +222.71      +19.66       +218.99      +21.01
-iqe_func_ff.sdc     +295.74      +11.22       +292.86      +11.25
+iqe_func_ss.sdc     +48.65       +7.78        +63.20       +8.71
+iqe_func_tt.sdc     +225.74      +9.12        +220.39      +8.35
+iqe_func_ff.sdc     +298.22      +5.42        +295.37      +5.86
 =================== ============ ============ ============ ============
 
-The sign-off figures are those of the whole sign-off runs of commits
-e2dae88 and b02b904 on the same layout, which extract the parasitics with
-OpenRCX and keep the driving cells. The 3.8 ps between the two setup
-figures at SS, which also stands between the flow's final report and
-sign-off, lies between the worst slacks of two different paths. The views'
-SPEF comes from the layout tool's own extractor, as the final stage's does,
-and holds 9.1% more wire capacitance than sign-off's extraction, so paths
-between registers read slower. The worst of them, into
-``u_prefetch.held[8][3]``, has +73.79 ps with the views and +86.43 ps at
-sign-off. Without the driving cells the paths from the inputs read faster.
-Sign-off's worst path, from ``rst_n`` into the first stage of the ring
-FIFO's write request synchronizer, has +84.51 ps with the views and +77.59
-ps at sign-off.
-
-Over the endpoints at SS the views are slower than sign-off by a median
-2.84 ps on paths that start inside the block, and by 15.57 ps or more for a
-tenth of them. They are faster by a median 6.89 ps on paths from the
-inputs. The record of the view timing (runs/) gives the timing runs
-that traced this. The TT and FF figures were not traced.
+The sign-off figures are those of the whole sign-off run with ``--record``
+on commit 5b7a936, which extracts the parasitics with OpenRCX and keeps the
+driving cells. The views' SPEF comes from the layout tool's own extractor,
+as the final stage's does, and the final stage reads the same +48.65 ps at
+SS. On run table2 that extractor held 9.1% more wire capacitance than
+sign-off's, which made the views slower than sign-off by a median 2.84 ps
+on paths that start inside the block (the record of the view timing in
+runs/). On this layout sign-off's worst setup path at SS runs between
+registers, from ``u_match.g_slot[1].u_slot.drain_count[0]`` into
+``u_decode.valid_q[2]``, so the views read 14.55 ps under sign-off there.
+Which path is the views' worst, and how the difference spreads over the
+endpoints of this layout, was not traced. At TT the views read hold 0.77 ps
+better than sign-off, and at SS and FF worse.
 
 3 Pins
 ======
@@ -185,11 +178,15 @@ insertion delays below are at SS in functional mode, from the block's own
 extraction (``make clock-report``).
 
 =========== ========== =========================== ============
-Clock       Registers  Insertion delay (ps)        Skew (ps)
+Clock       Sinks      Insertion delay (ps)        Skew (ps)
 =========== ========== =========================== ============
-clk         6,522      215.1 to 265.3, mean 231.4  50.2
-ring_clk    263        103.9 to 107.5, mean 105.3  3.5
+clk         6,522      136.7 to 281.0, mean 256.8  144.4
+ring_clk    263        104.0 to 107.4, mean 105.4  3.3
 =========== ========== =========================== ============
+
+The sinks of ``clk`` include the clock pins of the twelve macros, which
+hang four levels above their nearest leaf so that they are clocked ahead of
+the registers that feed them, and they give the early end of its range.
 
 The port budgets of the constraints are given from the mean clock arrival at
 the block's port registers, so a top that balances its clock to the block's
@@ -199,9 +196,9 @@ port registers are listed below.
 =========== ========== ============= ============================
 Interface   Clock      Registers     Arrivals (ps)
 =========== ========== ============= ============================
-``axi_``    clk        408           217.3 to 242.5
-``xlt_``    clk        192           231.4 to 248.7
-``ring_``   ring_clk   263           103.9 to 107.5
+``axi_``    clk        408           246.4 to 263.2
+``xlt_``    clk        192           240.6 to 275.5
+``ring_``   ring_clk   263           104.0 to 107.4
 =========== ========== ============= ============================
 
 The budgets are 600 ps for the AXI ports and the other core ports, 420 ps for
@@ -219,15 +216,16 @@ listed below.
 =================== ============ =================================================
 Figure              Value        Note
 =================== ============ =================================================
-Setup               +77.6 ps     worst over both modes and corners
-Hold                +11.3 ps     worst over both modes and corners
+Setup               +63.2 ps     worst over both modes and corners
+Hold                +5.9 ps      worst over both modes and corners
 Static drop         1.15%        VDD, 1.03% on VSS, with the macros' assumed
                                  power
-Power               68.8 mW      at TT, from the bench's activity
+Power               68.4 mW      at TT, from the bench's activity
 =================== ============ =================================================
 
 A flat top can read hold inside a block a few picoseconds worse than the
-block alone, which the hold margin above must cover.
+block alone. The block's hold repair ends 8 ps over the uncertainty on its
+own extraction, and sign-off reads +5.9 ps, which is what is left for that.
 
 The macros' timing views are typical only, so paths through them are
 estimates at SS and FF (section 2.1).
