@@ -4,7 +4,7 @@
 # ============================================================================
 
 .PHONY: rc-fit check-wirecap check-slack check-slack-standin check-counts check-scripts-fail clock-report \
-        instance-counts worst-paths hold-chains power-split power-split-fail
+        instance-counts worst-paths hold-chains power-split power-split-fail repair-need repair-need-fail
 
 OPENROAD     ?= openroad
 PLATFORM_RC  := $(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -199,6 +199,83 @@ hold-chains:
 	python3 flow/scripts/hold_report.py --run "$(HOLD_RUN)" \
 	  $(foreach corner,ff ss,$(foreach mode,func shift,--table $(corner):$(mode)=$(HOLD_DIR)/$(corner)_$(mode).tsv)) \
 	  --report $(HOLD_DIR)/hold_chains.rpt
+
+# ============================================================================
+# Repair buffer need
+# ============================================================================
+
+# Each tree of repair cells is taken out alone, on the placed block with
+# placement estimates and on the final block with sign-off's SS parasitics,
+# where the changed nets get placement estimates. A build and a sign-off
+# run of other folders can be named, since the trials only read them.
+REPAIR_BUILD      ?= $(BUILD)
+REPAIR_SIGNOFF    ?= $(SIGNOFF_FULL)
+REPAIR_RUN        ?= the layout of $(REPAIR_BUILD) on sign-off parasitics of $(REPAIR_SIGNOFF)
+REPAIR_DIR        := $(CHECK_DIR)/repair_need
+REPAIR_PLACED     = $(REPAIR_BUILD)/$(DESIGN)/3_place/$(DESIGN)
+REPAIR_FINAL      = $(REPAIR_BUILD)/$(DESIGN)/6_final/$(DESIGN)
+REPAIR_SPEF       = $(REPAIR_SIGNOFF)/parasitics/SS.spef
+REPAIR_PLACE_AIM  = $(shell echo 'source $(MARGINS); puts [place_setup_margin]' | tclsh)
+REPAIR_FINAL_AIM ?= 0
+
+# $(call repair_need_env,MODE,DB,SDC,AIM)
+repair_need_env = FLOW_TECH=$(REPAIR_BUILD)/tech/tech.tcl FLOW_THREADS=$(THREADS) FLOW_TRIAL_HOOK=tools/trials.tcl \
+                  FLOW_MODE=$(1) FLOW_DB=$(2) FLOW_SDC=$(3) FLOW_SLACK_AIM=$(4) FLOW_SPEF=$(REPAIR_SPEF) \
+                  FLOW_OUT=$(REPAIR_DIR)/$(1)
+
+# $(call repair_need_table,PLACEMENT_DIR,FINAL_DIR,REPORT)
+repair_need_table = python3 flow/scripts/repair_need_table.py --run "$(REPAIR_RUN)" \
+	--placement $(1) --placed-def $(REPAIR_PLACED).def --final $(2) --final-def $(REPAIR_FINAL).def \
+	--spef $(REPAIR_SPEF) --signoff-report $(REPAIR_SIGNOFF)/report.json --report $(3)
+
+repair-need:
+	mkdir -p $(REPAIR_DIR)
+	$(call repair_need_env,placement,$(REPAIR_PLACED).odb,$(REPAIR_BUILD)/$(DESIGN)/1_synth/$(DESIGN).sdc,$(REPAIR_PLACE_AIM)) \
+	  $(call run_layout,flow/scripts/repair_buffer_need.tcl,$(REPAIR_DIR)/placement.log)
+	@grep -h "^repair_buffer_need:" $(REPAIR_DIR)/placement.log
+	$(call repair_need_env,routed,$(REPAIR_FINAL).odb,$(SDC_FUNC),$(REPAIR_FINAL_AIM)) \
+	  $(call run_layout,flow/scripts/repair_buffer_need.tcl,$(REPAIR_DIR)/routed.log)
+	@grep -h "^repair_buffer_need:" $(REPAIR_DIR)/routed.log
+	$(call repair_need_table,$(REPAIR_DIR)/placement,$(REPAIR_DIR)/routed,$(REPAIR_DIR)/repair_need.rpt)
+
+# ---------------------------------------------------------------- bad tables
+# Copies of the real trial tables, each case with one fault
+REPAIR_BAD_DIR := $(CHECK_DIR)/repair_need_bad
+REPAIR_TABLES  := need.tsv joint.tsv unneeded.tsv removable.tsv
+
+# $(call repair_bad_copy,CASE)
+repair_bad_copy = for mode in placement routed; do \
+	  mkdir -p $(REPAIR_BAD_DIR)/$(1)/$$mode; \
+	  cp $(addprefix $(REPAIR_DIR)/$$mode/,$(REPAIR_TABLES)) $(REPAIR_BAD_DIR)/$(1)/$$mode/; \
+	done
+
+# $(call repair_bad_run,CASE)
+repair_bad_run = $(call repair_need_table,$(REPAIR_BAD_DIR)/$(1)/placement,$(REPAIR_BAD_DIR)/$(1)/routed,\
+	$(REPAIR_BAD_DIR)/$(1).rpt) > $(REPAIR_BAD_DIR)/$(1).log 2>&1
+
+repair-need-fail:
+	rm -rf $(REPAIR_BAD_DIR)
+	mkdir -p $(REPAIR_BAD_DIR)
+	$(call repair_bad_copy,cut_line)
+	head -c -40 $(REPAIR_DIR)/routed/need.tsv > $(REPAIR_BAD_DIR)/cut_line/routed/need.tsv
+	$(call repair_bad_copy,garbled)
+	awk -F'\t' -v OFS='\t' 'NR == 3 { $$9 = "lots" } { print }' $(REPAIR_DIR)/placement/need.tsv \
+	  > $(REPAIR_BAD_DIR)/garbled/placement/need.tsv
+	$(call repair_bad_copy,no_joint_trial)
+	awk -F'\t' '$$1 != "removable"' $(REPAIR_DIR)/routed/joint.tsv > $(REPAIR_BAD_DIR)/no_joint_trial/routed/joint.tsv
+	$(call repair_bad_copy,missing_table)
+	rm $(REPAIR_BAD_DIR)/missing_table/routed/need.tsv
+	misses=0; passes=0; \
+	$(call expect_failure,repair_need_table need table cut in a line,cut off in its last line,\
+	  $(REPAIR_BAD_DIR)/cut_line.log,$(call repair_bad_run,cut_line)); \
+	$(call expect_failure,repair_need_table garbled slack,is not a number,\
+	  $(REPAIR_BAD_DIR)/garbled.log,$(call repair_bad_run,garbled)); \
+	$(call expect_failure,repair_need_table joint trials without the removable set,not none all unneeded removable,\
+	  $(REPAIR_BAD_DIR)/no_joint_trial.log,$(call repair_bad_run,no_joint_trial)); \
+	$(call expect_failure,repair_need_table missing need table,missing need table,\
+	  $(REPAIR_BAD_DIR)/missing_table.log,$(call repair_bad_run,missing_table)); \
+	echo "repair_need_fail: $$passes passed, $$misses failed"; \
+	test $$misses -eq 0
 
 # ============================================================================
 # Power by kind

@@ -21,6 +21,9 @@ proc fail {message} {
 if {$mode ni {placement routed}} {
   fail "mode $mode is neither placement nor routed"
 }
+if {![string is double -strict $slack_aim]} {
+  fail "slack aim '$slack_aim' is not a number"
+}
 set inputs [list $db_file $sdc_file]
 if {$mode eq "routed"} {
   set spef_file $::env(FLOW_SPEF)
