@@ -1,14 +1,116 @@
 .. ============================================================================
 .. release.rst
-.. Release note of Willowherb-IQE 1.0
+.. Release notes of Willowherb-IQE
 .. ============================================================================
 
 =============================
-Willowherb-IQE release 1.0
+Willowherb-IQE releases
 =============================
 
-1 Contents
-==========
+1 Release 1.1
+=============
+
+1.1 Contents
+------------
+
+Release 1.1 holds the RTL, testbench, constraints, outline and placement of
+release 1.0, with the flow changes of the hold recovery (record of the hold
+recovery in runs/). Its layout is that of run recovery2 (commit 5b7a936,
+final DEF sha256 64b7a4dea11ac41c), which every build of the release
+reproduces. The testbench and the limits are those of the lock, and
+``signoff run --only lock`` passes. No layout file is committed: ``make
+gds views`` rebuilds them. The deliverables and their targets are those of
+release 1.0 (section 2.1).
+
+Against release 1.0 the block holds the figures below, each from the whole
+sign-off run of its layout (release 1.0: commit b02b904; release 1.1: with
+``--record`` on commit 5b7a936) and ``make instance-counts``.
+
+=================================== ============ ============ ============
+Figure                              Limit        Release 1.0  Release 1.1
+=================================== ============ ============ ============
+Hold cells                          2,600        5,258        869
+Instances without fill              36,700       39,247       34,782
+cell_area_um2                       5,150        5,314.25     4,956.98
+power_mw, TT, workload              under 68.78  68.776       68.445
+Worst setup, ps                     0            +77.6        +63.2
+Worst hold, ps                      0            +11.3        +5.9
+Post-CTS slack within 60 ps         95%          98.0%        99.9%
+=================================== ============ ============ ============
+
+1.2 What was run
+----------------
+
+The runs behind release 1.1 are listed below, all on the layout of run
+recovery2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Outcome
+   * - Lock copy, ``signoff run --only lock``
+     - PASS, 3 of 3
+   * - Whole sign-off run, both modes at SS and FF, with ``--record`` (commit 5b7a936)
+     - SIGNOFF PASS, 28 checks passed and 6 not applicable; setup +63.2 ps,
+       hold +5.9 ps, drop 1.15%, 68.445 mW, cell_area_um2 4,956.98
+   * - Own checks of the README's section 2, against that run (commit 5b7a936)
+     - all pass but ``make check-wirecap``, which fails as listed below
+   * - Repair buffer need (``make repair-need``), against that run
+     - 342 of the 1,077 repair cells needed singly, 723 removable together
+       at SS in functional mode (record of the repair buffers); 4 of 4 bad
+       tables caught by ``make repair-need-fail``
+
+1.3 What was not run or is not met
+----------------------------------
+
+* The wire capacitance correlation of the specification misses on every
+  layer from M2 to M7 (71.9% to 83.2% of the nets within 15%, against 90%,
+  and the M2 median at +5.2%), so the design is not signed off in the sense
+  of the specification, though the sign-off command passes. The record of
+  the estimates gives three attempts and the cause.
+* Placement's setup margin is 7.6 ps under the difference that the margin
+  table measures, which is not the estimate's optimism alone (record of
+  the hold recovery).
+* On run recovery the layout tool's timer read the worst setup slack 5.70
+  ps under sign-off on the same parasitics, 4.6 ps of it in one cell arc
+  (record of the repair buffers), which was not traced further. On run
+  recovery2 the gap is 0.26 ps.
+* The design rule check draws 50 of the die's 247 windows, and the other
+  windows were not checked on this layout.
+* The macros have typical timing views only, so every path through them at
+  SS and FF is an estimate, and their power is assumed.
+* The ECO stage met real violations only in hold. The setup repair option
+  after the clock tree was judged on one layout, whose routed setup met.
+* Three mutants survive (29 of 30 and 18 of 20 caught), and nine points of
+  the RTL stay uncovered, as in release 1.0.
+* The hand-off views' worst setup slack at SS is 14.55 ps under sign-off's,
+  from the layout tool's heavier extraction, and was not traced on this
+  layout.
+
+1.4 Report lines
+----------------
+
+The whole sign-off run with ``--record`` (commit 5b7a936) ended::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS iqe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks against it gave, among others::
+
+    check_slack: 1997 of 2000 (99.9%) within 60 ps, bar 95%
+    check_wirecap: FAIL on 6 of 6 layers
+    counts: 6_final  PASS SLVT share 1.09% within 35%
+    power_split: PASS 89,439 instances and 35.000 mW of assumed macro power add up to sign-off's 68.445 mW
+
+2 Release 1.0
+=============
+
+2.1 Contents
+------------
 
 Release 1.0 is commit 648bc59. It holds the frozen RTL of commit 8e0213f,
 the testbench, the constraints, the flow from the technology set-up to the
@@ -32,8 +134,8 @@ Integration notes                    doc/integration.rst
 Technology datasheet                 doc/technology.rst
 ==================================== ========================================
 
-2 What was run
-==============
+2.2 What was run
+----------------
 
 The runs behind the release are listed below with the commit of each, all
 on the layout of run table2. Later commits rebuild that layout unchanged.
@@ -65,8 +167,8 @@ on the layout of run table2. Later commits rebuild that layout unchanged.
      - 70.64% of the RTL bits rose and fell in one run at least (commit
        3d2fc8f), with no bar
 
-3 What was not run or is not met
-================================
+2.3 What was not run or is not met
+----------------------------------
 
 * The wire capacitance correlation of the specification misses on every
   layer from M2 to M7 (66.7% to 84.8% of the nets within 15%, against 90%,
@@ -89,8 +191,8 @@ on the layout of run table2. Later commits rebuild that layout unchanged.
   paths between registers at SS are a median 2.84 ps slower than sign-off
   times them (record of the view timing, traced after the release).
 
-4 Report lines
-==============
+2.4 Report lines
+----------------
 
 The verdicts of the runs read as follows. The whole sign-off run with
 ``--record`` (commit b02b904)::

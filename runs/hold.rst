@@ -66,7 +66,7 @@ other logic
 
 The instance count record had most chains reach other logic as well. Its
 trace read the points of each net's wires, ( x y ), as pins, which is
-corrected. The findings below answer each lead of the job.
+corrected. The findings below are grouped by cause.
 
 2.1 Margin and padding
 ----------------------
@@ -171,12 +171,9 @@ The same estimate on the final netlist instead of the post-CTS one gave
 path, from ``u_match.u_tag_arb.wait_cycles[2][1]``, has the same cells at
 both points, but eight of them went from SLVT to LVT or RVT, or to a
 smaller size, between the clock tree and sign-off. No setup path failed at
-global route, yet the routing stage's setup repair resized cells on paths
-that met, for area::
-
-    [INFO RSZ-0098] No setup violations found
-           2f |       0 |     554 |        0 |      0 |    18 |    +0.0% |   37.521 |  ...
-    [INFO RSZ-0051] Resized 554 instances: 112 up, 0 up match, 41 down, 401 VT
+global route, yet the routing stage's setup repair resized 554 cells on
+paths that met, 401 of them to another Vt, for area (log excerpts in
+tools/, section 3).
 
 The repair of the routing and ECO stages now changes the cells of failing
 paths alone (option in the setup hook of tools/). Rebuilt so on the

@@ -10,17 +10,23 @@ Repair buffers and their need
 1 Run
 =====
 
-The placement stage of Willowherb-IQE repairs the design (``repair_design``,
-then ``repair_timing -setup``) and leaves 1,097 repair cells in the placed
-block: 365 buffers and 728 inverters named ``rebuffer`` and four
-``load_slew`` buffers. The final layout holds 1,077 cells of the same
-kinds. Every figure of this record comes from run recovery, the layout of
-commit 3763e19 (placed DEF sha256 c126c455072d8b1d, final DEF sha256
-ee72ffba45453442), with the SS parasitics of its whole sign-off run (SPEF
-sha256 9f57f2c7f090acf0). The sign-off command passed on that layout. The
-figures were made by ``make repair-need`` on branch repairbuf with four
-threads, in 15 minutes, of which the trials of single trees took 5.5
-minutes on the placed block and 6.5 on the final one.
+The placement stage of Willowherb-IQE leaves 1,097 repair cells in the
+placed block: 365 buffers and 728 inverters named ``rebuffer`` and four
+``load_slew`` buffers. The ``rebuffer`` cells come from the repair that the
+timing-driven global placement runs and keeps (2.1% of the cell area),
+and the stage's own ``repair_design`` and ``repair_timing -setup`` add no
+more than five buffers after it (log excerpts in tools/, section 3).
+
+The final layout holds 1,077 cells of the same kinds. The figures of this
+record come from run recovery2, the layout of release 1.1 (commit 5b7a936,
+placed DEF sha256 c126c455072d8b1d, final DEF sha256 64b7a4dea11ac41c),
+with the SS parasitics of its whole sign-off run with ``--record`` (SPEF
+sha256 283354d6ec84736f), on which the sign-off command passed. They were
+made by ``make repair-need`` with four threads in about 15 minutes. The
+same target on run recovery (commit 3763e19, final DEF sha256
+ee72ffba45453442), which has the same placement, gave the same placement
+figures and final figures within a few cells, and its figures are named
+where they are quoted.
 
 2 Method
 ========
@@ -54,7 +60,7 @@ and the trees that the pass refused are not needed singly.
 3 Placement reasons
 ===================
 
-The table below gives the placed repair cells of run recovery by what the
+The table below gives the placed repair cells of run recovery2 by what the
 removal of their tree alone breaks on the placed block.
 
 =============================== ===== =====
@@ -80,24 +86,24 @@ together, their 536 trees give 90 slew violations and -89.08 ps setup slack
 4 Need on the final layout
 ==========================
 
-The table below gives the repair cells of the final layout of run recovery
-by what the removal of their tree breaks on sign-off parasitics.
+The table below gives the repair cells of the final layout of run
+recovery2 by what the removal of their tree breaks on sign-off parasitics.
 
 ========================================= ===== =====
 Final need                                Trees Cells
 ========================================= ===== =====
-Needed for slew                           82    185
-Needed for slew, capacitance and setup    18    111
-Needed for slew and setup                 10    26
-Needed for slew and capacitance           2     11
-Needed for setup                          7     9
+Needed for slew                           87    195
+Needed for slew, capacitance and setup    17    112
+Needed for slew and setup                 5     14
+Needed for slew and capacitance           3     10
 Needed for capacitance and setup          7     7
-Not needed singly                         5     11
-Removable together                        569   717
+Needed for setup                          3     4
+Not needed singly                         6     12
+Removable together                        572   723
 Total                                     700   1,077
 ========================================= ===== =====
 
-The next table follows each cell of run recovery from its placement reason
+The next table follows each cell of run recovery2 from its placement reason
 to its final need. The repairs of the clock tree stage took out 186 placed
 cells and put in 166 others, and the later stages changed none.
 
@@ -105,7 +111,7 @@ cells and put in 166 others, and the later stages changed none.
 Placement reason                Needed Not needed Removable  Gone by
                                        singly     together   the end
 =============================== ====== ========== ========== =========
-None found                      22     6          553        144
+None found                      17     7          557        144
 Slew                            162    0          20         32
 Slew, capacitance and setup     110    0          1          3
 Slew and setup                  11     3          3          3
@@ -113,20 +119,20 @@ Slew and capacitance            11     0          1          3
 Capacitance and setup           6      0          0          0
 Setup                           0      0          1          1
 Capacitance                     1      0          0          0
-Added after placement           26     2          138        0
-Total                           349    11         717        186
+Added after placement           24     2          140        0
+Total                           342    12         723        186
 =============================== ====== ========== ========== =========
 
 A reason found at placement mostly holds to the end. Of the 372 placed
 cells with one, 301 are still needed on the final layout, 42 are gone and
 26 are removable together. Of the 581 cells without one that are still
-there, 553 are removable together.
+there, 557 are removable together.
 
 5 Joint trials
 ==============
 
-The table below gives each block of run recovery with groups of trees taken
-out together. The violations are counts of pins, and the setup slack and
+The table below gives each block of run recovery2 with groups of trees
+taken out together. The violations are counts of pins, and the setup slack and
 TNS are those of the whole block.
 
 ================== ===== ===== ===== ========== ========== ===== ===
@@ -136,24 +142,25 @@ Placed, none       0     0     1,097 +115.78    0          0     0
 Placed, all        668   1,097 152   -1,997.16  -2,048,285 5,569 30
 Placed, unneeded   536   725   512   -89.08     -10,524    90    0
 Placed, removable  531   715   521   +45.52     0          0     0
-Final, none        0     0     1,077 +62.34     0          0     0
-Final, all         700   1,077 188   -2,229.75  -2,349,539 5,158 31
-Final, unneeded    574   728   520   -73.85     -9,119     15    0
-Final, removable   569   717   530   +9.40      0          0     0
+Final, none        0     0     1,077 +62.94     0          0     0
+Final, all         700   1,077 188   -2,242.13  -2,155,544 5,102 31
+Final, unneeded    578   735   515   -132.59    -3,015     15    0
+Final, removable   572   723   526   +10.83     0          0     0
 ================== ===== ===== ===== ========== ========== ===== ===
 
 No trial broke a fanout limit, because neither Liberty nor the constraints
 set one. The cells left when every tree is out are the inverters kept for
 polarity. The hold slack at SS did not move in any trial (-9.02 ps on the
-placed block with ideal clocks and +11.47 ps on the final one).
+placed block with ideal clocks and +9.65 ps on the final one).
 
 6 Report lines
 ==============
 
-The largest tree is the 43 cells of the reset, behind the port buffer of
-``rst_n``. Without it, one inverter kept, the port buffer drives 441 pins,
-and the final block reads 615 slew violations, one capacitance violation
-and -2,229.75 ps setup slack. These lines are from that trial::
+The lines of this section are from the trials of run recovery. The largest
+tree is the 43 cells of the reset, behind the port buffer of ``rst_n``.
+Without it, one inverter kept, the port buffer drives 441 pins, and the
+final block read 615 slew violations, one capacitance violation and
+-2,229.75 ps setup slack::
 
     _49878_/A1                            320.00 4719.18 -4399.18 (VIOLATED)
     port_buffer_2782127/Y                  92.16  318.88 -226.72 (VIOLATED)
@@ -188,21 +195,26 @@ every layer, which bounds how closely such estimates follow the wires.
 
 The set that is removable together depends on the order of the one-by-one
 pass, so it is one such set and not the largest. Its removal takes the
-worst setup slack from +62.34 ps to +9.40 ps. The layout tool's timer
-reads the final block's worst setup slack 5.70 ps below sign-off (+62.34
-ps against +68.04 ps on the same endpoint), 4.6 ps of it in one arc of an
-``OA331x1_ASAP7_75t_L`` cell on that path, so the setup need errs on the
-side of keeping cells.
+worst setup slack from +62.94 ps to +10.83 ps. The layout tool's timer
+reads the final block's worst setup slack 0.26 ps below sign-off (+62.94
+ps against +63.20 ps). On run recovery the gap was 5.70 ps (+62.34 ps
+against +68.04 ps on the same endpoint), 4.6 ps of it in one arc of an
+``OA331x1_ASAP7_75t_L`` cell on that path, which was not traced further.
+Where the timer reads low, the setup need errs on the side of keeping
+cells.
 
 8 Conclusion
 ============
 
-Of the 1,077 repair cells of the final layout, 349 in 126 trees are still
-needed singly on sign-off parasitics. 333 of them keep the slew limit, 129
-the capacitance limits and 153 the setup slack, and most keep more than
-one. Eleven more are not needed alone but cannot go with the rest. The
-other 717 cells in 569 trees could go together with every limit met at SS
-in functional mode, leaving +9.40 ps setup slack, so what they buy there is
-about 53 ps of setup slack. Cells with a reason at placement are mostly
-still needed at the end, and nearly all of those without one that
-survive to the final layout are removable.
+Of the 1,077 repair cells of the final layout, 342 in 122 trees are still
+needed singly on sign-off parasitics. 331 of them keep the slew limit, 129
+the capacitance limits and 137 the setup slack, and most keep more than
+one. Twelve more are not needed alone but cannot go with the rest. The
+other 723 cells in 572 trees could go together with every limit met at SS
+in functional mode, leaving +10.83 ps setup slack, so what they buy there
+is about 52 ps of setup slack. Cells with a reason at placement are mostly
+still needed at the end, and nearly all of those without one that survive
+to the final layout are removable. Most of them come from the repair that
+the timing-driven global placement keeps. No repair cell was removed from
+the layout of release 1.1 on the strength of this record, whose trials
+were neither legalized nor routed and timed only setup at SS.
