@@ -13,7 +13,8 @@ Willowherb-IQE releases
 1.1 Contents
 ------------
 
-Release 1.1 holds the RTL, testbench, constraints, outline and placement of
+Release 1.1 is commit 8138761. It holds the RTL, testbench, constraints,
+outline and placement of
 release 1.0, with the flow changes of the hold recovery (record of the hold
 recovery in runs/). Its layout is that of run recovery2 (commit 5b7a936,
 final DEF sha256 64b7a4dea11ac41c), which every build of the release
@@ -61,6 +62,19 @@ recovery2.
      - 342 of the 1,077 repair cells needed singly, 723 removable together
        at SS in functional mode (record of the repair buffers); 4 of 4 bad
        tables caught by ``make repair-need-fail``
+   * - Release run, ``--release`` (commit c9c1035, whose tree differs from
+       the release only in the README)
+     - SIGNOFF PASS, 29 checks passed, the record 16 of 16
+   * - ``make signoff`` from a fresh clone of commit 8138761
+     - the same final DEF (sha256 64b7a4dea11ac41c); SIGNOFF PASS, 28
+       checks passed, the record 16 of 16 (the lock check is not applicable
+       in a clone outside the project folder); every own check passed but
+       ``make check-wirecap``, with the same per-layer figures; 36 min 15 s
+       with eight threads
+   * - CI (``.ci/run``) from a fresh clone of commit 8138761 with an empty
+       HOME
+     - passed in 8 min 19 s, coverage and mutants included (the lock check
+       is not applicable in a clone outside the project folder)
 
 1.3 What was not run or is not met
 ----------------------------------
@@ -99,7 +113,23 @@ The whole sign-off run with ``--record`` (commit 5b7a936) ended::
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS iqe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The own checks against it gave, among others::
+The release run (commit c9c1035)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... power_mw=68.445 period_ns=1.176 setup_slack_ns=0.063195 hold_slack_ns=0.005855 ...
+    SIGNOFF PASS iqe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make signoff`` from a fresh clone of commit 8138761::
+
+    SIGNOFF PASS iqe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    check_wirecap: FAIL on 6 of 6 layers
+    check_slack: 1997 of 2000 (99.9%) within 60 ps, bar 95%
+    check_scripts_fail: 18 passed, 0 failed
+    check_handoff_fail: 13 passed, 0 failed
+    power_split_fail: 9 passed, 0 failed
+
+The own checks against the run with ``--record`` gave, among others::
 
     check_slack: 1997 of 2000 (99.9%) within 60 ps, bar 95%
     check_wirecap: FAIL on 6 of 6 layers
