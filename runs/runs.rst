@@ -35,6 +35,7 @@ hold-m7 (12)                 .       final     +47.0    0        .     788 (5)  
 hold-m8 (12)                 .       final     +44.4    0        .     127 (5)  .      .          35,536 (13)
 hold-m9 (12)                 .       final     +49.3    0        +8.2  100 (5)  0      13,026     89,427 (14)
 recovery                     3061b5c final     +49.3    0        +8.2  100 (5)  0      13,026     89,427 (14)
+recovery2                    5b7a936 final     +48.7    0        +8.4  104 (5)  0      13,025     89,439 (16)
 place-m50 (15)               .       placement +152.2   0        .     .        .      12,865     33,305
 ============================ ======= ========= ======== ======== ===== ======== ====== ========== ===========
 
@@ -76,14 +77,21 @@ Notes to the table:
 13. Instances without fill.
 14. Fill cells included (54,649 of them; 34,778 without fill). Run hold-m9
     gave the same final DEF as run recovery (sha256 ee72ffba45453442),
-    which commit 3061b5c and every later commit rebuild. The whole
-    sign-off run with ``--record`` on commit 3061b5c passed on it (see the
-    record of the hold recovery).
+    which commit 3061b5c rebuilds. The whole sign-off run with
+    ``--record`` on commit 3061b5c passed on it, but the post-CTS slack
+    correlation did not (see the record of the hold recovery).
 15. Placement with a setup margin of 50 ps in place of 45, on the working
     tree of commit 3763e19. No endpoint was under either margin, yet repair
     resized 6,250 cells (5,241 of them to another Vt) and added 65 buffers,
     so the margin stays at 45 ps and the run was not taken further (see the
     record of the hold recovery).
+16. Setup repair after the clock tree limited to failing paths, on the
+    placement and clock tree of run recovery. Fill cells included (54,657
+    of them; 34,782 without fill). Final DEF sha256 64b7a4dea11ac41c, which
+    commit 5b7a936 and every later commit rebuild, release 1.1 among them.
+    Its whole sign-off run with ``--record`` on commit 5b7a936, the release
+    run and ``make signoff`` from a fresh clone of the release passed (see
+    the record of the hold recovery).
 
 Area is the standard-cell and macro area reported by the stage, macros
 (7,964 um2) included. Hold, routing overflow and DRC are not measured before
