@@ -143,9 +143,13 @@ sign-off's, which made the views slower than sign-off by a median 2.84 ps
 on paths that start inside the block (the record of the view timing in
 runs/). On this layout sign-off's worst setup path at SS runs between
 registers, from ``u_match.g_slot[1].u_slot.drain_count[0]`` into
-``u_decode.valid_q[2]``, so the views read 14.55 ps under sign-off there.
-Which path is the views' worst, and how the difference spreads over the
-endpoints of this layout, was not traced. At TT the views read hold 0.77 ps
+``u_decode.valid_q[2]``, which is also the worst endpoint of the final
+stage on the layout tool's extraction (+48.65 ps). The layout tool's timer
+on sign-off's SPEF reads +62.94 ps there (record of the repair buffers), so
+about 14.3 ps of the 14.55 ps comes from the extraction and 0.26 ps from
+the timer. The views' own worst endpoint was read only as a slack, and how
+the difference spreads over the other endpoints of this layout was not
+traced. At TT the views read hold 0.77 ps
 better than sign-off, and at SS and FF worse.
 
 3 Pins

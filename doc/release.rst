@@ -100,8 +100,9 @@ recovery2.
 * Three mutants survive (29 of 30 and 18 of 20 caught), and nine points of
   the RTL stay uncovered, as in release 1.0.
 * The hand-off views' worst setup slack at SS is 14.55 ps under sign-off's,
-  from the layout tool's heavier extraction, and was not traced on this
-  layout.
+  about 14.3 ps of it from the layout tool's heavier extraction and 0.26 ps
+  from its timer on the same endpoint. Its spread over the other endpoints
+  was not traced on this layout.
 
 1.4 Report lines
 ----------------
