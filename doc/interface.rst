@@ -241,10 +241,13 @@ Address    Name         Type  Fields
 8q+5       QHEAD        RO    15:0 head count
 8q+6       QCTRL        RW    0 ENABLE, 1 ERROR (write 1 clears), 11:8 ERROR_CODE (RO)
 8q+7       .            .     unmapped
-0x100      STATUS       RO    0 TAG_READY, 8+s SLOT_BUSY of slot s, 31:24 NUM_SLOTS
+0x100      STATUS       RO    0 TAG_READY, 1 LEAF_CAP, 8+s SLOT_BUSY of slot s,
+                                31:24 NUM_SLOTS
 ========== ============ ===== ===========================================================
 
-Bits not listed read 0. The base and completion words are kept in the queue
+Bits not listed read 0. LEAF_CAP reads 1 from release 1.2 on, and tells
+software that the block honours the LEAF field (section 4). Release 1.1
+reads it as 0 and ignores LEAF. The base and completion words are kept in the queue
 context memory. A write to QBASE_LO or QCMPL_LO is held in one staging
 register that both share, and a write to the matching HI register then writes
 the staging value and the HI fields together. A read of a LO or HI register
@@ -291,6 +294,8 @@ Bits       Field         Use
 ========== ============= ====================================================
 7:0        OPCODE        see the next table
 13:8       RANGE         INV_VA and INV_VA_VMID: 2^RANGE pages (0 to 36)
+14         LEAF          INV_VA and INV_VA_VMID: leaf entries only (from
+                         release 1.2)
 31:16      VMID          every invalidation but INV_ALL
 47:32      ASID          INV_ASID and INV_VA
 95:64      DATA          SYNC: the completion word
@@ -318,6 +323,17 @@ A walk cache entry covers the 2 MiB region of VA[47:21] and is invalidated
 when that region overlaps the predicate's page range. An INV_VA or
 INV_VA_VMID with RANGE 0 is a single-page invalidation. Every other
 invalidation is a scan.
+
+From release 1.2, an INV_VA or INV_VA_VMID with LEAF set gives a leaf
+predicate. It invalidates translation cache entries exactly as the same
+command without LEAF, and it matches no walk cache entry, so a walk that
+follows an unmap can restart from the cached upper levels. LEAF is ignored
+in every other opcode. Apart from the match against walk cache entries, a
+leaf predicate acts as any other: it takes a slot, counts in the
+generation, reads the same sets in the same cycles (one read of each cache
+for a single page, 256 shared scan reads for a scan), retires in the same
+way, and a sync of its queue waits for it. Release 1.1 ignores LEAF, which
+only invalidates more.
 
 5 Tags
 ======
@@ -360,10 +376,17 @@ tag cycle. A walk cache fill and a walk cache write-back read the set and
 write it back in the next free tag cycle, with no other write to that set
 between. That write also clears each way that matches an active predicate.
 
+A leaf predicate matches no walk cache entry in either rule (from release
+1.2). Its reads queue no walk cache write-back, and a walk cache fill's or
+write-back's write does not clear a way that matches only leaf predicates.
+Its translation cache reads and write-backs are those of the same predicate
+without LEAF.
+
 5.3 Generation
 --------------
 
 The generation is a 16-bit count of the predicates that have entered a slot,
+leaf predicates included,
 0 after reset. A lookup returns the generation of the cycle in which its tags
 are compared (the cycle after its tag read), which is also the cycle whose
 active predicates it is compared against.
@@ -386,6 +409,12 @@ following holds:
 - a fill accepted in the cycle of the lookup's handshake or earlier, and not
   yet written, targets that cache, set and way.
 
+For a walk cache entry, the first two rules count only predicates without
+LEAF (from release 1.2). A walk cache hit is not hidden by an active leaf
+predicate, whether or not it has read the set, nor by a pending write-back
+that only a leaf predicate would clear. A non-leaf predicate with equal
+fields in another slot still hides it.
+
 Of the remaining matching ways, the lowest is reported. A predicate that
 enters a slot after the lookup's compare cycle is not applied to it, and a
 sync waits for such lookups (section 6.4).
@@ -399,6 +428,13 @@ written and g the fill's generation. The fill writes an invalid entry if G - g
 the new entry. Otherwise it writes the new entry. Each predicate is numbered
 by the generation that its entry produced. A predicate that enters in the
 fill's write cycle or later clears the entry by its own read.
+
+For a walk cache fill, a leaf predicate among those numbered g+1 to G
+matches nothing, so it alone never makes the fill write an invalid entry
+(from release 1.2). The window limit still counts every predicate: a walk
+cache fill with G - g above 8 writes an invalid entry even when every
+predicate in the window is a leaf predicate. A translation cache fill counts
+leaf predicates in both tests, as any other.
 
 6.3 Fill against write-back
 ---------------------------

@@ -203,6 +203,36 @@ shows it written. The ring node keeps one outstanding request record (source,
 type, address and data) and a four-flit bypass buffer whose entries are
 clock-gated.
 
+4.7 Leaf predicates
+-------------------
+
+From release 1.2 a predicate carries a LEAF bit (interface specification,
+section 4), which is set only for INV_VA and INV_VA_VMID. The bit is held
+beside the predicate in every register that holds one, as listed below. The
+predicate structure itself is unchanged, so every released register keeps
+its name and bit.
+
+==================== ======== ====================================================
+Unit                 Bits     State and logic
+==================== ======== ====================================================
+decoder              16       a LEAF bit in each queue head register, behind the
+                              head's clock gate
+crossbar             .        steers the granted head's LEAF bit with its predicate
+slots                6        a LEAF bit in each slot, written with the predicate
+history              8        a LEAF bit in each history entry, shifted with it
+walk cache match     .        a slot with LEAF set matches no walk cache way, so
+                              its reads queue no walk cache write-back, the locked
+                              walk cache write keeps its ways, and lookups are not
+                              hidden by it
+fill check           .        for a walk cache fill, history entries with LEAF set
+                              match nothing; the window limit counts every entry
+registers            .        STATUS bit 1 (LEAF_CAP) is tied to 1
+==================== ======== ====================================================
+
+The 30 new flip-flops are scan flip-flops, stitched into the core chains
+by the ECO of release 1.2, and clocked by the clock gates of the registers
+beside which they stand.
+
 5 Memories
 ==========
 
