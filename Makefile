@@ -23,6 +23,7 @@ include flow/layout.mk
 include flow/route.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/eco_source.mk
 include tests/tests.mk
 
 .PHONY: all tech synth floorplan grid place early check-synth check-place ci ci-flow four-state model signoff \
