@@ -87,11 +87,38 @@ Clock routing            clock tree         M4 and up
 Grid layers              floorplan          M8 and M9, for the supply grid only
 ======================== ================== =====================================================
 
-Two entries do not tighten. The layout steps leave ``SDF*`` out of their
+Three entries do not tighten. The layout steps leave ``SDF*`` out of their
 list, which the platform bars, so that repair can size the scan flops that
 the swap puts in. The fitted RC table (section 3) takes the place of the
 platform's estimate values in rc.tcl. It changes estimation only: the
 extraction rules, which sign-off and the views use, are the kit's own.
+
+The third is the set of delay cells ``HB1xp67`` to ``HB4xp67``, which the
+set-up frees for hold repair although the platform's ``*xp*_ASAP7*`` entry
+bars them with every other fractional-drive cell. The platform's
+configuration gives easing congestion as the reason for that entry. The
+delay cells are 0.216 to 0.378 um wide (a ``BUFx2`` is 0.27 um), and
+hold repair alone may place them, mostly at the input ports. The figures
+below are from release 1.1 (run recovery2, layout of commit 5b7a936),
+which holds 767 of them.
+
+========================== ==============================================================
+Item                       Result
+========================== ==============================================================
+Global route               104 gcell edges over the adjusted capacity after repair, each
+                           with free tracks left; none of the 767 delay cells lies within
+                           0.6 um of one (524 other cells do)
+Detailed route             0 violations
+Antenna                    0 net and 0 pin violations after detailed route and after the
+                           ECO stage
+Sign-off                   routing, antenna, drc and lvs passed in the whole run with
+                           --record on commit 5b7a936 (SIGNOFF PASS)
+========================== ==============================================================
+
+The congestion that the platform's entry guards against was not seen
+around the delay cells on this block, so the set-up keeps them free. This
+rests on one layout, and a block that places them in its crowded regions
+may see otherwise.
 
 2 Cell lists
 ============
