@@ -331,8 +331,10 @@ follows an unmap can restart from the cached upper levels. LEAF is ignored
 in every other opcode. Apart from the match against walk cache entries, a
 leaf predicate acts as any other: it takes a slot, counts in the
 generation, reads the same sets in the same cycles (one read of each cache
-for a single page, 256 shared scan reads for a scan), retires in the same
-way, and a sync of its queue waits for it. Release 1.1 ignores LEAF, which
+for a single page, 256 shared scan reads for a scan), retires when its
+reads and write-backs are done, and a sync of its queue waits for it. Since
+it queues no walk cache write-back, it can retire earlier than the same
+command without LEAF. Release 1.1 ignores LEAF, which
 only invalidates more.
 
 5 Tags
@@ -412,8 +414,8 @@ following holds:
 For a walk cache entry, the first two rules count only predicates without
 LEAF (from release 1.2). A walk cache hit is not hidden by an active leaf
 predicate, whether or not it has read the set, nor by a pending write-back
-that only a leaf predicate would clear. A non-leaf predicate with equal
-fields in another slot still hides it.
+of its set while it matches only leaf predicates. A non-leaf predicate with
+equal fields in another slot still hides it.
 
 Of the remaining matching ways, the lowest is reported. A predicate that
 enters a slot after the lookup's compare cycle is not applied to it, and a
