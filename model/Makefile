@@ -9,13 +9,14 @@ CC         ?= gcc
 THREADS    ?= 2
 TIME_LIMIT ?= 300
 
-RUMUR_FLAGS = --threads $(THREADS) --deadlock-detection stuck
+# Unpacked states take more memory and check about a fifth faster.
+RUMUR_FLAGS = --threads $(THREADS) --deadlock-detection stuck --pack-state off
 CFLAGS      = -std=c11 -O2 -mcx16
 LDLIBS      = -lpthread
 
 MODELS       = iqe_messages iqe_tag_port
 BAD_MESSAGES = 1 2 3
-BAD_TAG_PORT = 1 2 3 4
+BAD_TAG_PORT = 1 2 3 4 5 6 7 8 9
 
 GOOD_RUNS = $(addsuffix .v0.pass,$(addprefix $(BUILD)/,$(MODELS)))
 BAD_RUNS  = $(foreach v,$(BAD_MESSAGES),$(BUILD)/iqe_messages.v$(v).caught) \

@@ -3,21 +3,24 @@
 -- Cycle model of the tag port and lookup pipeline
 -- ============================================================================
 --
--- Size: one rule firing is one clk cycle. Two slots, two predicates, two
--- lookups and one fill in all. The translation cache has two ways in the set
--- of pages A and B, and the scan covers that set and one empty set. The walk
--- cache has one set of two ways. Fills go to way 0 of either cache, and the
--- tags start in any mix of empty, A and B. The generation is 2 bits with a
--- history of 1, which stands for 16 bits with a history of 8: a fill more
--- than the history depth behind is written invalid, and one within it is
--- checked against the history. Starvation lowers xlt_req_ready after 3
--- waiting cycles instead of 16.
+-- Size: one rule firing is one clk cycle, apart from the kind rule, which
+-- completes a predicate's entry within its cycle. Two slots, two predicates,
+-- two lookups and one fill in all. A predicate is a single page of A or a
+-- VMID-wide scan, each with or without LEAF. The translation cache has two
+-- ways in the set of pages A and B, and the scan covers that set and one
+-- empty set. The walk cache has one set of two ways. Fills go to way 0 of
+-- either cache, and the tags start in any mix of empty, A and B. The
+-- generation is 2 bits with a history of 1, which stands for 16 bits with a
+-- history of 8: a fill more than the history depth behind is written
+-- invalid, and one within it is checked against the history. Starvation
+-- lowers xlt_req_ready after 3 waiting cycles instead of 16.
 --
 -- Cut down: three predicates with a history of 2 ran past five minutes.
 -- Left out: syncs and queues (iqe_messages.m holds them), the crossbar delay
--- before a predicate becomes active, ASID and range predicates, entries in a
--- second translation cache set, fills to way 1, the tag clear after reset,
--- generation wrap, and a bounded-time check on retirement and fill writes.
+-- before a predicate becomes active, ASID and range predicates, the decoding
+-- of LEAF from the opcode, entries in a second translation cache set, fills
+-- to way 1, the tag clear after reset, generation wrap, and a bounded-time
+-- check on retirement and fill writes.
 
 const
   NUM_SLOTS  : 2;
@@ -41,6 +44,11 @@ const
   GEN_LATE         : 2;
   WB_OLD_WORD      : 3;
   DROP_STALE_FILL  : 4;
+  LEAF_IGNORED     : 5;
+  LEAF_WINDOW      : 6;
+  LEAF_WB_CLEAR    : 7;
+  LEAF_HIDES       : 8;
+  LEAF_FILL_MATCH  : 9;
 
 type
   slot_t   : 0..NUM_SLOTS-1;
@@ -55,17 +63,17 @@ type
   hist_t   : 0..HISTORY-1;
   init_t   : 0..2;
   page_t   : enum { PAGE_A, PAGE_B };
-  kind_t   : enum { INV_A, INV_ALL };
+  kind_t   : enum { INV_A, INV_ALL, LEAF_A, LEAF_ALL };
   cache_t  : enum { TC, WC };
   pstate_t : enum { P_NONE, P_ACTIVE, P_RETIRED };
   lock_t   : enum { LOCK_NONE, LOCK_FILL, LOCK_WB };
+  wc_site_t: enum { WC_READ, WC_HIDE, WC_CLEAR, WC_FILL };
 
-  -- Per-cycle choices: tag operation in a free cycle, lookup, fill offer and
-  -- predicate entry
+  -- Per-cycle choices: tag operation in a free cycle, lookup and fill offer.
+  -- Predicate entry is a boolean, and the kind rule picks the kind.
   op_t     : enum { OP_NONE, OP_SINGLE, OP_TC_WB, OP_TC_FILL, OP_WC_READ, OP_WC_WRITE };
   request_t: enum { REQ_NONE, REQ_A, REQ_B };
   offer_t  : enum { OFFER_NONE, OFFER_TC, OFFER_WC };
-  enter_t  : enum { ENTER_NONE, ENTER_A, ENTER_ALL };
 
   tag_rec : record
     valid : boolean;
@@ -146,6 +154,8 @@ var
   generation  : gen_t;
   history     : array[hist_t] of hist_rec;
   entered     : seen_t;
+  entering    : boolean;
+  entry_did_bg: boolean;
 
   -- lookup pipeline and fill
   stage       : array[stage_t] of stage_rec;
@@ -166,9 +176,38 @@ var
 -- Functions
 -- ============================================================================
 
+function is_scan(kind : kind_t) : boolean;
+begin
+  return kind = INV_ALL | kind = LEAF_ALL;
+end;
+
+function is_leaf(kind : kind_t) : boolean;
+begin
+  return kind = LEAF_A | kind = LEAF_ALL;
+end;
+
+-- Translation cache match, leaf or not
 function matches(kind : kind_t; page : page_t) : boolean;
 begin
-  return kind = INV_ALL | page = PAGE_A;
+  return is_scan(kind) | page = PAGE_A;
+end;
+
+-- Walk cache match of the design in each rule, where a leaf predicate
+-- matches nothing unless a variant says otherwise
+function wc_matches(site : wc_site_t; kind : kind_t; page : page_t) : boolean;
+var leaf_counts : boolean;
+begin
+  leaf_counts := VARIANT = LEAF_IGNORED
+                 | (site = WC_HIDE & VARIANT = LEAF_HIDES)
+                 | (site = WC_CLEAR & VARIANT = LEAF_WB_CLEAR)
+                 | (site = WC_FILL & VARIANT = LEAF_FILL_MATCH);
+  return (leaf_counts | !is_leaf(kind)) & matches(kind, page);
+end;
+
+-- Walk cache match of the checker, free of the variants
+function wc_covers(kind : kind_t; page : page_t) : boolean;
+begin
+  return !is_leaf(kind) & matches(kind, page);
 end;
 
 function active(s : slot_t) : boolean;
@@ -178,12 +217,12 @@ end;
 
 function scan_active() : boolean;
 begin
-  return exists s : slot_t do active(s) & slots[s].kind = INV_ALL & slots[s].reads < SCAN_SETS end;
+  return exists s : slot_t do active(s) & is_scan(slots[s].kind) & slots[s].reads < SCAN_SETS end;
 end;
 
 function reading_done(s : slot_t) : boolean;
 begin
-  if slots[s].kind = INV_ALL then
+  if is_scan(slots[s].kind) then
     return slots[s].reads = SCAN_SETS;
   end;
   return slots[s].reads = 1;
@@ -192,7 +231,7 @@ end;
 -- Pages A and B index set 0 of both caches.
 function read_set0(s : slot_t) : boolean;
 begin
-  if slots[s].kind = INV_A then
+  if !is_scan(slots[s].kind) then
     return slots[s].reads = 1;
   end;
   return (slots[s].join = 0 & slots[s].reads >= 1) | slots[s].reads = SCAN_SETS;
@@ -208,10 +247,17 @@ begin
   return wc_wb | wc_lock = LOCK_WB;
 end;
 
-function predicate_blocks(page : page_t; wb_pending : boolean) : boolean;
+function tc_blocks(page : page_t) : boolean;
 begin
   return exists s : slot_t do
-    active(s) & matches(slots[s].kind, page) & (!read_set0(s) | wb_pending)
+    active(s) & matches(slots[s].kind, page) & (!read_set0(s) | tc_wb_pending())
+  end;
+end;
+
+function wc_blocks(site : wc_site_t; page : page_t; wb_pending : boolean) : boolean;
+begin
+  return exists s : slot_t do
+    active(s) & wc_matches(site, slots[s].kind, page) & (!read_set0(s) | wb_pending)
   end;
 end;
 
@@ -226,13 +272,26 @@ end;
 -- Fill generation check against the history of the last predicates
 function fill_stale() : boolean;
 var distance : 0..2*GEN_MOD;
+    window   : 0..2*GEN_MOD;
 begin
   distance := (generation + GEN_MOD - fill.gen) % GEN_MOD;
-  if distance > HISTORY then
+  window := distance;
+  if VARIANT = LEAF_WINDOW & fill.cache = WC then
+    -- stands for a design that counts only non-leaf entries
+    window := 0;
+    for k : pred_t do
+      if k > fill.seen & k <= entered & !is_leaf(kinds[k]) then
+        window := window + 1;
+      end;
+    end;
+  end;
+  if window > HISTORY then
     return true;
   end;
   return exists h : hist_t do
-    history[h].valid & matches(history[h].kind, fill.page)
+    history[h].valid
+    & (fill.cache = WC -> wc_matches(WC_FILL, history[h].kind, fill.page))
+    & (fill.cache = TC -> matches(history[h].kind, fill.page))
     & (history[h].gen + GEN_MOD - fill.gen) % GEN_MOD >= 1
     & (history[h].gen + GEN_MOD - fill.gen) % GEN_MOD <= distance
   end;
@@ -240,7 +299,7 @@ end;
 
 function single_pending() : boolean;
 begin
-  return exists s : slot_t do active(s) & slots[s].kind = INV_A & slots[s].reads = 0 end;
+  return exists s : slot_t do active(s) & !is_scan(slots[s].kind) & slots[s].reads = 0 end;
 end;
 
 function background_pending() : boolean;
@@ -261,6 +320,23 @@ begin
          & !(walk.state = W_REPLACE & walk.cache = WC & walk.way = w);
 end;
 
+-- Leaf checks, on the checker's own state. A lookup passes over a valid walk
+-- cache way of its page, and a locked read marks a way for clearing, only
+-- while an active non-leaf predicate matches that way. The lookup may also
+-- pass over a way that a fill accepted by its handshake and not yet written
+-- targets. A walk cache fill is written invalid only when G - g exceeds the
+-- history or a non-leaf predicate numbered g+1 to G matches it.
+function wc_cause(page : page_t) : boolean;
+begin
+  return exists k : pred_t do pred_state[k] = P_ACTIVE & wc_covers(kinds[k], page) end;
+end;
+
+function wc_fill_cause() : boolean;
+begin
+  return entered - fill.seen > HISTORY
+         | exists k : pred_t do k > fill.seen & k <= entered & wc_covers(kinds[k], fill.page) end;
+end;
+
 -- Predicate read of set p: queue write-backs for the entries it matches
 procedure predicate_read(s : slot_t; p : set_t);
 begin
@@ -273,14 +349,14 @@ begin
     end;
   end;
   for w : wc_way_t do
-    if wc[w].valid & matches(slots[s].kind, wc[w].page) then
+    if wc[w].valid & wc_matches(WC_READ, slots[s].kind, wc[w].page) then
       if VARIANT = WB_OLD_WORD then
         -- the write-back keeps the word as the first read saw it
         for v : wc_way_t do
           if !wc_wb then
             wb_word[v] := wc[v];
           end;
-          if wb_word[v].valid & matches(slots[s].kind, wb_word[v].page) then
+          if wb_word[v].valid & wc_matches(WC_READ, slots[s].kind, wb_word[v].page) then
             wb_word[v].valid := false;
             undefine wb_word[v].page;
           end;
@@ -291,6 +367,18 @@ begin
     end;
   end;
   slots[s].reads := slots[s].reads + 1;
+end;
+
+-- Starvation count: xlt_req_ready drops once background work has waited
+procedure count_wait(did_bg : boolean);
+begin
+  if background_pending() & !did_bg then
+    if bg_wait < STARVE then
+      bg_wait := bg_wait + 1;
+    end;
+  else
+    bg_wait := 0;
+  end;
 end;
 
 procedure check_hit(page : page_t; data : data_rec; seen : seen_t);
@@ -372,6 +460,8 @@ begin
   bg_wait := 0;
   generation := 0;
   entered := 0;
+  entering := false;
+  undefine entry_did_bg;
   fill.pending := false;
   walk.state := W_IDLE;
   lookups_left := LOOKUPS;
@@ -393,21 +483,25 @@ end;
 -- One clk cycle
 -- ============================================================================
 
-ruleset op : op_t; request : request_t; offer : offer_t; enter : enter_t do
+ruleset op : op_t; request : request_t; offer : offer_t; enter : boolean do
   rule "cycle"
-    -- free-cycle operation is legal and no background work is left idle
-    (op = OP_NONE -> !background_pending() | stage[1].valid | (phase = 3 & scan_active()))
-    & (op != OP_NONE -> !stage[1].valid & !(phase = 3 & scan_active()))
-    & (op = OP_SINGLE -> single_pending())
-    & (op = OP_TC_WB -> tc_wb_pending())
-    & (op = OP_TC_FILL -> fill.pending & fill.cache = TC)
-    & (op = OP_WC_READ -> wc_lock = LOCK_NONE & ((fill.pending & fill.cache = WC) | wc_wb))
-    & (op = OP_WC_WRITE -> wc_lock != LOCK_NONE)
-    & (wc_lock != LOCK_NONE & op != OP_NONE -> op = OP_WC_WRITE)
+    -- Inputs first and the costly tests last, because the guard is
+    -- evaluated for every choice in every state.
+    !entering
     & (request != REQ_NONE -> lookups_left > 0)
     & (offer = OFFER_TC -> walk.state = W_WALK & walk.tc_miss)
     & (offer = OFFER_WC -> walk.state = W_WALK & walk.wc_miss)
-    & (enter != ENTER_NONE -> entered < PREDS & exists s : slot_t do slots[s].state != P_ACTIVE end)
+    & (enter -> entered < PREDS & exists s : slot_t do slots[s].state != P_ACTIVE end)
+
+    -- free-cycle operation is legal and no background work is left idle
+    & (op = OP_WC_WRITE -> wc_lock != LOCK_NONE)
+    & (wc_lock != LOCK_NONE & op != OP_NONE -> op = OP_WC_WRITE)
+    & (op = OP_TC_FILL -> fill.pending & fill.cache = TC)
+    & (op = OP_WC_READ -> wc_lock = LOCK_NONE & ((fill.pending & fill.cache = WC) | wc_wb))
+    & (op = OP_TC_WB -> tc_wb_pending())
+    & (op = OP_SINGLE -> single_pending())
+    & (op != OP_NONE -> !stage[1].valid & !(phase = 3 & scan_active()))
+    & (op = OP_NONE -> !background_pending() | stage[1].valid | (phase = 3 & scan_active()))
   ==>
   var
     req_ready  : boolean;
@@ -452,7 +546,7 @@ ruleset op : op_t; request : request_t; offer : offer_t; enter : enter_t do
       stage[2].tc_hit := false;
       for w : tc_way_t do
         if !stage[2].tc_hit & tc[w].valid & tc[w].page = stage[2].page
-           & !predicate_blocks(tc[w].page, tc_wb_pending())
+           & !tc_blocks(tc[w].page)
            & !fill_blocks(TC, w, stage[2].after_fill) then
           stage[2].tc_hit := true;
           stage[2].tc_way := w;
@@ -461,10 +555,18 @@ ruleset op : op_t; request : request_t; offer : offer_t; enter : enter_t do
       stage[2].wc_hit := false;
       for w : wc_way_t do
         if !stage[2].wc_hit & wc[w].valid & wc[w].page = stage[2].page
-           & !predicate_blocks(wc[w].page, wc_wb_pending())
+           & !wc_blocks(WC_HIDE, wc[w].page, wc_wb_pending())
            & !fill_blocks(WC, w, stage[2].after_fill) then
           stage[2].wc_hit := true;
           stage[2].wc_way := w;
+        end;
+      end;
+      for w : wc_way_t do
+        if wc[w].valid & wc[w].page = stage[2].page
+           & (!stage[2].wc_hit | w < stage[2].wc_way) then
+          assert wc_cause(wc[w].page)
+                 | (fill.pending & stage[2].after_fill & fill.cache = WC & fill.way = w)
+                 "leaf: walk cache hit hidden without a non-leaf predicate";
         end;
       end;
       stage[2].seen := entered;
@@ -484,7 +586,7 @@ ruleset op : op_t; request : request_t; offer : offer_t; enter : enter_t do
 
     if scan_read then
       for s : slot_t do
-        if active(s) & slots[s].kind = INV_ALL & slots[s].reads < SCAN_SETS then
+        if active(s) & is_scan(slots[s].kind) & slots[s].reads < SCAN_SETS then
           predicate_read(s, scan_ptr);
         end;
       end;
@@ -493,7 +595,7 @@ ruleset op : op_t; request : request_t; offer : offer_t; enter : enter_t do
 
     switch op
     case OP_SINGLE:
-      if active(0) & slots[0].kind = INV_A & slots[0].reads = 0 then
+      if active(0) & !is_scan(slots[0].kind) & slots[0].reads = 0 then
         predicate_read(0, 0);
       else
         predicate_read(1, 0);
@@ -535,7 +637,10 @@ ruleset op : op_t; request : request_t; offer : offer_t; enter : enter_t do
       end;
       if wc_lock != LOCK_NONE then
         for w : wc_way_t do
-          wc_clear[w] := wc[w].valid & predicate_blocks(wc[w].page, true);
+          wc_clear[w] := wc[w].valid & wc_blocks(WC_CLEAR, wc[w].page, true);
+          if wc_clear[w] then
+            assert wc_cause(wc[w].page) "leaf: walk cache way cleared without a non-leaf predicate";
+          end;
         end;
       end;
     case OP_WC_WRITE:
@@ -547,6 +652,9 @@ ruleset op : op_t; request : request_t; offer : offer_t; enter : enter_t do
       end;
       if wc_lock = LOCK_FILL then
         stale := fill_stale();
+        if stale & VARIANT != DROP_STALE_FILL then
+          assert wc_fill_cause() "leaf: walk cache fill written invalid without a non-leaf predicate";
+        end;
         if !(stale & VARIANT = DROP_STALE_FILL) then
           wc[fill.way].valid := !stale;
           if stale then
@@ -606,7 +714,7 @@ ruleset op : op_t; request : request_t; offer : offer_t; enter : enter_t do
         else
           wc_data[walk.way].page := walk.page;
           for k : pred_t do
-            wc_data[walk.way].stale[k] := k > walk.seen & k <= entered & matches(kinds[k], walk.page);
+            wc_data[walk.way].stale[k] := k > walk.seen & k <= entered & wc_covers(kinds[k], walk.page);
           end;
         end;
         undefine walk;
@@ -618,7 +726,8 @@ ruleset op : op_t; request : request_t; offer : offer_t; enter : enter_t do
 
     -- ------------------------------------------------------------ predicate entry
     -- Active from the next cycle, where the generation already counts it.
-    if enter != ENTER_NONE then
+    -- The kind rule completes the entry before the next cycle.
+    if enter then
       slot := 0;
       if slots[0].state = P_ACTIVE then
         slot := 1;
@@ -631,34 +740,22 @@ ruleset op : op_t; request : request_t; offer : offer_t; enter : enter_t do
           history[HISTORY - 1 - h] := history[HISTORY - 2 - h];
         end;
       end;
+      undefine history[0];
       history[0].valid := true;
       history[0].gen := generation;
-      history[0].kind := (enter = ENTER_A ? INV_A : INV_ALL);
-      kinds[id] := history[0].kind;
       pred_state[id] := P_ACTIVE;
       undefine slots[slot];
       slots[slot].state := P_ACTIVE;
-      slots[slot].kind := kinds[id];
       slots[slot].id := id;
       slots[slot].join := scan_ptr;
       slots[slot].reads := 0;
       slots[slot].tc_wait := false;
       slots[slot].wc_wait := false;
-      for w : tc_way_t do
-        if !isundefined(tc_data[w].page) & matches(kinds[id], tc_data[w].page) then
-          tc_data[w].stale[id] := true;
-        end;
-      end;
-      for w : wc_way_t do
-        if !isundefined(wc_data[w].page) & matches(kinds[id], wc_data[w].page) then
-          wc_data[w].stale[id] := true;
-        end;
-      end;
     end;
 
     -- ------------------------------------------------------------ retirement
     for s : slot_t do
-      if active(s) & !(enter != ENTER_NONE & s = slot) then
+      if active(s) & !(enter & s = slot) then
         if slots[s].tc_wait & !tc_wb_pending() then
           slots[s].tc_wait := false;
         end;
@@ -686,14 +783,52 @@ ruleset op : op_t; request : request_t; offer : offer_t; enter : enter_t do
     end;
 
     -- ------------------------------------------------------------ counters
-    if background_pending() & !did_bg then
-      if bg_wait < STARVE then
-        bg_wait := bg_wait + 1;
-      end;
+    -- The starvation count needs the kind of an entering predicate.
+    if enter then
+      entering := true;
+      entry_did_bg := did_bg;
     else
-      bg_wait := 0;
+      count_wait(did_bg);
     end;
     phase := (phase + 1) % 4;
+  end;
+end;
+
+-- ============================================================================
+-- Predicate kind, completing the entry of the cycle before
+-- ============================================================================
+
+-- One extra rule firing per entry keeps the cycle rule at two entry choices
+-- instead of five, which more than halves the cost of each state.
+ruleset kind : kind_t do
+  rule "predicate kind"
+    entering
+  ==>
+  var
+    slot : slot_t;
+  begin
+    slot := 0;
+    if !(slots[0].state = P_ACTIVE & slots[0].id = entered) then
+      slot := 1;
+    end;
+    slots[slot].kind := kind;
+    kinds[entered] := kind;
+    history[0].kind := kind;
+
+    for w : tc_way_t do
+      if !isundefined(tc_data[w].page) & matches(kind, tc_data[w].page) then
+        tc_data[w].stale[entered] := true;
+      end;
+    end;
+    for w : wc_way_t do
+      if !isundefined(wc_data[w].page) & wc_covers(kind, wc_data[w].page) then
+        wc_data[w].stale[entered] := true;
+      end;
+    end;
+
+    count_wait(entry_did_bg);
+    entering := false;
+    undefine entry_did_bg;
   end;
 end;
 
