@@ -25,14 +25,18 @@ $(SCAN_SHIFT_PLACE)/$(DESIGN)_placed.v: $(PLACE_ODB)
 # ---------------------------------------------------------------- simulation
 # $(call scan_shift_run,NETLIST,RUN_DIR)
 # The stitched lengths reach the bench as plusargs in the file list, and the
-# simulator's exit status is kept for the target to judge.
+# simulator's exit status is kept for the target to judge. They come from the
+# placement log, or from the log that SCAN_LENGTHS_LOG names (an ECO that
+# stitches more flops).
+SCAN_LENGTHS_LOG ?= $(SCAN_SHIFT_PLACE)/place.log
+
 define scan_shift_run
 rm -rf $(2)
 mkdir -p $(2)
 python3 tests/scan_shift/cell_models.py $(1) $(2)/cells.v
 awk '/^scan_stitch: chain / { \
        if (NF != 7 || $$6 !~ /^[0-9]+$$/ || $$7 != "flops") { print "unparsed: " $$0 > "/dev/stderr"; exit 1 } \
-       print "+scan_length_" $$3 "=" $$6 }' $(SCAN_SHIFT_PLACE)/place.log > $(2)/lengths.f
+       print "+scan_length_" $$3 "=" $$6 }' $(SCAN_LENGTHS_LOG) > $(2)/lengths.f
 test "$$(wc -l < $(2)/lengths.f)" -eq $(SCAN_SHIFT_CHAINS) \
   || { echo "scan_shift: $(SCAN_SHIFT_CHAINS) chains expected in the place log" >&2; exit 1; }
 printf '%s\n' rtl/iqe_pkg.sv $(2)/cells.v tb/macros/*.sv $(1) $(SCAN_SHIFT_TB) > $(2)/files.f
