@@ -183,3 +183,66 @@ bad``) on commit e8214bf, whose model files are those of e691db4.
        the core is reset.
      - test_core_reset (request in progress answered with ERROR, reset
        stepped across a register read)
+
+2 Release 1.2 findings
+======================
+
+The LEAF change of release 1.2 (interface specification, section 4) was
+reviewed in its text before the specification was changed, and again as an
+RTL patch. The findings are listed below. LR-1 and LR-2 come from the text,
+LR-3 to LR-5 from the patch. Covers are those of the patched copy's
+testbench (run ``+test=leaf``), the tag port model and the ECO's own
+stages. Section 4 of the README says which of them have run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-1 (DR-16)
+     - If the fill window left leaf predicates out of its count, a walk
+       cache fill behind a matching non-leaf predicate and then leaf
+       predicates could be judged against a history that no longer holds
+       the non-leaf one, and be written valid over stale data.
+     - high
+     - The window limit counts every predicate for both caches. Only the
+       match ignores leaf predicates for a walk cache fill.
+     - nine leaf predicates with no match written invalid (leaf),
+       fault leaf_out_of_window, cycle model bad variant 6
+   * - LR-2 (DR-17)
+     - The LEAF bits are new state that the released scan chains do not
+       reach, so the ECO would leave about 30 flip-flops without scan.
+     - medium
+     - The LEAF bits are scan flip-flops, stitched into the core chains by
+       the ECO, which reports the chains' new lengths.
+     - the ECO's stitch report and the scan shift simulation of the ECO's
+       final netlist (make eco-own-checks, scan-shift-final)
+   * - LR-3
+     - A LEAF field inside the predicate structure would shift the
+       flattened bit numbers of every slot, head and history register, so
+       the ECO could not pair the released registers by name.
+     - medium
+     - LEAF is held in registers of its own beside the structure, and
+       every released register keeps its name and bit.
+     - the ECO estimate, which pairs all 6,773 released flip-flops by name;
+       equiv and rtl of the ECO sign-off configuration
+   * - LR-4
+     - Decoding bit 14 for every invalidation would keep walk cache entries
+       on INV_ALL, INV_VMID and INV_ASID, which have no page range.
+     - high
+     - LEAF is taken only where the command uses a page range (INV_VA and
+       INV_VA_VMID).
+     - bit 14 on every other opcode (leaf), fault leaf_on_inv_vmid
+   * - LR-5
+     - A leaf predicate whose match reached the walk cache lookup rules
+       would hide walk cache hits that no invalidation covers.
+     - medium
+     - The leaf bit removes the slot from every walk cache match, which the
+       write-back, the locked write and the lookup rules all use.
+     - walk cache lookup not hidden by a leaf predicate but hidden by a
+       non-leaf one (leaf), fault leaf_ignored, cycle model bad variants 5,
+       7, 8 and 9
