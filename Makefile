@@ -25,6 +25,7 @@ include flow/checks.mk
 include flow/handoff.mk
 include flow/eco_source.mk
 include flow/eco.mk
+include flow/eco_checks.mk
 include tests/tests.mk
 
 .PHONY: all tech synth floorplan grid place early check-synth check-place ci ci-flow four-state model signoff \
