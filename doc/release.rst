@@ -247,3 +247,62 @@ The release run (commit df809b3)::
     check_scripts_fail: 16 passed, 0 failed
     check_handoff_fail: 11 passed, 0 failed
     toggle_coverage: 41157 of 58260 bits toggled both ways (70.64%) in 11 runs, 236 bits tied, 167641 model bits left out
+
+3 Release 1.2, in progress
+==========================
+
+3.1 Contents
+------------
+
+Release 1.2 adds the leaf-only range invalidation (interface
+specification, section 4) to release 1.1 as a functional ECO on release
+1.1's routed database. It is not released. The pins, outline and LEF are
+to stay those of release 1.1. What the SoC top is to see change is command
+bit 14 of INV_VA and INV_VA_VMID, STATUS bit 1 (LEAF_CAP), and timing
+models written from the ECO's database.
+
+The parts committed so far are listed below.
+
+=========================== ==================================================
+Part                        State
+=========================== ==================================================
+Specification and plan      LEAF and LEAF_CAP, marked as from release 1.2
+Tag port model              leaf predicates and five LEAF faults, passing
+RTL patch                   eco/rtl.patch, 30 new flip-flops, every released
+                            register under its own name
+Fault patches               four, listed in signoff/iqe_eco.toml
+Sign-off configuration      signoff/iqe_eco.toml, with [frozen], goals and
+                            faults; its except list and cells_added bound
+                            are not yet set from an ECO run
+ECO stages                  synthesis, estimate, patch, route, repair,
+                            finish, GDS, views, equivalence and the LEF
+                            comparison (flow/eco.mk)
+Testbench patch             empty
+=========================== ==================================================
+
+3.2 Runs
+--------
+
+The runs made for release 1.2 are listed below. None of them is a sign-off
+of release 1.2.
+
+=========================================== ==================================
+Run                                         Result
+=========================================== ==================================
+whole sign-off of signoff/iqe.toml on the   SIGNOFF PASS, 29 passed, record
+unchanged build, commit 489e871             16 of 16, final DEF sha256
+                                            64b7a4dea11ac41c
+tag port and message models, good and bad   good models pass; nine tag port
+(``make -C model all bad``)                 and three message variants caught
+four-state simulation of the patched copy   pass
+released bench on the patched copy          11 of 11 fail at the first STATUS
+                                            read (LEAF_CAP), 11 of 11 pass
+                                            with that mask widened in a
+                                            scratch copy
+equivalence of the last ECO layout with     not equivalent: four walk cache
+the patched netlist (``make eco-eqcheck``)  write data bits differ
+=========================================== ==================================
+
+Not run: the LEAF bench, coverage and mutants of the patched copy, any
+sign-off run of signoff/iqe_eco.toml, the own checks on an ECO layout,
+``make signoff`` of release 1.2 from a fresh clone, and its CI.
