@@ -214,6 +214,7 @@ close $in
 set new_insts {}
 set new_flops {}
 set endpoints 0
+set moves 0
 set old_endpoint_nets {}
 
 proc connect_pin {inst pin name} {
@@ -251,6 +252,27 @@ foreach words $lines {
       }
       lappend new_insts $inst
     }
+    move {
+      lassign $words - name gated_name gate
+      set old [find_net $name]
+      set gated [find_net $gated_name]
+      set loads {}
+      foreach iterm [$old getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne $gate
+            && [[$iterm getMTerm] getName] ni {SI SE}} {
+          lappend loads $iterm
+        }
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $gated
+      }
+      foreach bterm [$old getBTerms] {
+        $bterm disconnect
+        $bterm connect $gated
+      }
+      incr moves
+    }
     pin {
       lassign $words - name pin net
       set iterm [[find_inst $name] findITerm $pin]
@@ -281,7 +303,8 @@ foreach words $lines {
     }
   }
 }
-puts "eco_patch: [llength $new_insts] cells created ([llength $new_flops] flops), $endpoints endpoints reconnected"
+puts "eco_patch: [llength $new_insts] cells created ([llength $new_flops] flops), $moves released nets gated,\
+      $endpoints endpoints reconnected"
 
 # ============================================================================
 # Dead gates
