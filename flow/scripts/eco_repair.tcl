@@ -6,7 +6,7 @@
 set script_dir [file dirname [file normalize [info script]]]
 set routed_db  $::env(FLOW_ROUTED)
 set places     $::env(FLOW_PLACES)
-set removed    $::env(FLOW_REMOVED)
+set removed_file $::env(FLOW_REMOVED)
 set sdc_func   $::env(FLOW_SDC)
 set sdc_shift  $::env(FLOW_SDC_SHIFT)
 set out_dir    $::env(FLOW_OUT)
@@ -330,7 +330,7 @@ puts "eco: [check_antennas -report_file $out_dir/antenna.rpt] antenna violations
 # Checkpoint
 # ============================================================================
 
-set moved [check_places $block $places $removed eco]
+set moved [check_places $block $places $removed_file eco]
 write_db      $out_dir/iqe.odb
 write_def     $out_dir/iqe.def
 write_verilog $out_dir/iqe.v
