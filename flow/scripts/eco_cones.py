@@ -333,6 +333,15 @@ class Simulator:
         self.variables = variables
         self.functions = functions
         self.values = {}
+        self.gated = {}
+
+    # What the loads of a net see: a gated net shows its gate's output.
+    def read(self, net):
+        word = self.value(net)
+        if net in self.gated:
+            operation, other = self.gated[net]
+            word = word & other if operation == "and" else word | other
+        return word
 
     # Every state element's outputs are free variables: flops by register
     # name, clock gates and macros by instance and pin.
@@ -376,7 +385,7 @@ class Simulator:
                     fail(f"combinational loop through {name}")
                 stack += pending
                 continue
-            inputs = {p: self.values[n] for p, n in self.design.pins[name].items()
+            inputs = {p: self.read(n) for p, n in self.design.pins[name].items()
                       if cell.direction.get(p) != "output"}
             for out_pin, out_net in self.design.pins[name].items():
                 if cell.direction.get(out_pin) == "output":
@@ -394,6 +403,31 @@ class Variables(dict):
         if key not in self:
             self[key] = random_word(self.generator)
         return self[key]
+
+
+# P cells that a copy of a net's cone takes, stopping at trusted matches
+def cone_cells(design, cells, net, by_signature, simulator, dependent, limit=100000):
+    found = set()
+    queue = [net]
+    seen = set()
+    while queue:
+        current = queue.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if simulator.value(current) in by_signature and current not in dependent:
+            continue
+        name, _ = design.driver.get(current, (None, None))
+        if name is None or name == "<port>" or design.kind(name) != "comb":
+            continue
+        found.add(name)
+        if len(found) > limit:
+            break
+        cell = cells[design.master(name)]
+        for pin, in_net in design.pins[name].items():
+            if cell.direction.get(pin) != "output":
+                queue.append(in_net)
+    return found
 
 
 # ============================================================================
@@ -494,6 +528,27 @@ def main():
         if not ignored.match(port):
             endpoints.append(("port", port, "", patched.port_net(port)))
 
+    # Nets that read a new register within the cycle. Random patterns miss
+    # a change that shows only under a rare condition (a full compare that
+    # matches, say), so such nets never count as equal to a released net,
+    # and an endpoint on one has changed unless a gating now feeds it.
+    new_dependent = set()
+    queue = []
+    for name in patched.netlist.instances:
+        if patched.kind(name) == "flop" and register_key(name) not in released_regs:
+            queue.append(patched.pins[name]["QN"])
+    while queue:
+        net = queue.pop()
+        if net in new_dependent:
+            continue
+        new_dependent.add(net)
+        for name, _ in patched.loads.get(net, []):
+            if patched.kind(name) == "comb":
+                cell = cells[patched.master(name)]
+                for pin, out_net in patched.pins[name].items():
+                    if cell.direction.get(pin) == "output":
+                        queue.append(out_net)
+
     changed = []
     new_flops = []
     for kind, name, pin, net in endpoints:
@@ -504,8 +559,159 @@ def main():
             new_flops.append(name)
             changed.append((kind, name, pin, net, None))
             continue
-        if patched_sim.value(net) != released_sim.value(old_net):
+        if patched_sim.value(net) != released_sim.value(old_net) or net in new_dependent:
             changed.append((kind, name, pin, net, old_net))
+
+    # ---------------------------------------------------------------- gated nets
+    # A change that gates a signal by a new register shows in the patched
+    # netlist as a net equal to a released net ANDed or ORed with the
+    # register. Gating that released net for all its loads then fixes every
+    # endpoint behind it with one gate, where copying would rebuild all of
+    # its fan-out. A gating is kept only if it fixes endpoints and breaks
+    # none. Candidates are found by hashing each released net under each
+    # gating.
+    endpoint_of = defaultdict(list)
+    status = {}
+    distance = {}
+    mended = set()
+    index_of = {}
+    for index, (kind, name, pin, net) in enumerate(endpoints):
+        old_net = released_endpoint(kind, name, pin)
+        if old_net is not None:
+            endpoint_of[old_net].append(index)
+            index_of[(kind, name, pin)] = index
+            status[index] = patched_sim.value(net) == released_sim.read(old_net) and net not in new_dependent
+            distance[index] = bin(patched_sim.value(net) ^ released_sim.read(old_net)).count("1")
+
+    def fanout(net):
+        found = {net}
+        queue = [net]
+        while queue:
+            current = queue.pop()
+            for name, _ in released.loads.get(current, []):
+                if released.kind(name) != "comb":
+                    continue
+                cell = cells[released.master(name)]
+                for pin, out_net in released.pins[name].items():
+                    if cell.direction.get(pin) == "output" and out_net not in found:
+                        found.add(out_net)
+                        queue.append(out_net)
+        return found
+
+    released_nets = [net for net in by_signature.values() if released.driver[net][0] != "<port>"]
+    gatings = []
+    for name in new_flops:
+        qn = patched_sim.value(patched.pins[name]["QN"])
+        for operation in ("and", "or"):
+            for inverted in (False, True):
+                gatings.append((name, operation, inverted, (MASK ^ qn) if inverted else qn))
+
+    # Gating signals are the new registers and the small new nets that the
+    # changed cones read.
+    targets = set()
+    small = {}
+    for kind, name, pin, net, old_net in changed:
+        if old_net is None:
+            continue
+        targets.add(patched_sim.value(net))
+        for cell_name in cone_cells(patched, cells, net, by_signature, patched_sim, new_dependent):
+            cell = cells[patched.master(cell_name)]
+            for out_pin, out_net in patched.pins[cell_name].items():
+                if cell.direction.get(out_pin) == "output":
+                    targets.add(patched_sim.value(out_net))
+                    inner = cone_cells(patched, cells, out_net, by_signature, patched_sim, new_dependent, 3)
+                    word = patched_sim.value(out_net)
+                    if len(inner) <= 3 and trusted(word) and word not in small:
+                        small[word] = out_net
+    targets = {hash(word): word for word in targets}
+    for word, net in small.items():
+        for operation in ("and", "or"):
+            gatings.append((net, operation, None, word))
+
+    candidates = []
+    for gating in gatings:
+        _, operation, _, other = gating
+        for net in released_nets:
+            word = released_sim.value(net)
+            gated = word & other if operation == "and" else word | other
+            if gated != word and hash(gated) in targets and targets[hash(gated)] == gated:
+                candidates.append((net, gating))
+
+    applied = []
+    for net, gating in candidates:
+        if net in released_sim.gated:
+            continue
+        affected = fanout(net)
+        saved = {n: released_sim.values[n] for n in affected if n != net and n in released_sim.values}
+        for n in saved:
+            del released_sim.values[n]
+        released_sim.gated[net] = (gating[1], gating[3])
+        # A gating stays if it breaks no endpoint and brings the changed ones
+        # it reaches closer, counted in patterns, to their new functions.
+        fixed = broken = closer = 0
+        results = {}
+        for affected_net in affected:
+            for index in endpoint_of.get(affected_net, []):
+                kind, name, pin, p_net = endpoints[index]
+                word = patched_sim.value(p_net)
+                now = released_sim.read(affected_net)
+                results[index] = (word == now and (distance[index] > 0 or status[index]),
+                                  bin(word ^ now).count("1"))
+                fixed += word == now and distance[index] > 0
+                broken += status[index] and word != now
+                closer += distance[index] - results[index][1]
+        if broken == 0 and (fixed > 0 or closer > 0) and all(
+                results[index][1] <= distance[index] for index in results):
+            reached = [index for index in results if results[index][1] < distance[index]]
+            for index, (equal, apart) in results.items():
+                if equal and distance[index] > 0:
+                    mended.add(index)
+                status[index] = equal
+                distance[index] = apart
+            applied.append((net, gating, fixed, reached))
+            continue
+        del released_sim.gated[net]
+        for n in affected:
+            if n != net:
+                released_sim.values.pop(n, None)
+        released_sim.values.update(saved)
+
+    # A gating that only brought endpoints closer, none of which ended
+    # equal, is taken back: those endpoints get copied cones anyway.
+    kept = []
+    for net, gating, fixed, reached in applied:
+        if fixed > 0 or any(status[index] for index in reached):
+            kept.append((net, gating, fixed))
+            continue
+        del released_sim.gated[net]
+        for n in fanout(net):
+            if n != net:
+                released_sim.values.pop(n, None)
+    applied = kept
+
+    # An endpoint that reads a new register stays changed unless a gating
+    # mended a difference that the patterns saw. One that differs only
+    # under conditions the patterns never met gets its cone copied.
+    changed = [item for item in changed if item[4] is None
+               or patched_sim.value(item[3]) != released_sim.read(item[4])
+               or (item[3] in new_dependent and index_of[item[:3]] not in mended)]
+
+    # The gated nets' fan-out now reads other words, so the table of cut
+    # points is built again, with each gate's output in it.
+    def signatures():
+        table = {}
+        for net in released.driver:
+            name, pin = released.driver[net]
+            if name != "<port>" and (released.kind(name) not in ("comb", "flop", "box") or pin in CLOCK_PINS):
+                continue
+            word = released_sim.value(net)
+            if trusted(word) and (word not in table or rank(net) < rank(table[word])):
+                table[word] = net
+        return table
+
+    gated_name = {}
+    if applied:
+        by_signature = signatures()
 
     # ---------------------------------------------------------------- cones
     # A net of the patched netlist resolves to a released net of the same
@@ -521,55 +727,170 @@ def main():
         new_nets.append(name)
         return name
 
-    def resolve(net):
-        if net in resolved:
-            return resolved[net]
+    # A gating signal must not read the fan-out of the net that it gates,
+    # or the gate closes a loop. It is resolved apart, with that fan-out
+    # barred as cut points.
+    def resolve(net, barred=None, memo=None):
+        memo = resolved if memo is None else memo
+        if net in memo:
+            return memo[net]
         word = patched_sim.value(net)
-        if word in by_signature:
-            resolved[net] = by_signature[word]
-            return resolved[net]
+        if word in by_signature and net not in new_dependent and \
+                (barred is None or by_signature[word] not in barred):
+            memo[net] = by_signature[word]
+            return memo[net]
         name, pin = patched.driver.get(net, (None, None))
         if name is None:
             fail(f"net {net} of the patched netlist has no driver")
         if name == "<port>":
-            resolved[net] = released.port_net(pin)
+            memo[net] = released.port_net(pin)
             port_uses.add(pin)
-            return resolved[net]
+            return memo[net]
         kind = patched.kind(name)
         if kind == "flop":
             flop = released_regs.get(register_key(name))
             if flop is not None:
                 out = "QN" if pin == "QN" else pin
-                resolved[net] = released.pins[flop].get(out)
-                if resolved[net] is None:
+                memo[net] = released.pins[flop].get(out)
+                if memo[net] is None:
                     fail(f"released flop {flop} has no {out}")
-                return resolved[net]
+                return memo[net]
             if name not in new_flops:
                 fail(f"new flop {name} found behind a cone but not as an endpoint")
-            resolved[net] = new_net()
-            return resolved[net]
+            memo[net] = new_net()
+            return memo[net]
         if kind != "comb":
             fail(f"{kind} {name} drives {net}, which has no equal in the released netlist")
         cell = cells[patched.master(name)]
         for out_pin, out_net in patched.pins[name].items():
             if cell.direction.get(out_pin) == "output":
-                resolved[out_net] = new_net()
-        copy = f"eco_{len(new_cells)}"
-        new_cells[name] = copy
+                memo[out_net] = new_net()
+        copy = next_cell()
         connections = {}
         for in_pin, in_net in patched.pins[name].items():
             if cell.direction.get(in_pin) != "output":
-                connections[in_pin] = resolve(in_net)
+                connections[in_pin] = resolve(in_net, barred, memo)
             else:
-                connections[in_pin] = resolved[in_net]
+                connections[in_pin] = memo[in_net]
         order.append((copy, patched.master(name), name, connections))
-        return resolved[net]
+        return memo[net]
+
+    cell_count = [0]
+
+    def next_cell():
+        cell_count[0] += 1
+        return f"eco_{cell_count[0] - 1}"
 
     # New flops first, so that cones that read them find their nets.
     for name in new_flops:
         resolved[patched.pins[name]["QN"]] = new_net()
+
+    gating_cells = []
+    for net, (flop, operation, inverted, _), fixed in applied:
+        if inverted is None:
+            barred = fanout(net) - {net}
+            barred |= {gated[0] for source, gated in gated_name.items() if source in barred}
+            memo = {patched.pins[name]["QN"]: resolved[patched.pins[name]["QN"]] for name in new_flops}
+            other = resolve(flop, barred, memo)
+        else:
+            other = resolved[patched.pins[flop]["QN"]]
+        if inverted:
+            inverse = new_net()
+            copy = next_cell()
+            new_cells[f"inverse {net}"] = copy
+            gating_cells.append((copy, "INVx1_ASAP7_75t_R", f"inverse of {flop}", {"A": other, "Y": inverse}))
+            other = inverse
+        output = new_net()
+        copy = next_cell()
+        new_cells[f"gating {net}"] = copy
+        master = "AND2x2_ASAP7_75t_R" if operation == "and" else "OR2x2_ASAP7_75t_R"
+        gating_cells.append((copy, master, f"gating of {net} by {flop}, {fixed} endpoints",
+                             {"A": net, "B": other, "Y": output}))
+        gated_name[net] = (output, copy)
+        word = released_sim.read(net)
+        if trusted(word):
+            by_signature[word] = output
+    # ---------------------------------------------------------------- rewiring
+    # Where synthesis folded the change deep into a cone, the whole cone
+    # would be copied. An endpoint whose new function is its old one under
+    # one more gate (AND, OR or XOR with a net that is cheap to reach) gets
+    # that gate instead, and its released cone stays.
+    cone_memo = {}
+
+    def cone(net, limit):
+        if net in resolved or (patched_sim.value(net) in by_signature and net not in new_dependent):
+            return set()
+        name, _ = patched.driver.get(net, (None, None))
+        if name is None or name == "<port>" or patched.kind(name) == "flop":
+            return set()
+        if patched.kind(name) != "comb":
+            return None
+        if name in cone_memo:
+            return cone_memo[name]
+        cells = {name}
+        cell = cells_of[patched.master(name)]
+        for in_pin, in_net in patched.pins[name].items():
+            if cell.direction.get(in_pin) == "output":
+                continue
+            inner = cone(in_net, limit)
+            if inner is None:
+                return None
+            cells |= inner
+            if len(cells) > limit:
+                return None
+        cone_memo[name] = cells
+        return cells
+
+    cells_of = cells
+    candidates = {}
+    for net in patched.driver:
+        word = patched_sim.value(net)
+        if trusted(word) and word not in candidates:
+            candidates[word] = net
+
+    def rewire(net, old_net):
+        full = cone(net, 10 ** 9)
+        full = len(full) if full is not None else 10 ** 9
+        new_word = patched_sim.value(net)
+        old_word = released_sim.read(old_net)
+        best = None
+        tries = []
+        if (new_word ^ old_word) in candidates:
+            tries.append(("XOR2x2_ASAP7_75t_R", candidates[new_word ^ old_word]))
+        if new_word & ~old_word & MASK == 0:
+            for word, other in candidates.items():
+                if word & old_word == new_word:
+                    tries.append(("AND2x2_ASAP7_75t_R", other))
+        if old_word & ~new_word & MASK == 0:
+            for word, other in candidates.items():
+                if word | old_word == new_word:
+                    tries.append(("OR2x2_ASAP7_75t_R", other))
+        for master, other in tries:
+            inner = cone(other, 8)
+            if inner is None:
+                continue
+            cost = 1 + len(inner)
+            if cost < full and (best is None or cost < best[0]):
+                best = (cost, master, other)
+        return best, full
+
+    rewired = []
+    full_cost = 0
     endpoint_nets = []
     for kind, name, pin, net, old_net in changed:
+        if old_net is not None and patched_sim.value(net) != released_sim.read(old_net):
+            best, full = rewire(net, old_net)
+            full_cost += full
+            if best is not None:
+                cost, master, other = best
+                output = new_net()
+                copy = next_cell()
+                new_cells[f"rewire {name} {pin}"] = copy
+                order.append((copy, master, f"rewire of {name} {pin}",
+                              {"A": gated_name.get(old_net, (old_net,))[0], "B": resolve(other), "Y": output}))
+                rewired.append(name)
+                endpoint_nets.append((kind, name, pin, output, old_net))
+                continue
         endpoint_nets.append((kind, name, pin, resolve(net), old_net))
 
     # ---------------------------------------------------------------- clocks of new flops
@@ -590,19 +911,23 @@ def main():
 
     # ---------------------------------------------------------------- report
     flops = len(new_flops)
-    gates = len(order)
+    gates = len(order) + len(gating_cells)
     with open(args.report, "w") as out:
         out.write(f"eco_estimate: {flops + gates} cells ({flops} flip-flops, {gates} gates) "
                   f"for {len(changed)} changed endpoints\n")
         out.write(f"# released {args.released}: {len(released.netlist.instances)} instances\n")
         out.write(f"# patched  {args.patched}: {len(patched.netlist.instances)} instances\n")
         out.write(f"# {len(by_signature)} released nets with trusted signatures of {WIDTH} patterns\n")
+        out.write(f"# {len(applied)} released nets gated by a new register, fixing "
+                  f"{sum(item[2] for item in applied)} endpoints\n")
+        out.write(f"# {len(rewired)} endpoints take one gate on their released logic; copying their whole "
+                  f"new cones would take {full_cost} gates\n")
         for kind, name, pin, net, old_net in endpoint_nets:
             what = "new" if old_net is None else f"was {old_net}"
             out.write(f"endpoint {kind:4} {name} {pin} -> {net} ({what})\n")
         for name in new_flops:
             out.write(f"flop {name} {patched.master(name)}\n")
-        for copy, master, origin, _ in order:
+        for copy, master, origin, _ in gating_cells + order:
             out.write(f"gate {copy} {master} from {origin}\n")
     print(open(args.report).readline().strip())
 
@@ -624,6 +949,11 @@ def main():
             out.write(f"flop {name} SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)} "
                       f"D {resolved.get(patched.pins[name]['D'], '-')} QN {resolved[patched.pins[name]['QN']]} "
                       f"clock {source_kind} {source}\n")
+        for copy, master, origin, connections in gating_cells:
+            words = " ".join(f"{pin} {net}" for pin, net in connections.items())
+            out.write(f"cell {copy} {master} {words}\n")
+        for net, (output, copy) in gated_name.items():
+            out.write(f"move {net} {output} {copy}\n")
         for copy, master, origin, connections in order:
             words = " ".join(f"{pin} {net}" for pin, net in connections.items())
             out.write(f"cell {copy} {master} {words}\n")
