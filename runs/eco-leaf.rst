@@ -13,7 +13,10 @@ Release 1.2 LEAF ECO on the 1.1 layout
 Run eco-leaf applied the RTL patch of release 1.2 (leaf-only range
 invalidation and LEAF_CAP) to release 1.1's final database (DEF sha256
 64b7a4de, unchanged by the run) with ``make eco-source eco-flow`` at
-commit 6d06829 of the flow scripts, eight threads. Synthesis of the
+eight threads. The scripts of commit b96952f made the figures below, and
+``make eco-flow eco-eqcheck`` on commit 9c09b10, from an empty ECO tree,
+rebuilt the same final DEF (sha256 50f0672bf7afdcfc), the same removed-cell
+report and the same proof verdict. Synthesis of the
 patched RTL gave 28,294 cells and 6,803 registers, 30 more than release
 1.1. The stages after synthesis took 6 min 51 s together, as listed below.
 

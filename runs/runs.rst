@@ -37,6 +37,7 @@ hold-m9 (12)                 .       final     +49.3    0        +8.2  100 (5)  
 recovery                     3061b5c final     +49.3    0        +8.2  100 (5)  0      13,026     89,427 (14)
 recovery2                    5b7a936 final     +48.7    0        +8.4  104 (5)  0      13,025     89,439 (16)
 place-m50 (15)               .       placement +152.2   0        .     .        .      12,865     33,305
+eco-leaf (17)                9c09b10 final     +12.0    0        +8.4  .        0      13,040     89,470 (17)
 ============================ ======= ========= ======== ======== ===== ======== ====== ========== ===========
 
 Notes to the table:
@@ -92,6 +93,9 @@ Notes to the table:
     Its whole sign-off run with ``--record`` on commit 5b7a936, the release
     run and ``make signoff`` from a fresh clone of the release passed (see
     the record of the hold recovery).
+17. The release 1.2 ECO on release 1.1's final layout (runs/eco-leaf.rst),
+    whose stages route only the touched nets, so no global routing
+    overflow is given. Its instances hold 54,618 fill cells.
 
 Area is the standard-cell and macro area reported by the stage, macros
 (7,964 um2) included. Hold, routing overflow and DRC are not measured before
