@@ -272,8 +272,7 @@ RTL patch                   eco/rtl.patch, 30 new flip-flops, every released
                             register under its own name
 Fault patches               four, listed in signoff/iqe_eco.toml
 Sign-off configuration      signoff/iqe_eco.toml, with [frozen], goals and
-                            faults; its except list and cells_added bound
-                            are not yet set from an ECO run
+                            faults
 ECO stages                  synthesis, estimate, patch, route, repair,
                             finish, GDS, views, equivalence and the LEF
                             comparison (flow/eco.mk)
@@ -299,10 +298,40 @@ released bench on the patched copy          11 of 11 fail at the first STATUS
                                             read (LEAF_CAP), 11 of 11 pass
                                             with that mask widened in a
                                             scratch copy
-equivalence of the last ECO layout with     not equivalent: four walk cache
-the patched netlist (``make eco-eqcheck``)  write data bits differ
+ECO of run eco-leaf, ``make eco-flow`` on    final DEF sha256 50f0672bf7afdcfc,
+commit 9c09b10                              368 cells added, 300 swept
+equivalence of that layout with the patched equivalent (exit 0)
+netlist (``make eco-eqcheck``)
+whole sign-off run of signoff/iqe_eco.toml  SIGNOFF FAIL, 22 passed; failed:
+on commit 9c09b10                           bench, coverage, mutants, gatesim,
+                                            power, ir, goals, faults, record
 =========================================== ==================================
 
-Not run: the LEAF bench, coverage and mutants of the patched copy, any
-sign-off run of signoff/iqe_eco.toml, the own checks on an ECO layout,
-``make signoff`` of release 1.2 from a fresh clone, and its CI.
+Every check of that sign-off run that needs the testbench failed, because
+the testbench patch is empty and the released reference model rejects
+LEAF_CAP (a line of its report is given below). Power and IR drop need the
+workload run, the faults need a passing bench to fail, and goals and record
+need the bench figure and a recorded row. The checks of the layout and the
+logic passed: lock, design, size, structure, crossings, equiv, rtl, frozen
+(ports, pins, pin order, outline, placement and clock tree, with the 300
+swept gates and the 30 LEAF flip-flops excepted), placement, macros, grid,
+routing, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+constrained and exceptions. Its figures are setup +41.8 ps and hold +5.7 ps
+(release 1.1: +63.2 and +5.9), cell_area_um2 4,972.13 (release 1.1:
+4,956.98), cells_added 370 against the bound of 736, cells_removed 300,
+cells_resized 0, cells_moved 0 and nets_rerouted 1,872. No power figure was
+made.
+
+::
+
+    FAIL  bench        0 of 11 items passed, 594 s
+    model: cycle 339: STATUS reads 06000003 with bits set outside its fields
+    PASS  frozen       7 of 7 items passed, 283 s
+    PASS  equiv        6 of 6 items passed, 223 s
+    PASS  rtl          6 of 6 items passed, 492 s
+    SIGNOFF FAIL iqe_eco (not signed off): 22 passed; failed: bench, coverage,
+    mutants, gatesim, power, ir, goals, faults, record
+
+Not run: the LEAF bench, coverage and mutants of the patched copy, the own
+checks on the ECO layout, ``make signoff`` of release 1.2 from a fresh
+clone, and CI on the ECO's copy.
