@@ -276,7 +276,8 @@ Sign-off configuration      signoff/iqe_eco.toml, with [frozen], goals and
 ECO stages                  synthesis, estimate, patch, route, repair,
                             finish, GDS, views, equivalence and the LEF
                             comparison (flow/eco.mk)
-Testbench patch             empty
+Testbench patch             eco/tb.patch, commit 6a1a188, after the sign-off
+                            run below
 =========================== ==================================================
 
 3.2 Runs
@@ -308,7 +309,7 @@ on commit 9c09b10                           bench, coverage, mutants, gatesim,
 =========================================== ==================================
 
 Every check of that sign-off run that needs the testbench failed, because
-the testbench patch is empty and the released reference model rejects
+the testbench patch was not yet committed and the released reference model rejects
 LEAF_CAP (a line of its report is given below). Power and IR drop need the
 workload run, the faults need a passing bench to fail, and goals and record
 need the bench figure and a recorded row. The checks of the layout and the
