@@ -36,3 +36,42 @@ eco-check-tree:
 eco-own-checks: eco-check-tree
 	$(MAKE) -k $(ECO_OWN_CHECKS) $(ECO_HELD_OLD) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN_JSON) \
 	  SIGNOFF_FULL=$(ECO_SIGNOFF_OUT) SCAN_LENGTHS_LOG=$(ECO_BUILD)/$(DESIGN)/5_patch/patch.log
+
+# ---------------------------------------------------------------- detailed abstract
+# The wires' own obstructions, as release 1.1 handed them off. The ECO's
+# swept cells and rerouted nets change them, so this comparison fails.
+.PHONY: eco-lef-check-detailed
+
+eco-lef-check-detailed: $(ECO_LEF) $(RELEASE_LEF)
+	python3 flow/scripts/eco_lef_check.py --released $(VIEWS_DIR)/work/$(DESIGN)_detailed.lef \
+	  --eco $(ECO_VIEWS_DIR)/work/$(DESIGN)_detailed.lef
+
+# ---------------------------------------------------------------- picture
+# The ECO layout rendered without wires, with each added or resized cell
+# filled red and each swept cell outlined in cyan at its released place.
+# The halved copy is committed.
+ECO_PICTURE_DIR := $(ECO_ROOT)/picture
+ECO_README_PNG  := doc/images/iqe_eco_layout.png
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO_FINAL_DEF) $(RELEASE_FINAL_DEF)
+	mkdir -p $(ECO_PICTURE_DIR) $(dir $(ECO_README_PNG))
+	printf '%s\n' \
+	  'source $$::env(FLOW_TECH)' \
+	  'read_lef $$tech_lef' \
+	  'foreach lef [concat $$cell_lefs $$macro_lefs] { read_lef $$lef }' \
+	  'read_def $$::env(FLOW_DEF)' \
+	  'set die [[ord::get_db_block] getDieArea]' \
+	  'set area [lmap value [list [$$die xMin] [$$die yMin] [$$die xMax] [$$die yMax]] {ord::dbu_to_microns $$value}]' \
+	  'save_image -area $$area -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} -display_option {Nets/Clock false} $$::env(FLOW_PNG)' \
+	  'set out [open $$::env(FLOW_AREA) w]; puts $$out $$area; close $$out' \
+	  > $(ECO_PICTURE_DIR)/picture.tcl
+	FLOW_TECH=$(TECH_TCL) FLOW_DEF=$(ECO_FINAL_DEF) FLOW_PNG=$(ECO_PICTURE_DIR)/layout.png FLOW_AREA=$(ECO_PICTURE_DIR)/area.txt \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(ECO_PICTURE_DIR)/picture.tcl > $(ECO_PICTURE_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_PICTURE_DIR)/picture.log; exit 1; }
+	python3 flow/scripts/eco_picture.py --released $(RELEASE_FINAL_DEF) --eco $(ECO_FINAL_DEF) \
+	  --image $(ECO_PICTURE_DIR)/layout.png --area $$(cat $(ECO_PICTURE_DIR)/area.txt) --resolution 0.1 \
+	  --out $(ECO_PICTURE_DIR)/marked.png | tee $(ECO_PICTURE_DIR)/picture.rpt
+	python3 flow/scripts/shrink_png.py $(ECO_PICTURE_DIR)/marked.png $(ECO_README_PNG)
+	test -s $(ECO_README_PNG)

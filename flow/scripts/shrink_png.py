@@ -74,9 +74,14 @@ def write_png(path, image):
 
 
 # ---------------------------------------------------------------- halve
-source, target = sys.argv[1:3]
-picture = read_png(source).astype(numpy.uint16)
-height, width = (picture.shape[0] // 2) * 2, (picture.shape[1] // 2) * 2
-picture = picture[:height, :width]
-halved = (picture[0::2, 0::2] + picture[1::2, 0::2] + picture[0::2, 1::2] + picture[1::2, 1::2]) // 4
-write_png(target, halved.astype(numpy.uint8))
+def main():
+    source, target = sys.argv[1:3]
+    picture = read_png(source).astype(numpy.uint16)
+    height, width = (picture.shape[0] // 2) * 2, (picture.shape[1] // 2) * 2
+    picture = picture[:height, :width]
+    halved = (picture[0::2, 0::2] + picture[1::2, 0::2] + picture[0::2, 1::2] + picture[1::2, 1::2]) // 4
+    write_png(target, halved.astype(numpy.uint8))
+
+
+if __name__ == "__main__":
+    main()

@@ -56,7 +56,12 @@ if {$view eq "abstract"} {
   }
   puts "views: [llength $physical_only] masters without timing left out of iqe.v"
 
-  write_abstract_lef $out_dir/iqe.lef
+  # Each layer that the block uses is closed over the die, as the platform's
+  # own flow writes a block, so that an ECO inside the block leaves the
+  # top's abstract as it was. The wires' own obstructions go to work/ for
+  # comparison with the LEF of release 1.1, which was written that way.
+  write_abstract_lef -bloat_occupied_layers $out_dir/iqe.lef
+  write_abstract_lef $work_dir/iqe_detailed.lef
   write_verilog -remove_cells $physical_only $out_dir/iqe.v
   write_verilog -include_pwr_gnd $out_dir/iqe_pg.v
 
