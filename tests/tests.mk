@@ -193,7 +193,7 @@ toggle-coverage-fail: toggle-coverage
 	$(call run_simulation_waveform,$(TOGGLE_BAD_DIR)/waves_cut/regs.f,$(BENCH_TOP),1,$(BENCH_TIMESCALE),\
 	  $(TOGGLE_BAD_DIR)/waves_cut/full.vcd) > $(TOGGLE_BAD_DIR)/waves_cut/regs.log 2>&1
 	head -c $$(( $$(stat -c %s $(TOGGLE_BAD_DIR)/waves_cut/full.vcd) / 2 )) $(TOGGLE_BAD_DIR)/waves_cut/full.vcd \
-	  > $(TOGGLE_BAD_DIR)/waves_cut/cut.vcd
+	  | sed '$$d' > $(TOGGLE_BAD_DIR)/waves_cut/cut.vcd
 	rm $(TOGGLE_BAD_DIR)/waves_cut/full.vcd
 	cut -f1 $(TOGGLE_RUNS_DIR)/runs.tsv | while read -r name; do ln -sf cut.vcd $(TOGGLE_BAD_DIR)/waves_cut/$$name.vcd; done
 	misses=0; passes=0; \

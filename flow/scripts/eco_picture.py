@@ -4,7 +4,7 @@
 # Changed cells of the ECO marked on its layout picture
 # ============================================================================
 """python3 eco_picture.py --released DEF --eco DEF --image PNG --area X0 Y0 X1 Y1
-                          --resolution UM --out PNG"""
+                          --resolution UM --masters TXT --out PNG"""
 
 import argparse
 import os
@@ -66,8 +66,16 @@ def main():
     parser.add_argument("--image", required=True)
     parser.add_argument("--area", nargs=4, type=float, required=True)
     parser.add_argument("--resolution", type=float, required=True)
+    parser.add_argument("--masters", required=True, help="master name and area in um2, one a line")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    areas = {}
+    for line in open(args.masters):
+        words = line.split()
+        if len(words) != 2:
+            sys.exit(f"eco_picture: {args.masters}: unread line '{line.strip()}'")
+        areas[words[0]] = float(words[1])
 
     released = {name: cell for name, cell in read_components(args.released).items() if not PHYSICAL.match(cell[0])}
     eco = {name: cell for name, cell in read_components(args.eco).items() if not PHYSICAL.match(cell[0])}
@@ -90,6 +98,18 @@ def main():
     write_png(args.out, image)
     print(f"eco_picture: {len(added)} added, {len(removed)} removed, {len(resized)} resized, "
           f"{len(moved)} moved of {len(released)} released cells without fill, decap and taps")
+
+    # Cell area beside sign-off's cell_area_um2, macros left out
+    def area(cells, names):
+        missing = sorted({cells[name][0] for name in names} - set(areas))
+        if missing:
+            sys.exit(f"eco_picture: no area for {', '.join(missing[:5])}")
+        return sum(areas[cells[name][0]] for name in names if not cells[name][0].startswith("fakeram"))
+
+    gained = area(eco, added) + area(eco, resized) - area(released, resized)
+    lost = area(released, removed)
+    print(f"eco_picture: cell area {gained:+.3f} um2 added or resized, {-lost:+.3f} um2 removed, "
+          f"{gained - lost:+.3f} um2 in all")
 
 
 if __name__ == "__main__":

@@ -105,7 +105,12 @@ def main():
     checkpoints = {}
     for name, file in (("layout", "6_final/iqe.def"), ("netlist", "1_synth/iqe.v")):
         local = stages_dir / file
-        read = [digest for path, digest in report["inputs"].items() if path.endswith(file)]
+        named = {path: digest for path, digest in report["inputs"].items() if path.endswith(file)}
+        # An ECO's report also names release 1.1's DEF, its frozen start. The
+        # input at the stage folder's own place is taken then.
+        if len(named) > 1:
+            named = {path: digest for path, digest in named.items() if Path(path).resolve() == local.resolve()}
+        read = list(named.values())
         if len(read) != 1:
             fail(f"{report_path} names no single {file}")
         if not local.is_file():
