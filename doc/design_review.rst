@@ -192,7 +192,11 @@ reviewed in its text before the specification was changed, and again as an
 RTL patch. The findings are listed below. LR-1 and LR-2 come from the text,
 LR-3 to LR-5 from the patch. Covers are those of the patched copy's
 testbench (run ``+test=leaf``), the tag port model and the ECO's own
-stages. Section 4 of the README says which of them have run.
+stages. Each cover has run and passed: the leaf run and the four faults in
+the whole sign-off run of signoff/iqe_eco.toml with ``--record`` on commit
+cf1330e, the scan shift simulation and the estimate in the ECO's own
+stages and checks (record of the LEAF ECO), and the model variants as the
+model notes record them.
 
 .. list-table::
    :header-rows: 1

@@ -16,8 +16,9 @@ north. Signals use M1 to M7, and the supply grid uses M8 and M9.
 
 The figures in these notes come from run recovery2 (layout of commit
 5b7a936, release 1.1), with the whole sign-off run with ``--record`` on
-that commit, whose figures runs/signoff.csv records. The pins, the outline
-and the supply straps are those of release 1.0.
+that commit, whose figures the sign-off record holds. The pins, the outline
+and the supply straps are those of release 1.0. Section 7 gives what
+release 1.2 changes.
 
 2 Hand-off views
 ================
@@ -34,8 +35,8 @@ File                 Target       Contents
 ==================== ============ ============================================
 iqe.gds              make gds     layout, with the fakeram macros as black
                                   boxes
-iqe.lef              make views   abstract with pins, obstructions and supply
-                                  pins on M9
+iqe.lef              make views   abstract with pins, supply pins on M9, and
+                                  each layer in use closed (section 7)
 iqe.v                make views   routed netlist for timing, without fill,
                                   decap and tap cells
 iqe_pg.v             make views   routed netlist with supply connections and
@@ -246,3 +247,66 @@ Scan uses nine chains: eight on ``clk`` (813 or 814 flip-flops each) and one
 on ``ring_clk`` (263). Each chain inverts or not as listed by the scan shift
 simulation (``make scan-shift-final``). Shift runs at 100 MHz on both clocks
 with ``scan_en`` high, and ``scan_en`` must be 0 in functional mode.
+
+7 Release 1.2
+=============
+
+Release 1.2 adds the leaf-only range invalidation as a functional ECO on
+release 1.1's routed layout (run eco-leaf, final DEF sha256
+50f0672bf7afdcfc). Pins, pin order, outline, supply straps, placement of
+every released cell and the clock tree are those of release 1.1, as the
+sign-off command's frozen check confirms. The changes that the SoC top
+sees are listed below.
+
+=================== ==========================================================
+Item                Change
+=================== ==========================================================
+Command bit 14      LEAF of INV_VA and INV_VA_VMID: the walk cache keeps its
+                    entries; ignored on every other opcode
+STATUS bit 1        LEAF_CAP reads 1, where release 1.1 reads 0
+Timing models       written from the ECO's final database, with the same
+                    corners, modes and files as section 2
+Abstract LEF        every layer that the block uses is closed over the die;
+                    pins, outline and supply pins unchanged
+Scan chains         30 flip-flops more, in chains 3 (815), 4 (828) and 5
+                    (828)
+=================== ==========================================================
+
+Software that writes LEAF to a block of release 1.1 gets a full
+invalidation, which is safe, so it can read LEAF_CAP to tell the two
+apart.
+
+``make eco-flow`` writes the views of release 1.2 into build/eco/iqe/views
+and the GDS into build/eco/iqe/7_gds, as ``make views`` does for release
+1.1, with the files of section 2. The constraints hold the ECO layout's own clock arrivals. The largest loss
+of an output's slack in the plain constraints is 23.4 ps at SS, 17.7 ps at
+TT and 19.0 ps at FF.
+
+The abstract that release 1.1 handed off kept the block's shapes grown until
+they merged, with gaps that left up to half of M6 and M7 and most of M8
+open. The ECO's swept cells and rerouted nets change those shapes, so
+release 1.2 hands off an abstract closed on every layer from the implants
+to M9, which is equal for the layouts of release 1.1 and 1.2 (``make
+eco-lef-check``). The top must read it once, and it can no longer route
+through the block on M1 to M9. The detailed abstract of the ECO layout
+differs from release 1.1's and stays an open item.
+
+The clock tree keeps its buffers and gains the 30 flip-flops as sinks of
+its leaves. ``make clock-report`` on the ECO layout gives 6,552 sinks of
+``clk`` with insertion delays of 137.1 to 281.8 ps (mean 257.6 ps) and
+144.7 ps of skew, and the port registers' arrivals are 246.7 to 263.5 ps
+for ``axi_`` and 242.5 to 277.3 ps for ``xlt_``. ``ring_clk`` is
+unchanged.
+
+The whole sign-off run of the ECO layout (with ``--record`` on commit
+cf1330e) gives the figures below beside those of release 1.1.
+
+=================== ============ ============ =================================
+Figure              Release 1.1  Release 1.2  Note
+=================== ============ ============ =================================
+Setup               +63.2 ps     +41.8 ps     worst over both modes and corners
+Hold                +5.9 ps      +5.7 ps      worst over both modes and corners
+Static drop         1.15%        1.15%        VDD
+Power               68.445 mW    68.449 mW    at TT, from the bench's activity
+cell_area_um2       4,956.98     4,972.13     370 cells added, 300 removed
+=================== ============ ============ =================================

@@ -248,20 +248,26 @@ The release run (commit df809b3)::
     check_handoff_fail: 11 passed, 0 failed
     toggle_coverage: 41157 of 58260 bits toggled both ways (70.64%) in 11 runs, 236 bits tied, 167641 model bits left out
 
-3 Release 1.2, in progress
-==========================
+3 Release 1.2
+=============
 
 3.1 Contents
 ------------
 
 Release 1.2 adds the leaf-only range invalidation (interface
 specification, section 4) to release 1.1 as a functional ECO on release
-1.1's routed database. It is not released. The pins, outline and LEF are
-to stay those of release 1.1. What the SoC top is to see change is command
-bit 14 of INV_VA and INV_VA_VMID, STATUS bit 1 (LEAF_CAP), and timing
-models written from the ECO's database.
+1.1's routed database. Release 1.1's RTL, testbench, constraints and
+layout stay as they were. The RTL and testbench changes are patches
+(eco/rtl.patch and eco/tb.patch) that ``make eco-source`` applies to a
+copy, and the ECO stages (``make eco-flow``) take release 1.1's final
+database to the layout of run eco-leaf (final DEF sha256
+50f0672bf7afdcfc), its GDS and its views. That layout is the hand-off of
+release 1.2. What the SoC top sees change is command bit 14 of INV_VA and
+INV_VA_VMID, STATUS bit 1 (LEAF_CAP), the timing models written from the
+ECO's database, the scan chain lengths and the abstract LEF, which is now
+closed on every layer that the block uses (integration notes, section 7).
 
-The parts committed so far are listed below.
+The parts of the release are listed below.
 
 =========================== ==================================================
 Part                        State
@@ -270,69 +276,99 @@ Specification and plan      LEAF and LEAF_CAP, marked as from release 1.2
 Tag port model              leaf predicates and five LEAF faults, passing
 RTL patch                   eco/rtl.patch, 30 new flip-flops, every released
                             register under its own name
+Testbench patch             eco/tb.patch, the reference model with LEAF and
+                            LEAF_CAP and the twelfth run, leaf
 Fault patches               four, listed in signoff/iqe_eco.toml
 Sign-off configuration      signoff/iqe_eco.toml, with [frozen], goals and
                             faults
 ECO stages                  synthesis, estimate, patch, route, repair,
-                            finish, GDS, views, equivalence and the LEF
-                            comparison (flow/eco.mk)
-Testbench patch             eco/tb.patch, commit 6a1a188, after the sign-off
-                            run below
+                            finish, GDS, views, equivalence, LEF comparisons
+                            and the picture of the changes
+Run record                  the record of the LEAF ECO, with its
+                            before-and-after table
 =========================== ==================================================
 
-3.2 Runs
---------
+3.2 What was run
+----------------
 
-The runs made for release 1.2 are listed below. None of them is a sign-off
-of release 1.2.
+The runs behind release 1.2 are listed below, each on the layout of run
+eco-leaf unless it says otherwise.
 
-=========================================== ==================================
-Run                                         Result
-=========================================== ==================================
-whole sign-off of signoff/iqe.toml on the   SIGNOFF PASS, 29 passed, record
-unchanged build, commit 489e871             16 of 16, final DEF sha256
-                                            64b7a4dea11ac41c
-tag port and message models, good and bad   good models pass; nine tag port
-(``make -C model all bad``)                 and three message variants caught
-four-state simulation of the patched copy   pass
-released bench on the patched copy          11 of 11 fail at the first STATUS
-                                            read (LEAF_CAP), 11 of 11 pass
-                                            with that mask widened in a
-                                            scratch copy
-ECO of run eco-leaf, ``make eco-flow`` on    final DEF sha256 50f0672bf7afdcfc,
-commit 9c09b10                              368 cells added, 300 swept
-equivalence of that layout with the patched equivalent (exit 0)
-netlist (``make eco-eqcheck``)
-whole sign-off run of signoff/iqe_eco.toml  SIGNOFF FAIL, 22 passed; failed:
-on commit 9c09b10                           bench, coverage, mutants, gatesim,
-                                            power, ir, goals, faults, record
-=========================================== ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-Every check of that sign-off run that needs the testbench failed, because
-the testbench patch was not yet committed and the released reference model rejects
-LEAF_CAP (a line of its report is given below). Power and IR drop need the
-workload run, the faults need a passing bench to fail, and goals and record
-need the bench figure and a recorded row. The checks of the layout and the
-logic passed: lock, design, size, structure, crossings, equiv, rtl, frozen
-(ports, pins, pin order, outline, placement and clock tree, with the 300
-swept gates and the 30 LEAF flip-flops excepted), placement, macros, grid,
-routing, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
-constrained and exceptions. Its figures are setup +41.8 ps and hold +5.7 ps
-(release 1.1: +63.2 and +5.9), cell_area_um2 4,972.13 (release 1.1:
-4,956.98), cells_added 370 against the bound of 736, cells_removed 300,
-cells_resized 0, cells_moved 0 and nets_rerouted 1,872. No power figure was
-made.
+   * - Run
+     - Outcome
+   * - Whole sign-off of signoff/iqe.toml on the unchanged build of release
+       1.1 (commit 489e871)
+     - SIGNOFF PASS, 29 passed, record 16 of 16, final DEF sha256
+       64b7a4dea11ac41c
+   * - Tag port and message models, good and bad (``make -C model all bad``)
+     - good models pass; nine tag port and three message variants caught
+   * - ``make eco-flow`` (commits 9c09b10 and b515f0d, each from an empty
+       ECO tree on a rebuilt release 1.1)
+     - the same final DEF (sha256 50f0672bf7afdcfc), 368 cells added by the
+       patch and 300 swept; proof equivalent (exit 0)
+   * - Whole sign-off run of signoff/iqe_eco.toml with ``--record`` (commit
+       cf1330e)
+     - SIGNOFF PASS, 30 passed; setup +41.8 ps, hold +5.65 ps, drop 1.15%,
+       68.449 mW, cell_area_um2 4,972.13; frozen 7 of 7, faults 4 of 4,
+       goals 4 of 4 (cells_added 370 of at most 736, cells_moved 0,
+       nets_rerouted 1,872); lines 99.8%, branches 98.6%, mutants 29 of 30
+       and 18 of 20
+   * - ``make eco-own-checks`` (commits b515f0d and 965a13e)
+     - all pass but ``make check-wirecap``, as for release 1.1
+   * - ``make eco-lef-check`` and ``make eco-lef-check-fail``
+     - the closed abstract equals release 1.1's written the same way; a
+       moved pin is caught
+   * - ``make eco-lef-check-detailed``
+     - fails on M2 to M7 and the implant layers, listed in signoff/pending
+   * - CI (``.ci/run``) from a fresh clone of commit 4c11eed with an empty
+       HOME
+     - passed in 10 min 19 s, with own checks running beside it; the
+       patched copy's bench 16 of 16, coverage and mutants passed (the
+       lock check is not applicable in a clone outside the project folder)
 
-::
+3.3 What was not run or is not met
+----------------------------------
 
-    FAIL  bench        0 of 11 items passed, 594 s
-    model: cycle 339: STATUS reads 06000003 with bits set outside its fields
-    PASS  frozen       7 of 7 items passed, 283 s
-    PASS  equiv        6 of 6 items passed, 223 s
-    PASS  rtl          6 of 6 items passed, 492 s
-    SIGNOFF FAIL iqe_eco (not signed off): 22 passed; failed: bench, coverage,
-    mutants, gatesim, power, ir, goals, faults, record
+* The abstract that release 1.1 handed off, with the wires' own
+  obstructions, cannot be kept by an ECO that sweeps cells and reroutes
+  nets (record of the LEAF ECO, section 5). Release 1.2 hands off the
+  closed abstract instead, which equals release 1.1's written the same way,
+  so the top must read it once.
+* The wire capacitance correlation misses on the ECO layout as on release
+  1.1 (71.5% to 82.6% of the nets within 15%, against 90%).
+* The post-CTS slack correlation does not apply to the ECO, because its
+  clock tree and placement are release 1.1's and it has no post-CTS stage.
+  The margin table was not remeasured for the same reason.
+* The design rule check draws 50 of the die's windows, and the other
+  windows were not checked on this layout.
+* The three mutants that survive on release 1.1 survive on the patched
+  copy, with the same reasons (record of the mutants).
 
-Not run: the LEAF bench, coverage and mutants of the patched copy, the own
-checks on the ECO layout, ``make signoff`` of release 1.2 from a fresh
-clone, and CI on the ECO's copy.
+3.4 Report lines
+----------------
+
+The whole sign-off run of signoff/iqe_eco.toml with ``--record`` (commit
+cf1330e)::
+
+    PASS  frozen       7 of 7 items passed, 172 s
+    PASS  bench        16 of 16 items passed, 489 s
+    PASS  coverage     3 of 3 items passed, 592 s
+    PASS  mutants      2 of 2 items passed, 697 s
+    PASS  goals        4 of 4 items passed, 0 s
+            note: nets_rerouted = 1872, with no bound
+    PASS  faults       4 of 4 items passed, 232 s
+    figures: bench_scan_cycles=1029 synth_cells=28282 ... cell_area_um2=4972.1 ... power_mw=68.449 ...
+             setup_slack_ns=0.041816 hold_slack_ns=0.005651 ...
+    SIGNOFF PASS iqe_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The own checks on the ECO layout gave, among others::
+
+    SCAN SHIFT PASS (final netlist)
+    counts: 6_final  PASS SLVT share 1.08% within 35%
+    power_split: PASS 89,470 instances and 35.000 mW of assumed macro power add up to sign-off's 68.449 mW
+    check_wirecap: FAIL on 6 of 6 layers
+    eco_lef_check: build/eco/iqe/views/iqe.lef equals build/iqe/views/iqe.lef (977 pins, obstructions on 15 layers)

@@ -93,9 +93,11 @@ Notes to the table:
     Its whole sign-off run with ``--record`` on commit 5b7a936, the release
     run and ``make signoff`` from a fresh clone of the release passed (see
     the record of the hold recovery).
-17. The release 1.2 ECO on release 1.1's final layout (runs/eco-leaf.rst),
-    whose stages route only the touched nets, so no global routing
-    overflow is given. Its instances hold 54,618 fill cells.
+17. The release 1.2 ECO on release 1.1's final layout (see the record of
+    the LEAF ECO), whose stages route only the touched nets, so no global
+    routing overflow is given. Its instances hold 54,618 fill cells. Its
+    whole sign-off run with ``--record`` on commit cf1330e passed, with
+    setup +41.8 ps and hold +5.65 ps.
 
 Area is the standard-cell and macro area reported by the stage, macros
 (7,964 um2) included. Hold, routing overflow and DRC are not measured before
