@@ -217,7 +217,7 @@ signoff:
 	signoff run signoff/iqe.toml --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) SIGNOFF_FULL=$(SIGNOFF_OUT) || status=1; \
 	$(MAKE) eco-source eco-gds eco-views eco-picture || status=1; \
-	$(MAKE) -k eco-eqcheck eco-lef-check eco-lef-check-fail || status=1; \
+	$(MAKE) -k eco-eqcheck eco-lef-check eco-lef-check-fail eco-lef-check-detailed || status=1; \
 	signoff run signoff/iqe_eco.toml --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
