@@ -306,7 +306,7 @@ eco-leaf unless it says otherwise.
        64b7a4dea11ac41c
    * - Tag port and message models, good and bad (``make -C model all bad``)
      - good models pass; nine tag port and three message variants caught
-   * - ``make eco-flow`` (commits 9c09b10 and b515f0d, each from an empty
+   * - ``make eco-flow`` (commits 9c09b10 and cf1330e, each from an empty
        ECO tree on a rebuilt release 1.1)
      - the same final DEF (sha256 50f0672bf7afdcfc), 368 cells added by the
        patch and 300 swept; proof equivalent (exit 0)
