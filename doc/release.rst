@@ -317,6 +317,8 @@ eco-leaf unless it says otherwise.
        goals 4 of 4 (cells_added 370 of at most 736, cells_moved 0,
        nets_rerouted 1,872); lines 99.8%, branches 98.6%, mutants 29 of 30
        and 18 of 20
+   * - Release run of signoff/iqe_eco.toml, ``--release`` (commit b44a946)
+     - SIGNOFF PASS, 31 passed, the record 16 of 16, with the same figures
    * - ``make eco-own-checks`` (commits b515f0d and 965a13e)
      - all pass but ``make check-wirecap``, as for release 1.1
    * - ``make eco-lef-check`` and ``make eco-lef-check-fail``
@@ -364,6 +366,15 @@ cf1330e)::
     figures: bench_scan_cycles=1029 synth_cells=28282 ... cell_area_um2=4972.1 ... power_mw=68.449 ...
              setup_slack_ns=0.041816 hold_slack_ns=0.005651 ...
     SIGNOFF PASS iqe_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The release run of signoff/iqe_eco.toml (commit b44a946)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 150 s
+    PASS  faults       4 of 4 items passed, 192 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... cell_area_um2=4972.1 ... power_mw=68.449 ... setup_slack_ns=0.041816 hold_slack_ns=0.005651 ...
+    SIGNOFF PASS iqe_eco: 31 passed; not applicable: antenna, rebuilt, levels
 
 The own checks on the ECO layout gave, among others::
 
