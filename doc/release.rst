@@ -319,6 +319,19 @@ eco-leaf unless it says otherwise.
        and 18 of 20
    * - Release run of signoff/iqe_eco.toml, ``--release`` (commit b44a946)
      - SIGNOFF PASS, 31 passed, the record 16 of 16, with the same figures
+   * - ``make signoff`` from a fresh clone of commit b44a946
+     - both final DEFs as recorded (64b7a4dea11ac41c and 50f0672bf7afdcfc);
+       SIGNOFF PASS for iqe (28 passed) and iqe_eco (30 passed), record 16
+       of 16 each, lock not applicable in a clone; proof equivalent; every
+       own check passed on both layouts but ``make check-wirecap`` and
+       ``make eco-lef-check-detailed``; 41 min 7 s with eight threads
+   * - Tag port and message models again (``make -C model all bad`` on
+       commit 1f6c485)
+     - good models pass (tag port 10,505,002 states in 150 s on two
+       threads); all twelve bad variants caught
+   * - ``make gds`` from fresh clones of commits 8138761 and 648bc59
+     - release 1.1's and release 1.0's final DEFs (64b7a4dea11ac41c and
+       1a2f1c8d31082931)
    * - ``make eco-own-checks`` (commits b515f0d and 965a13e)
      - all pass but ``make check-wirecap``, as for release 1.1
    * - ``make eco-lef-check`` and ``make eco-lef-check-fail``
