@@ -254,8 +254,8 @@ The release run (commit df809b3)::
 3.1 Contents
 ------------
 
-Release 1.2 adds the leaf-only range invalidation (interface
-specification, section 4) to release 1.1 as a functional ECO on release
+Release 1.2 is commit 95cd315. It adds the leaf-only range invalidation
+(interface specification, section 4) to release 1.1 as a functional ECO on release
 1.1's routed database. Release 1.1's RTL, testbench, constraints and
 layout stay as they were. The RTL and testbench changes are patches
 (eco/rtl.patch and eco/tb.patch) that ``make eco-source`` applies to a
@@ -325,6 +325,9 @@ eco-leaf unless it says otherwise.
        of 16 each, lock not applicable in a clone; proof equivalent; every
        own check passed on both layouts but ``make check-wirecap`` and
        ``make eco-lef-check-detailed``; 41 min 7 s with eight threads
+   * - ``make signoff`` from a fresh clone of commit 95cd315, the release
+     - the same outcome as for b44a946 above; 36 min 23 s with eight
+       threads
    * - Tag port and message models again (``make -C model all bad`` on
        commit 1f6c485)
      - good models pass (tag port 10,505,002 states in 150 s on two
