@@ -344,7 +344,8 @@ eco-leaf unless it says otherwise.
      - fails on M2 to M7 and the implant layers, listed in signoff/pending
    * - CI (``.ci/run``) from a fresh clone of commit 4c11eed with an empty
        HOME
-     - passed in 10 min 19 s, with own checks running beside it; the
+     - passed in 10 min 19 s, with own checks running beside it, and on
+       commit e79ef6d in 8 min 51 s alone on the machine; the
        patched copy's bench 16 of 16, coverage and mutants passed (the
        lock check is not applicable in a clone outside the project folder)
 
