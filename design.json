@@ -30,7 +30,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "clk", "period_ns": 1.052, "target_ns": 1.052},
     {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
@@ -61,7 +61,8 @@
       "+test=core_reset +seed=7",
       "+test=ring +seed=8",
       "+test=workload +seed=9",
-      "+test=axi_stress +seed=10"
+      "+test=axi_stress +seed=10",
+      "+test=leaf +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -24,6 +24,7 @@ module iqe_decode
   output logic [NUM_QUEUES-1:0] head_valid,
   output head_entry_t           head_entry [NUM_QUEUES],
   output logic [NUM_QUEUES-1:0] head_illegal,
+  output logic [NUM_QUEUES-1:0] head_leaf,
 
   // ---------------------------------------------------------------- grant of cycle t
   input  logic                  grant_valid,
@@ -62,6 +63,7 @@ module iqe_decode
   logic        use_asid;
   logic        use_va;
   logic        single;
+  logic        leaf;
   logic [15:0] word_high;
   logic [15:0] word_low;
   logic [35:0] vpn_mask;
@@ -78,6 +80,7 @@ module iqe_decode
   assign use_asid = is_asid || is_va;
   assign use_va   = is_va || is_va_vmid;
   assign single   = use_va && (range == 6'd0);
+  assign leaf     = use_va && read_data[14];
 
   // A predicate without a page range gets a full mask, so that it also
   // matches every page where use_va is not looked at.
@@ -134,6 +137,7 @@ module iqe_decode
     logic        entry_clk;
     logic        sync_q;
     logic        illegal_q;
+    logic        leaf_q;
     logic [3:0]  use_q;
     logic [15:0] high_q;
     logic [15:0] low_q;
@@ -150,6 +154,7 @@ module iqe_decode
     always_ff @(posedge entry_clk) begin
       sync_q    <= is_sync;
       illegal_q <= is_illegal;
+      leaf_q    <= leaf;
       use_q     <= {use_vmid, use_asid, use_va, single};
       high_q    <= word_high;
       low_q     <= word_low;
@@ -174,6 +179,7 @@ module iqe_decode
     };
 
     assign head_illegal[q] = illegal_q;
+    assign head_leaf[q]    = leaf_q;
   end
 
   // ---------------------------------------------------------------- checks

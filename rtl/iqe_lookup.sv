@@ -69,7 +69,8 @@ module iqe_lookup
 
   // ---------------------------------------------------------------- predicate entry
   input  logic [NUM_SLOTS-1:0]  slot_write,
-  input  predicate_t            history [HISTORY_DEPTH]
+  input  predicate_t            history [HISTORY_DEPTH],
+  input  logic [HISTORY_DEPTH-1:0] history_leaf
 );
 
   // A fill is invalidated once more than this many predicates have entered
@@ -277,6 +278,7 @@ module iqe_lookup
   assign region_mask = fill_target ? 36'h0_0000_01ff : '0;
 
   // ---------------------------------------------------------------- history in the cycle after the handshake
+  // A leaf entry matches no walk cache fill, but still counts in its age.
   logic [HISTORY_DEPTH-1:0] history_match;
 
   for (genvar k = 0; k < HISTORY_DEPTH; k++) begin : g_history
@@ -294,7 +296,7 @@ module iqe_lookup
       .entry_vmid    (fill_vmid),
       .entry_asid    (fill_asid),
       .entry_number  (fill_vpn),
-      .low_match     (1'b1),
+      .low_match     (!(fill_target && history_leaf[k])),
       .match         (history_match[k])
     );
   end

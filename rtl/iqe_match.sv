@@ -15,6 +15,7 @@ module iqe_match
   // ---------------------------------------------------------------- predicate entry
   input  logic [NUM_SLOTS-1:0]  slot_write,
   input  predicate_t            slot_write_pred,
+  input  logic                  slot_write_leaf,
   output logic [NUM_SLOTS-1:0]  slot_busy,
   output logic [NUM_QUEUES-1:0] queue_active,
   output logic                  tag_clear_done,
@@ -49,6 +50,7 @@ module iqe_match
 
   // ---------------------------------------------------------------- slot state
   predicate_t            slot_pred  [NUM_SLOTS];
+  logic [NUM_SLOTS-1:0]  slot_leaf;
   logic [NUM_QUEUES-1:0] queue_hold [NUM_SLOTS];
   logic [NUM_SLOTS-1:0]  slot_active;
   logic [NUM_SLOTS-1:0]  scan_want;
@@ -67,6 +69,7 @@ module iqe_match
   logic                  single_issue;
   logic [GEN_BITS-1:0]   generation;
   predicate_t            history [HISTORY_DEPTH];
+  logic [HISTORY_DEPTH-1:0] history_leaf;
 
   // ---------------------------------------------------------------- reads and write-backs
   logic [NUM_SLOTS-1:0]  read_done;
@@ -136,6 +139,7 @@ module iqe_match
       .scan_en        (scan_en),
       .write          (slot_write[s]),
       .write_pred     (slot_write_pred),
+      .write_leaf     (slot_write_leaf),
       .scan_pointer   (scan_pointer),
       .scan_issue     (scan_issue),
       .single_issue   (single_issue && single_select[s]),
@@ -148,6 +152,7 @@ module iqe_match
       .wc_unread      (wc_unread[s]),
       .active         (slot_active[s]),
       .pred            (slot_pred[s]),
+      .leaf           (slot_leaf[s]),
       .scan_want      (scan_want[s]),
       .single_want    (single_want[s]),
       .queue_hold     (queue_hold[s])
@@ -176,6 +181,7 @@ module iqe_match
     .scan_en         (scan_en),
     .slot_write      (slot_write),
     .slot_write_pred (slot_write_pred),
+    .slot_write_leaf (slot_write_leaf),
     .scan_issue      (scan_issue),
     .scan_pointer    (scan_pointer),
     .single_want     (single_want),
@@ -186,7 +192,8 @@ module iqe_match
     .single_tc_set   (single_tc_set),
     .single_wc_set   (single_wc_set),
     .generation      (generation),
-    .history         (history)
+    .history         (history),
+    .history_leaf    (history_leaf)
   );
 
   // ============================================================================
@@ -316,12 +323,15 @@ module iqe_match
   // ============================================================================
 
   // ---------------------------------------------------------------- set bits, once per slot
+  // A leaf slot matches no walk cache way, which also keeps it out of the
+  // walk cache write-backs, the locked write's clear and the lookup rules.
   always_comb begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
       tc_set_match[s] = !slot_pred[s].use_va
                      || (((compare_tc_set ^ slot_pred[s].vpn[7:0]) & ~slot_pred[s].vpn_mask[7:0]) == '0);
-      wc_set_match[s] = !slot_pred[s].use_va
-                     || (((compare_wc_set ^ slot_pred[s].vpn[14:9]) & ~slot_pred[s].vpn_mask[14:9]) == '0);
+      wc_set_match[s] = !slot_leaf[s]
+                     && (!slot_pred[s].use_va
+                     || (((compare_wc_set ^ slot_pred[s].vpn[14:9]) & ~slot_pred[s].vpn_mask[14:9]) == '0));
     end
   end
 
@@ -415,7 +425,8 @@ module iqe_match
     .tc_pred_hit     (tc_pred_hit),
     .wc_pred_hit     (wc_pred_hit),
     .slot_write      (slot_write),
-    .history         (history)
+    .history         (history),
+    .history_leaf    (history_leaf)
   );
 
 endmodule

@@ -17,11 +17,13 @@ module iqe_order_xbar
   input  logic                  stage_sync,
   input  logic                  stage_illegal,
   input  head_entry_t           head_entry [NUM_QUEUES],
+  input  logic [NUM_QUEUES-1:0] head_leaf,
 
   // ---------------------------------------------------------------- slots
   input  logic [NUM_SLOTS-1:0]  slot_busy,
   output logic [NUM_SLOTS-1:0]  slot_write,
   output predicate_t            slot_write_pred,
+  output logic                  slot_write_leaf,
   output logic [NUM_QUEUES-1:0] slot_held,
 
   // ---------------------------------------------------------------- sync to the completion unit
@@ -55,6 +57,8 @@ module iqe_order_xbar
     slot_write_pred       = entry.pred;
     slot_write_pred.queue = stage_queue;
   end
+
+  assign slot_write_leaf = head_leaf[stage_queue];
 
   assign sync_valid = stage_valid && stage_sync;
   assign sync_queue = stage_queue;

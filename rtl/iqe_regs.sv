@@ -211,6 +211,7 @@ module iqe_regs
   always_comb begin
     status_word                 = '0;
     status_word[0]              = tag_clear_done;
+    status_word[1]              = 1'b1;
     status_word[8 +: NUM_SLOTS] = slot_busy;
     status_word[31:24]          = 8'(NUM_SLOTS);
   end

@@ -15,6 +15,7 @@ module iqe_scan_ctrl
   // ---------------------------------------------------------------- predicate entry
   input  logic [NUM_SLOTS-1:0] slot_write,
   input  predicate_t           slot_write_pred,
+  input  logic                 slot_write_leaf,
 
   // ---------------------------------------------------------------- scan pointer
   input  logic                 scan_issue,
@@ -31,7 +32,8 @@ module iqe_scan_ctrl
 
   // ---------------------------------------------------------------- generation and history
   output logic [GEN_BITS-1:0]  generation,
-  output predicate_t           history [HISTORY_DEPTH]
+  output predicate_t           history [HISTORY_DEPTH],
+  output logic [HISTORY_DEPTH-1:0] history_leaf
 );
 
   localparam int SLOT_BITS = (NUM_SLOTS > 1) ? $clog2(NUM_SLOTS) : 1;
@@ -111,7 +113,8 @@ module iqe_scan_ctrl
   );
 
   always_ff @(posedge history_clk) begin
-    history[0] <= slot_write_pred;
+    history[0]   <= slot_write_pred;
+    history_leaf <= {history_leaf[HISTORY_DEPTH-2:0], slot_write_leaf};
     for (int k = 1; k < HISTORY_DEPTH; k++) begin
       history[k] <= history[k-1];
     end

@@ -13,6 +13,7 @@ module iqe_slot
   // ---------------------------------------------------------------- entry from the crossbar
   input  logic                  write,
   input  predicate_t            write_pred,
+  input  logic                  write_leaf,
 
   // ---------------------------------------------------------------- reads
   input  logic [7:0]            scan_pointer,
@@ -31,6 +32,7 @@ module iqe_slot
   // ---------------------------------------------------------------- state
   output logic                  active,
   output predicate_t            pred,
+  output logic                  leaf,
   output logic                  scan_want,
   output logic                  single_want,
   output logic [NUM_QUEUES-1:0] queue_hold
@@ -52,6 +54,7 @@ module iqe_slot
 
   always_ff @(posedge pred_clk) begin
     pred <= write_pred;
+    leaf <= write_leaf;
   end
 
   // ---------------------------------------------------------------- occupancy

@@ -161,6 +161,7 @@ module iqe_top
   head_entry_t            head_entry [NUM_QUEUES];
   logic [NUM_QUEUES-1:0]  head_free;
   logic [NUM_QUEUES-1:0]  head_illegal;
+  logic [NUM_QUEUES-1:0]  head_leaf;
 
   // ---------------------------------------------------------------- grant and steering
   logic                   grant_valid;
@@ -172,6 +173,7 @@ module iqe_top
   logic [NUM_SLOTS-1:0]   slot_busy;
   logic [NUM_SLOTS-1:0]   slot_write;
   predicate_t             slot_write_pred;
+  logic                   slot_write_leaf;
   logic [NUM_QUEUES-1:0]  queue_active;
 
   // ---------------------------------------------------------------- sync and completion
@@ -359,6 +361,7 @@ module iqe_top
     .head_valid         (head_valid),
     .head_entry         (head_entry),
     .head_illegal       (head_illegal),
+    .head_leaf          (head_leaf),
     .grant_valid        (grant_valid),
     .grant_queue        (grant_queue)
   );
@@ -397,9 +400,11 @@ module iqe_top
     .stage_sync         (grant_stage_sync),
     .stage_illegal      (grant_stage_illegal),
     .head_entry         (head_entry),
+    .head_leaf          (head_leaf),
     .slot_busy          (slot_busy),
     .slot_write         (slot_write),
     .slot_write_pred    (slot_write_pred),
+    .slot_write_leaf    (slot_write_leaf),
     .slot_held          (sync_slot_held),
     .sync_valid         (sync_valid),
     .sync_queue         (sync_queue),
@@ -422,6 +427,7 @@ module iqe_top
     .scan_en            (scan_en),
     .slot_write         (slot_write),
     .slot_write_pred    (slot_write_pred),
+    .slot_write_leaf    (slot_write_leaf),
     .slot_busy          (slot_busy),
     .queue_active       (queue_active),
     .tag_clear_done     (tag_clear_done),
