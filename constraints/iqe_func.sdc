@@ -7,7 +7,7 @@
 # Clocks
 # ============================================================================
 
-create_clock -name clk      -period 1176 [get_ports clk]
+create_clock -name clk      -period 1052 [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -90,9 +90,9 @@ set_output_delay {*}[at_mean_arrival ring_clk] -min 0   $ring_scan_out
 
 # The Gray-coded FIFO pointers and reset handshakes cross through
 # synchronizers. Their skew between bits is bounded to one core period.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
+set_max_delay 1052 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
 # Same bound in the other direction.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 1052 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so a hold check across them means nothing.
 set_false_path -hold -from [get_clocks clk]      -to [get_clocks ring_clk]
 # Same for the other direction.
