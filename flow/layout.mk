@@ -59,3 +59,19 @@ readme-picture: $(LAYOUT_DEF_FOR_PICTURE)
 	  || { tail -20 $(BUILD)/readme_picture.log; exit 1; }
 	python3 flow/scripts/shrink_png.py $(BUILD)/readme_picture.png $(README_PNG)
 	test -s $(README_PNG)
+
+# ---------------------------------------------------------------- placed endpoints by class
+# Setup endpoints of the placement under PLACED_BOUND ps, timed as
+# placement times them, counted by path class.
+PLACED_BOUND ?= 124
+PLACED_PATHS := $(CHECK_DIR)/placed_paths
+
+.PHONY: placed-paths
+
+placed-paths:
+	mkdir -p $(PLACED_PATHS)
+	FLOW_TECH=$(TECH_TCL) FLOW_THREADS=$(THREADS) FLOW_DB=$(PLACE_ODB) FLOW_SDC=$(SYNTH_SDC) \
+	  FLOW_OUT=$(PLACED_PATHS)/endpoints.tsv FLOW_SLACK_MAX=$(PLACED_BOUND) \
+	  $(call run_layout,flow/scripts/placed_paths.tcl,$(PLACED_PATHS)/placed_paths.log)
+	python3 flow/scripts/path_classes.py $(PLACED_PATHS)/endpoints.tsv --bound $(PLACED_BOUND) \
+	  --report $(PLACED_PATHS)/classes.rpt
