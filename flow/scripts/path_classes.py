@@ -45,6 +45,34 @@ def fail(message):
     sys.exit(1)
 
 
+def read_signoff_table(path):
+    """Worst setup row of each endpoint of a sign-off timing table."""
+    if not Path(path).is_file():
+        fail(f"missing sign-off timing table {path}")
+    worst = {}
+    closed = False
+    for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
+        fields = line.split("\t")
+        if fields[0] == "end":
+            closed = True
+        if fields[0] != "slack" or fields[1] != "max":
+            continue
+        if len(fields) < 6:
+            fail(f"{path}:{number}: unparsed slack row: {line}")
+        try:
+            slack = float(fields[-3]) * 1000
+        except ValueError:
+            fail(f"{path}:{number}: slack is not a number: {line}")
+        end, start = fields[-2], fields[-1]
+        if end not in worst or slack < worst[end][0]:
+            worst[end] = (slack, end, start)
+    if not closed:
+        fail(f"{path} has no closing 'end' row, so it was cut off")
+    if not worst:
+        fail(f"{path} holds no setup row")
+    return list(worst.values())
+
+
 def read_table(path):
     if not Path(path).is_file():
         fail(f"missing endpoint table {path}")
@@ -72,11 +100,13 @@ def read_table(path):
 def main():
     parser = argparse.ArgumentParser(description="Count setup endpoints under a bound by path class.")
     parser.add_argument("table", help="endpoint, startpoint and slack in ps, tab-separated")
+    parser.add_argument("--signoff", action="store_true", help="the table is a sign-off run's timing table")
     parser.add_argument("--bound", type=float, default=124.0)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
-    rows = [row for row in read_table(arguments.table) if row[0] < arguments.bound]
+    table = read_signoff_table(arguments.table) if arguments.signoff else read_table(arguments.table)
+    rows = [row for row in table if row[0] < arguments.bound]
     classes = collections.defaultdict(list)
     for slack, end, start in rows:
         classes[path_class(start, end)].append((slack, end, start))
