@@ -23,9 +23,6 @@ include flow/layout.mk
 include flow/route.mk
 include flow/checks.mk
 include flow/handoff.mk
-include flow/eco_source.mk
-include flow/eco.mk
-include flow/eco_checks.mk
 include tests/tests.mk
 
 .PHONY: all tech synth floorplan grid place early check-synth check-place ci ci-flow four-state model signoff \
@@ -165,14 +162,12 @@ ci-flow: place
 # ============================================================================
 
 # The sign-off command judges the lock, the design description, the bench,
-# the mutants and the coverage on the RTL, then on the patched copy of
-# release 1.2; the flow then runs through placement with its own checks.
+# the mutants and the coverage on the RTL; the flow then runs through
+# placement with its own checks.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
 	signoff run signoff/iqe.toml --only $(CI_CHECKS) --out $(BUILD)/ci/signoff
-	$(MAKE) eco-source
-	signoff run signoff/iqe_eco.toml --only $(CI_CHECKS) --out $(BUILD)/ci/signoff_eco
 	$(MAKE) ci-flow
 	$(MAKE) four-state scan-shift
 
@@ -202,9 +197,7 @@ model:
 
 # Whole sign-off: the flow to GDS, the hand-off views and the routed picture,
 # then the sign-off command and the project's own checks of the same layout.
-# The release 1.2 ECO follows on that layout, with its own sign-off run and
-# own checks. Every check runs even after one fails, and the target fails
-# if any did.
+# Every check runs even after one fails, and the target fails if any did.
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
 OWN_CHECKS  := four-state scan-shift scan-shift-cut scan-shift-final check-counts \
                check-wirecap check-slack clock-report check-scripts-fail check-views \
@@ -216,10 +209,6 @@ signoff:
 	status=0; \
 	signoff run signoff/iqe.toml --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) SIGNOFF_FULL=$(SIGNOFF_OUT) || status=1; \
-	$(MAKE) eco-source eco-gds eco-views eco-picture || status=1; \
-	$(MAKE) -k eco-eqcheck eco-lef-check eco-lef-check-fail eco-lef-check-detailed || status=1; \
-	signoff run signoff/iqe_eco.toml --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 clean:

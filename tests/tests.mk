@@ -26,8 +26,7 @@ $(SCAN_SHIFT_PLACE)/$(DESIGN)_placed.v: $(PLACE_ODB)
 # $(call scan_shift_run,NETLIST,RUN_DIR)
 # The stitched lengths reach the bench as plusargs in the file list, and the
 # simulator's exit status is kept for the target to judge. They come from the
-# placement log, or from the log that SCAN_LENGTHS_LOG names (an ECO that
-# stitches more flops).
+# placement log, or from the log that SCAN_LENGTHS_LOG names.
 SCAN_LENGTHS_LOG ?= $(SCAN_SHIFT_PLACE)/place.log
 
 define scan_shift_run
