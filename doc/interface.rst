@@ -13,8 +13,8 @@ pipeline. It answers the pipeline's tag lookups and takes its tag fills. This
 document defines what is seen at the ports and in the registers, closely
 enough to verify the block from it. Internal structure is in the design plan.
 
-The block has two clocks. ``clk`` is the core clock (850 MHz, period
-1176 ps). ``ring_clk`` is the configuration ring clock (200 MHz) and is
+The block has two clocks. ``clk`` is the core clock (950 MHz, period
+1.052 ns). ``ring_clk`` is the configuration ring clock (200 MHz) and is
 asynchronous to ``clk``. Every port is sampled and driven on the rising edge of
 its clock. A cycle named in this document is a ``clk`` cycle unless it says
 otherwise, and a transfer happens in the cycle in which both valid and ready
@@ -162,8 +162,9 @@ The block relies on the following.
    answered and used, and has the new data in place for every lookup that
    it issues after the handshake.
 3. A walk must end within 65,535 predicate entries of its lookup, since the
-   generation is 16 bits wide. At one predicate entry a cycle that is at
-   least 77 us.
+   generation is 16 bits wide. At one predicate entry a cycle and 950 MHz
+   that is at least 68.9 us. A longer walk can see the generation wrap, and
+   its fill can then write a tag that an earlier predicate invalidated.
 4. The ring master keeps at most one request outstanding to this node.
 5. The host's queue entries are written before the tail that covers them.
 
@@ -245,13 +246,14 @@ Address    Name         Type  Fields
                                 31:24 NUM_SLOTS
 ========== ============ ===== ===========================================================
 
-Bits not listed read 0. LEAF_CAP reads 1 from release 1.2 on, and tells
-software that the block honours the LEAF field (section 4). Release 1.1
-reads it as 0 and ignores LEAF. The base and completion words are kept in the queue
-context memory. A write to QBASE_LO or QCMPL_LO is held in one staging
-register that both share, and a write to the matching HI register then writes
-the staging value and the HI fields together. A read of a LO or HI register
-returns the stored word. The context memory is not cleared by reset.
+Bits not listed read 0. LEAF_CAP reads 1 and tells software that the block
+honours the LEAF field (section 4). Release 1.1 predates the field, reads
+LEAF_CAP as 0 and ignores LEAF, which only invalidates more. The base and
+completion words are kept in the queue context memory. A write to QBASE_LO
+or QCMPL_LO is held in one staging register that both share, and a write to
+the matching HI register then writes the staging value and the HI fields
+together. A read of a LO or HI register returns the stored word. The context
+memory is not cleared by reset.
 
 A ring holds 2^SIZE commands of 16 bytes (SIZE 2 to 15; 0 and 1 act as 2).
 WEIGHT sets how many line reads the queue may issue in a row (0 acts as 1).
@@ -294,8 +296,7 @@ Bits       Field         Use
 ========== ============= ====================================================
 7:0        OPCODE        see the next table
 13:8       RANGE         INV_VA and INV_VA_VMID: 2^RANGE pages (0 to 36)
-14         LEAF          INV_VA and INV_VA_VMID: leaf entries only (from
-                         release 1.2)
+14         LEAF          INV_VA and INV_VA_VMID: leaf entries only
 31:16      VMID          every invalidation but INV_ALL
 47:32      ASID          INV_ASID and INV_VA
 95:64      DATA          SYNC: the completion word
@@ -324,18 +325,16 @@ when that region overlaps the predicate's page range. An INV_VA or
 INV_VA_VMID with RANGE 0 is a single-page invalidation. Every other
 invalidation is a scan.
 
-From release 1.2, an INV_VA or INV_VA_VMID with LEAF set gives a leaf
-predicate. It invalidates translation cache entries exactly as the same
-command without LEAF, and it matches no walk cache entry, so a walk that
-follows an unmap can restart from the cached upper levels. LEAF is ignored
-in every other opcode. Apart from the match against walk cache entries, a
-leaf predicate acts as any other: it takes a slot, counts in the
-generation, reads the same sets in the same cycles (one read of each cache
-for a single page, 256 shared scan reads for a scan), retires when its
-reads and write-backs are done, and a sync of its queue waits for it. Since
-it queues no walk cache write-back, it can retire earlier than the same
-command without LEAF. Release 1.1 ignores LEAF, which
-only invalidates more.
+An INV_VA or INV_VA_VMID with LEAF set gives a leaf predicate. It
+invalidates translation cache entries exactly as the same command without
+LEAF, and it matches no walk cache entry, so a walk that follows an unmap
+can restart from the cached upper levels. LEAF is ignored in every other
+opcode. Apart from the match against walk cache entries, a leaf predicate
+acts as any other: it takes a slot, counts in the generation, reads the same
+sets in the same cycles (one read of each cache for a single page, 256
+shared scan reads for a scan), retires when its reads and write-backs are
+done, and a sync of its queue waits for it. Since it queues no walk cache
+write-back, it can retire earlier than the same command without LEAF.
 
 5 Tags
 ======
@@ -378,11 +377,10 @@ tag cycle. A walk cache fill and a walk cache write-back read the set and
 write it back in the next free tag cycle, with no other write to that set
 between. That write also clears each way that matches an active predicate.
 
-A leaf predicate matches no walk cache entry in either rule (from release
-1.2). Its reads queue no walk cache write-back, and a walk cache fill's or
-write-back's write does not clear a way that matches only leaf predicates.
-Its translation cache reads and write-backs are those of the same predicate
-without LEAF.
+A leaf predicate matches no walk cache entry in either rule. Its reads queue
+no walk cache write-back, and a walk cache fill's or write-back's write does
+not clear a way that matches only leaf predicates. Its translation cache
+reads and write-backs are those of the same predicate without LEAF.
 
 5.3 Generation
 --------------
@@ -412,10 +410,10 @@ following holds:
   yet written, targets that cache, set and way.
 
 For a walk cache entry, the first two rules count only predicates without
-LEAF (from release 1.2). A walk cache hit is not hidden by an active leaf
-predicate, whether or not it has read the set, nor by a pending write-back
-of its set while it matches only leaf predicates. A non-leaf predicate with
-equal fields in another slot still hides it.
+LEAF. A walk cache hit is not hidden by an active leaf predicate, whether or
+not it has read the set, nor by a pending write-back of its set while it
+matches only leaf predicates. A non-leaf predicate with equal fields in
+another slot still hides it.
 
 Of the remaining matching ways, the lowest is reported. A predicate that
 enters a slot after the lookup's compare cycle is not applied to it, and a
@@ -432,11 +430,11 @@ by the generation that its entry produced. A predicate that enters in the
 fill's write cycle or later clears the entry by its own read.
 
 For a walk cache fill, a leaf predicate among those numbered g+1 to G
-matches nothing, so it alone never makes the fill write an invalid entry
-(from release 1.2). The window limit still counts every predicate: a walk
-cache fill with G - g above 8 writes an invalid entry even when every
-predicate in the window is a leaf predicate. A translation cache fill counts
-leaf predicates in both tests, as any other.
+matches nothing, so it alone never makes the fill write an invalid entry.
+The window limit still counts every predicate: a walk cache fill with G - g
+above 8 writes an invalid entry even when every predicate in the window is a
+leaf predicate. A translation cache fill counts leaf predicates in both
+tests, as any other.
 
 6.3 Fill against write-back
 ---------------------------
