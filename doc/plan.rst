@@ -11,7 +11,7 @@ block fetches invalidation commands from sixteen command queues in host
 memory, one per virtual machine, and removes the matching entries from the
 translation cache tags and walk cache tags that it keeps for the translation
 pipeline. It also answers that pipeline's tag lookups and takes its tag
-fills. The block is one flat ASAP7 level with a core clock of 850 MHz and
+fills. The block is one flat ASAP7 level with a core clock of 950 MHz and
 twelve SRAM macros. It was planned at about 50,000 instances, and section 6
 corrects that to about 37,000. Its ports, registers and ordering
 rules are defined in the Willowherb-IQE interface specification.
@@ -42,20 +42,23 @@ Sync and completion  iqe_completion                              completion writ
 2 Clocks and modes
 ==================
 
-The core clock ``clk`` is the fabric clock, a quarter of the DDR5-6800
-controller's rate, so its frequency is 850 MHz. The constraints use a period
-of 1176 ps because the sign-off limit is 1.176 ns. The configuration ring
-clock ``ring_clk`` runs at 200 MHz and is asynchronous to ``clk``. Each clock
-has one tree. Only Gray-coded pointers and handshake flags cross between the
-two domains, each through a two-flop synchronizer, and each crossing path is
-bounded to one core period.
+The core clock ``clk`` is the fabric clock, which runs at a quarter of the
+clock of the SoC's DDR5 controller. The controller now runs at 7600 MT/s in
+place of 6800 MT/s, so its clock rises from 3,400 to 3,800 MHz and the core
+clock from 850 to 950 MHz. The period of 1.0526 ns is rounded down to the
+sign-off limit of 1.052 ns, and the constraints use 1052 ps. Releases 1.0 to
+1.2 ran at 850 MHz with a limit of 1.176 ns. The configuration ring clock
+``ring_clk`` runs at 200 MHz and is asynchronous to ``clk``. Each clock has
+one tree. Only Gray-coded pointers and handshake flags cross between the two
+domains, each through a two-flop synchronizer, and each crossing path is
+bounded to one core period (1,052 ps).
 
 The modes are listed below.
 
 ====== ========== ========== ==============================================
 Mode   clk        ring_clk   Case analysis
 ====== ========== ========== ==============================================
-func   1176 ps    5.0 ns     scan_en = 0
+func   1052 ps    5.0 ns     scan_en = 0
 shift  10 ns      10 ns      none, so the scan-enable network is timed
 ====== ========== ========== ==============================================
 
@@ -63,6 +66,26 @@ Capture runs at speed in func. Core flip-flops are on eight chains and ring
 flip-flops on a ninth, so no chain crosses a clock domain and no lockup latch
 is needed. No chain ends on the first stage of a synchronizer. Every clock
 gate is an ASAP7 ICG with its SE pin on ``scan_en``.
+
+The port budgets are absolute external delays, which the speed grade leaves
+as they were, so the block absorbs the whole 124 ps of the shorter period at
+every port. Each internal budget is the period less the setup uncertainty of
+35 ps and less the external delay of its port. The budgets of the functional
+mode are listed below in ps, with those of releases 1.0 to 1.2 at 1,176 ps
+beside them.
+
+========================================================== ========= ========= =========
+Path                                                       External  Budget at Budget at
+                                                           delay     1,176 ps  1,052 ps
+========================================================== ========= ========= =========
+register to register                                       .         1,141     1,017
+AXI input to register or to an output register's enable    600       541       417
+lookup input to register                                   420       721       597
+rst_n to synchronous-reset flip-flop                       600       541       417
+register to AXI output                                     600       541       417
+register to lookup output                                  420       721       597
+ring port to or from register (ring_clk, 5 ns)             2,000     2,965     2,965
+========================================================== ========= ========= =========
 
 3 Resets
 ========
@@ -161,14 +184,15 @@ The translation pipeline allows five cycles, so one cycle is spare.
 4.5 Generation and fills
 ------------------------
 
-The generation counts the predicates that have entered a slot. The block keeps
-the last eight entered predicates with their number. A fill writes its new tag
-unless one of them entered after the fill's lookup and matches the tag, or
-the fill is older than all eight. It then writes an invalid entry, so no old
-tag is left over the pipeline's new data. The 16-bit generation bounds a walk
-to 65,535 predicate entries, at least 77 us at one entry a cycle. From a fill's
-handshake until its tag write, lookups miss on that fill's cache, set and
-way, because the pipeline may already hold the new data.
+The generation counts the predicates that have entered a slot. The block
+keeps the last eight entered predicates with their number. A fill writes its
+new tag unless one of them entered after the fill's lookup and matches the
+tag, or the fill is older than all eight. It then writes an invalid entry,
+so no old tag is left over the pipeline's new data. The 16-bit generation
+bounds a walk to 65,535 predicate entries, at least 68.9 us at one entry a
+cycle and 950 MHz. From a fill's handshake until its tag write, lookups miss
+on that fill's cache, set and way, because the pipeline may already hold the
+new data.
 
 4.6 Unit details
 ----------------
@@ -206,11 +230,11 @@ clock-gated.
 4.7 Leaf predicates
 -------------------
 
-From release 1.2 a predicate carries a LEAF bit (interface specification,
-section 4), which is set only for INV_VA and INV_VA_VMID. The bit is held
-beside the predicate in every register that holds one, as listed below. The
-predicate structure itself is unchanged, so every released register keeps
-its name and bit.
+A predicate carries a LEAF bit (interface specification, section 4), which
+is set only for INV_VA and INV_VA_VMID. The bit is held beside the predicate
+in every register that holds one, as listed below. The predicate structure
+itself does not carry it, so the registers of release 1.1 keep their names
+and bits.
 
 ==================== ======== ====================================================
 Unit                 Bits     State and logic
@@ -229,9 +253,9 @@ fill check           .        for a walk cache fill, history entries with LEAF s
 registers            .        STATUS bit 1 (LEAF_CAP) is tied to 1
 ==================== ======== ====================================================
 
-The 30 new flip-flops are scan flip-flops, stitched into the core chains
-by the ECO of release 1.2, and clocked by the clock gates of the registers
-beside which they stand.
+The 30 LEAF flip-flops are scan flip-flops, stitched into the core chains
+by location with every other core flip-flop, and clocked by the clock gates
+of the registers beside which they stand.
 
 5 Memories
 ==========
@@ -272,9 +296,11 @@ nearest, so NUM_SLOTS is 6. The planned size is therefore corrected to about
 estimated, because the set bits are compared once for each slot rather than
 once for each way.
 
-RTL freeze is declared on the RTL of commit 8e0213f, which the routed and
-signed-off layouts were built from. From then on an RTL change needs a
-reason from a report, a review or a failing test.
+RTL freeze was declared on the RTL of commit 8e0213f, which the layouts of
+releases 1.0 and 1.1 were built from. The LEAF change of release 1.2 was
+folded into the RTL in commit 40148e6, and release 2.0 is built from that.
+An RTL change needs a reason from a report, a review or a failing test, and
+at 950 MHz also what section 11.2 asks.
 
 The outline is derived from the synthesized cell area plus the scan flop
 swap (4,664 um2 with 494 um2 of scan) and the macro area (7,964 um2) at the
@@ -309,17 +335,19 @@ Match array        eight tag SRAMs, walk cache, compare slices         east, row
 Lookup port        request, fill and response registers, arbiter       east edge, between the rows
 ================== =================================================== ============================
 
-The macro positions are given below (lower-left and upper-right corners in
-um). The eight tag macros form two rows of four, flush with the north and
-south core edges and with the east edge. Each row holds two mirrored pairs
-(MY on the left, R0 on the right), so both macros of a pair face one 12.1 um
-channel for the two ways' compare slices and the hold buffers at their pins.
-The walk cache is flipped (MY) at the west end of the south row, with its
-pin edge facing the back of the first south tag macro across a 21.6 um
-channel for its compare slices and hold buffers. It stands 4.8 um into the
-band between the rows. Turned R270 in the first layout, its M4 pins lay side
-by side at the M4 pitch along its north edge and could not be routed (run
-first-pass). The south row is 146 um long and the north row 92 um.
+The macro positions of releases 1.0 to 1.2 are given below (lower-left and
+upper-right corners in um). At 950 MHz the macros may move inside the
+outline (section 11.2). The eight tag macros form two rows of four, flush
+with the north and south core edges and with the east edge. Each row holds
+two mirrored pairs (MY on the left, R0 on the right), so both macros of a
+pair face one 12.1 um channel for the two ways' compare slices and the hold
+buffers at their pins. The walk cache is flipped (MY) at the west end of the
+south row, with its pin edge facing the back of the first south tag macro
+across a 21.6 um channel for its compare slices and hold buffers. It stands
+4.8 um into the band between the rows. Turned R270 in the first layout, its
+M4 pins lay side by side at the M4 pitch along its north edge and could not
+be routed (run first-pass). The south row is 146 um long and the north row
+92 um.
 
 ============================ ====== ======== ======== ======== ========
 Macro                        Orient x0       y0       x1       y1
@@ -361,11 +389,9 @@ run across each macro on M4. Each via stack leaves a pad on every layer it
 passes, as wide as its via array. The stacks from the rails have four
 columns of cuts and those under the M8 straps one, which keeps every pad
 within its layer's maximum width (0.48 um on M4 and M5, 0.64 um on M6 and
-M7) and off the M5 widths that the design rules forbid (even multiples of
-24 nm). The
-static drop limit is 3% per rail at the workload's power plus the macros'
-assumed power (3.5 mW for each 256x64 or 64x256 macro, 1.5 mW for each 128x64
-and 0.5 mW for the 32x46).
+M7) and off the M5 widths that the design rules forbid (even multiples of 24
+nm). The static drop limit is 3% per rail at the workload's power plus the
+macros' assumed power at 950 MHz, which section 11.5 gives.
 
 9 Flow and margins
 ==================
@@ -394,21 +420,22 @@ setup, hold and the slew, capacitance and fanout limits on its own
 extraction at SS and FF in both modes. Otherwise it repairs what fails and
 routes the touched nets again incrementally.
 
-The technology set-up is generated at build time from
-the installed kit and only removes or tightens. Each stage from synthesis
-through the clock tree carries a setup margin above the sign-off uncertainty
-of 35 ps, given with its reason in the margin table (90 ps in synthesis, 70 ps
-at the floorplan, 45 ps at placement and 25 ps at the clock tree). The
-per-layer resistance and capacitance are fitted to OpenRCX extraction of
-the routed block (``make rc-fit``, which writes the committed table that the
-technology set-up then reads); without that table the set-up falls back to
-the platform's values and marks them as not yet fitted. Each layer has a
-lone and a crowded capacitance, which the global-route estimate weighs by
-how crowded the routes around a wire are, and the placement wire values are
-fitted with each net weighted by its length, because the long nets carry
-the wire delay. Every estimate of the flow comes from this table. It put
-the post-CTS slack within 60 ps of sign-off for 98.0% of the 2,000 worst
-endpoints (see the record of the estimates).
+The technology set-up is generated at build time from the installed kit and
+only removes or tightens. Each stage from synthesis through the clock tree
+carries a setup margin above the sign-off uncertainty of 35 ps, given with
+its reason in the margin table. At 1,176 ps the table held 90 ps in
+synthesis, 70 ps at the floorplan, 45 ps at placement and 25 ps at the clock
+tree, and it is measured again at 1,052 ps. The per-layer resistance and
+capacitance are fitted to OpenRCX extraction of the routed block
+(``make rc-fit``, which writes the committed table that the technology
+set-up then reads); without that table the set-up falls back to the
+platform's values and marks them as not yet fitted. Each layer has a lone
+and a crowded capacitance, which the global-route estimate weighs by how
+crowded the routes around a wire are, and the placement wire values are
+fitted with each net weighted by its length, because the long nets carry the
+wire delay. Every estimate of the flow comes from this table. On release
+1.0's layout at 1,176 ps it put the post-CTS slack within 60 ps of sign-off
+for 98.0% of the 2,000 worst endpoints (see the record of the estimates).
 
 10 Verification
 ===============
@@ -426,3 +453,108 @@ so 256 scan reads take about 1,024 cycles.
 The ordering protocol is model-checked in Murphi (``make model``) at the
 smallest size at which requests collide, as a message model and as a cycle
 model of the tag port.
+
+11 950 MHz speed grade
+======================
+
+Release 2.0 runs release 1.2's function at 950 MHz (section 2). The work is
+to close timing at 1,052 ps in the same outline with the same pins.
+
+11.1 What stays
+---------------
+
+The following stays as in release 1.2:
+
+* the function, with NUM_SLOTS 6, the lookup response four cycles after the
+  request handshake, and one cycle of ordering for a head granted in the
+  cycle before;
+* the die outline of 188.136 um by 125.424 um, the pins and their order, the
+  supply pins, and the abstract LEF, which is closed on every layer that the
+  block uses;
+* every sign-off target other than the period: SS at 0.63 V and 100 C with
+  5% OCV, a setup uncertainty of 35 ps and a hold uncertainty of 10 ps, hold
+  at SS and FF, scan shift at 100 MHz, the ring at 200 MHz, at most 35% of
+  the instances SLVT, a static drop of at most 3% per rail, both correlation
+  targets (wire capacitance and post-CTS slack), bench_scan_cycles at most
+  1,100, at most 100,000 cells and a die of at most 23,597 um2.
+
+Every other hand-off view changes: the GDS, the netlists, the SPEF and the
+timing models. The generation still bounds a walk to 65,535 predicate
+entries, so the bound in time falls to the 68.9 us of section 4.5 from
+77 us at 850 MHz, and a longer walk can see the generation wrap. A pin may
+move only where a path report shows that its place limits the clock after
+the other fixes.
+
+11.2 What may change
+--------------------
+
+The macro placement inside the outline, the supply grid within the drop
+limit, the placement, the clock tree, the margin table and the repair
+strategy may change.
+
+Timing is closed first by Vt swaps, which keep the footprint and must stay
+within the SLVT limit, then by restructuring and placement, and only then by
+upsizing. The outline is fixed at a starting utilization of 56%, and each 1%
+of added cell area adds about 0.22 points of utilization in the macro
+channels, which are already the most crowded part of the floorplan. Cell
+area, utilization and the Vt split are reported beside release 1.2's, with
+the growth broken down by path class.
+
+An RTL change needs a path report that the layout cannot close. The change
+must keep the cycle latencies, the throughput figure and the behaviour of
+every port, and it is reviewed by reading before it is written.
+
+11.3 Starting list
+------------------
+
+Release 1.2's sign-off timing at SS (layout of run eco-leaf, 1,176 ps) had 58
+endpoints with less than 124 ps of setup slack. Without new optimization
+each of them fails at 1,052 ps, the worst by about 82 ps. The list comes from
+release 1.2 and not from release 1.1, because the LEAF gates lie in the walk
+cache and fill window match paths. The endpoints are listed below by path
+class.
+
+====================================================================== =========
+Path class                                                             Endpoints
+====================================================================== =========
+slot drain count to a decoder head's valid (one-cycle ordering)        15
+inside the match array (lookup kill, walk cache write data, LEAF gate) 14
+match array to head arbiter                                            6
+inside the fetch unit                                                  6
+registers to the prefetch buffer                                       6
+rst_n                                                                  11
+total                                                                  58
+====================================================================== =========
+
+The output ports kept at least 213 ps. Below 176 ps, the slack needed for a
+1 GHz clock, there were 441 endpoints, most of them from rst_n, which is why
+1 GHz is not the next grade. The list is counted again after the first
+synthesis and placement at 1,052 ps, and that count sets the repair work.
+
+11.4 AXI ready paths
+--------------------
+
+``axi_arready``, ``axi_awready`` and ``axi_wready`` drive the load enables
+of their channels' output registers, so each has the 417 ps budget of an AXI
+input. After the setup of the enabled flip-flops and the derate of the
+capture clock, that leaves about 40 ps on paper above the roughly 300 ps
+that these paths used at 850 MHz. They are watched from the first placement.
+
+11.5 Macro power of the drop limit
+----------------------------------
+
+The tag macros are read in every cycle, so their power scales with the
+clock. The macro powers assumed for the static drop limit are the 850 MHz
+figures multiplied by 1,176/1,052 and rounded up, as listed below.
+
+=================================== ============ ============
+Macro                               850 MHz (mW) 950 MHz (mW)
+=================================== ============ ============
+fakeram_256x64 and fakeram7_64x256  3.5          3.92
+fakeram7_128x64                     1.5          1.68
+fakeram_32x46                       0.5          0.56
+=================================== ============ ============
+
+The block's own power rises with the clock as well. The run record of
+release 2.0 will give its power, cell area and instances beside release
+1.2's.
