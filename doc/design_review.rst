@@ -15,7 +15,7 @@ it. Each fault that was shown with a failing case is listed below with its
 severity, the fix that the plan or the specification now holds, and the test
 or run that covers it. Test names are those of the testbench (its runs are
 given in parentheses), and model names are the Murphi models of the ordering
-protocol. DR rows come from the first review and SR rows from a second
+protocol. DR-01 to DR-15 come from the first review and SR rows from a second
 review of the plan. A cover marked open has not passed yet. Every test named
 below passed in the sign-off command's bench check of commit e691db4. Both
 models passed and all seven bad variants were caught (``make -C model all
@@ -190,13 +190,19 @@ bad``) on commit e8214bf, whose model files are those of e691db4.
 The LEAF change of release 1.2 (interface specification, section 4) was
 reviewed in its text before the specification was changed, and again as an
 RTL patch. The findings are listed below. LR-1 and LR-2 come from the text,
-LR-3 to LR-5 from the patch. Covers are those of the patched copy's
-testbench (run ``+test=leaf``), the tag port model and the ECO's own
-stages. Each cover has run and passed: the leaf run and the four faults in
-the whole sign-off run of signoff/iqe_eco.toml with ``--record`` on commit
-cf1330e, the scan shift simulation and the estimate in the ECO's own
-stages and checks (record of the LEAF ECO), and the model variants as the
-model notes record them.
+LR-3 to LR-5 from the patch. Covers are the testbench's leaf run
+(``+test=leaf``), the tag port model, the four LEAF faults and the ECO's own
+stages. Each cover ran and passed on release 1.2, which can still be built
+from commit 95cd315. The leaf run and the faults passed in the whole
+sign-off run of the ECO configuration, with ``--record`` on commit cf1330e
+and again in ``make signoff`` from a fresh clone of the release. The scan
+shift simulation and the estimate passed in the ECO's own stages and checks
+(record of the LEAF ECO), and the model variants were caught as the model
+notes record them. Main holds the LEAF change in its RTL and testbench and
+no longer has the ECO configuration or its targets. There the leaf run is
+one of the testbench's runs and the four faults are ``[[fault]]`` entries of
+signoff/iqe.toml, and a row whose cover needed the ECO names its release 2.0
+equivalent where one exists.
 
 .. list-table::
    :header-rows: 1
@@ -221,10 +227,13 @@ model notes record them.
      - The LEAF bits are new state that the released scan chains do not
        reach, so the ECO would leave about 30 flip-flops without scan.
      - medium
-     - The LEAF bits are scan flip-flops, stitched into the core chains by
-       the ECO, which reports the chains' new lengths.
+     - The LEAF bits are scan flip-flops. The ECO stitched them into the
+       core chains and reported the chains' new lengths, and on main they
+       are stitched by location with every other core flip-flop.
      - the ECO's stitch report and the scan shift simulation of the ECO's
-       final netlist (make eco-own-checks, scan-shift-final)
+       final netlist (make eco-own-checks), run on release 1.2 at commit
+       95cd315; on main, scan shift through every chain of the final
+       netlist (make scan-shift-final)
    * - LR-3
      - A LEAF field inside the predicate structure would shift the
        flattened bit numbers of every slot, head and history register, so
@@ -232,8 +241,10 @@ model notes record them.
      - medium
      - LEAF is held in registers of its own beside the structure, and
        every released register keeps its name and bit.
-     - the ECO estimate, which pairs all 6,773 released flip-flops by name;
-       equiv and rtl of the ECO sign-off configuration
+     - the ECO estimate, which paired all 6,773 released flip-flops by
+       name, and equiv and rtl of the ECO sign-off configuration, run on
+       release 1.2 at commit 95cd315; none on main, whose layout is rebuilt
+       from the RTL and pairs no registers with release 1.2's
    * - LR-4
      - Decoding bit 14 for every invalidation would keep walk cache entries
        on INV_ALL, INV_VMID and INV_ASID, which have no page range.
@@ -250,3 +261,77 @@ model notes record them.
      - walk cache lookup not hidden by a leaf predicate but hidden by a
        non-leaf one (leaf), fault leaf_ignored, cycle model bad variants 5,
        7, 8 and 9
+
+3 Release 2.0 findings
+======================
+
+The change of release 2.0, the 950 MHz speed grade (design plan, section
+11), was reviewed once by reading it against the budgets before work began.
+The findings are listed below. Their covers are runs and documents of
+release 2.0 and stay open until those runs have passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - The endpoints that fail at 1,052 ps were first counted on release
+       1.1's layout. Release 2.0 starts from release 1.2's function, whose
+       LEAF gates lie in the walk cache and fill window match paths. An
+       endpoint through a LEAF gate with 140 ps at 850 MHz on release 1.1
+       has about 110 ps on release 1.2, so it fails at 1,052 ps without
+       being on the list.
+     - medium
+     - The starting list is taken from release 1.2's sign-off timing and
+       counted again after the first synthesis and placement at 1,052 ps.
+     - run record of the first placement at 1,052 ps (runs/)
+   * - DR-19
+     - The drop limit was checked with the macro powers of 850 MHz. The tag
+       macros are read in every cycle, so their power grows by
+       1,176/1,052 = 1.118. With 3.5 mW kept, a point in the tag rows where
+       2.5 points of a 2.8% drop come from the macros reads 2.8% but is
+       3.1%.
+     - medium
+     - The assumed macro powers of the limit are scaled to 3.92, 1.68 and
+       0.56 mW, which tightens the check.
+     - sign-off ir check of release 2.0
+   * - DR-20
+     - Timing closed by upsizing in the fixed outline crowds the macro
+       channels, which are already the known risk. Each 1% of added cell
+       area adds about 0.22 points of utilization there, so 10% growth
+       gives about 58%.
+     - medium
+     - Vt swaps, restructuring and placement come before upsizing. Cell
+       area, utilization and the Vt split are reported beside release
+       1.2's, with the growth by path class.
+     - placement and final counts, global-route overflow (runs/)
+   * - DR-21
+     - The hand-off was given as the netlist, the timing models and the
+       SPEF only. The layout is rebuilt, so the GDS changes as well, and a
+       top that merges release 1.2's GDS with the new netlist fails LVS at
+       the first resized cell. Each block also draws about 12% more
+       current through the same supply pins, and the top's drop adds to
+       the block's.
+     - medium
+     - Every view is handed off again, with the abstract unchanged. The
+       integration notes give the power of each rail at 950 MHz and ask
+       the top to redo the merge, LVS and its drop analysis.
+     - make views and the abstract comparison with release 1.2 (make
+       lef-check), integration notes
+   * - DR-22
+     - The generation bound was stated in time at 850 MHz, as 65,535
+       entries or at least 77 us. At 1,052 ps that is 68.9 us. A walk of
+       70 us with a predicate entering in every cycle sees the 16-bit
+       generation wrap, so its fill is checked against the last four
+       predicates only and can write a tag that an earlier predicate,
+       already synced, invalidated.
+     - medium
+     - The specification and the integration notes give the bound as
+       65,535 entries, at least 68.9 us at 950 MHz.
+     - the integration requirement on the generation bound (integration
+       notes and specification); no port test can cover a longer walk
