@@ -3,7 +3,7 @@
 # Hand-off view checks, margin table and kit hand-off
 # ============================================================================
 
-.PHONY: check-views check-handoff-fail margin-table kit-handoff
+.PHONY: check-views check-handoff-fail margin-table margin-table-fail kit-handoff
 
 VIEWS_CHECK_DIR := $(CHECK_DIR)/views
 VIEWS_CHECK_SDC ?= $(VIEWS_SDC)
@@ -98,16 +98,16 @@ check-handoff-fail:
 	$(call expect_failure,views_check model with a pin renamed,pins in the LEF only,$(VIEWS_BAD_DIR)/model.log,\
 	  $(call bad_view,model,none,$(VIEWS_BAD_DIR)/views,$(VIEWS_BAD_DIR)/model.log)); \
 	$(call expect_failure,margin_table sign-off of another layout,did not read this layout,$(HANDOFF_BAD_DIR)/margin_layout.log,\
-	  python3 flow/scripts/margin_table.py --margins $(MARGINS) --stages $(BUILD)/$(DESIGN) \
+	  $(MARGIN_TABLE_RUN) --stages $(BUILD)/$(DESIGN) \
 	  --signoff-report $(HANDOFF_BAD_DIR)/report_other_layout.json --run bad --out $(HANDOFF_BAD_DIR)/margins.txt \
 	  > $(HANDOFF_BAD_DIR)/margin_layout.log 2>&1); \
 	$(call expect_failure,margin_table placement log without its slack,reports no setup slack,$(HANDOFF_BAD_DIR)/margin_place.log,\
-	  python3 flow/scripts/margin_table.py --margins $(MARGINS) --stages $(HANDOFF_BAD_DIR)/stages \
+	  $(MARGIN_TABLE_RUN) --stages $(HANDOFF_BAD_DIR)/stages \
 	  --signoff-report $(SIGNOFF_FULL)/report.json --run bad --out $(HANDOFF_BAD_DIR)/margins.txt \
 	  > $(HANDOFF_BAD_DIR)/margin_place.log 2>&1); \
 	$(call expect_failure,margin_table floorplan log without its slack,reports no setup slack,\
 	  $(HANDOFF_BAD_DIR)/margin_floorplan.log,\
-	  python3 flow/scripts/margin_table.py --margins $(MARGINS) --stages $(HANDOFF_BAD_DIR)/stages_floorplan \
+	  $(MARGIN_TABLE_RUN) --stages $(HANDOFF_BAD_DIR)/stages_floorplan \
 	  --signoff-report $(SIGNOFF_FULL)/report.json --run bad --out $(HANDOFF_BAD_DIR)/margins.txt \
 	  > $(HANDOFF_BAD_DIR)/margin_floorplan.log 2>&1); \
 	$(call expect_failure,cell_lists missing netlist,missing input,$(HANDOFF_BAD_DIR)/cell_lists.log,\
@@ -128,16 +128,50 @@ check-handoff-fail:
 # ============================================================================
 
 # Writes the committed table of each stage's margin beside the difference
-# measured between its slack and sign-off's. The layout and netlist of the
-# build must be the ones that the sign-off report read. Name the run and its
-# commits, for example
+# measured between its slack and sign-off's. The report must be a run of the
+# block's sign-off configuration, and its final DEF and netlist must be the
+# build's own, at the same place and with the same content. Name the run and
+# its commits, for example
 #   make margin-table MARGIN_RUN="estimates, layout of commit b1f3985, whole sign-off run of commit 26cd5b8"
-MARGIN_TABLE ?= flow/margins_measured.txt
+MARGIN_TABLE     ?= flow/margins_measured.txt
+MARGIN_TABLE_RUN  = python3 flow/scripts/margin_table.py --margins $(MARGINS) --config $(SIGNOFF_CONFIG) --build $(BUILD)
 
 margin-table:
 	@test -n "$(MARGIN_RUN)" || { echo "margin_table: give MARGIN_RUN, the run and the commits of its layout and sign-off"; exit 1; }
-	python3 flow/scripts/margin_table.py --margins $(MARGINS) --stages $(BUILD)/$(DESIGN) \
-	  --signoff-report $(SIGNOFF_FULL)/report.json --run "$(MARGIN_RUN)" --out $(MARGIN_TABLE)
+	$(MARGIN_TABLE_RUN) --stages $(BUILD)/$(DESIGN) --signoff-report $(SIGNOFF_FULL)/report.json \
+	  --run "$(MARGIN_RUN)" --out $(MARGIN_TABLE)
+
+# ---------------------------------------------------------------- mismatched inputs
+# The real report renamed to another configuration, the real report with
+# its final DEF named at another place, and a stage folder whose final DEF
+# is the routed one
+MARGIN_BAD_DIR := $(CHECK_DIR)/margin_bad
+
+# $(call margin_bad_run,CASE,STAGES,REPORT)
+margin_bad_run = $(MARGIN_TABLE_RUN) --stages $(2) --signoff-report $(3) --run bad \
+	--out $(MARGIN_BAD_DIR)/$(1).txt > $(MARGIN_BAD_DIR)/$(1).log 2>&1
+
+margin-table-fail:
+	rm -rf $(MARGIN_BAD_DIR)
+	mkdir -p $(MARGIN_BAD_DIR)/stages/6_final
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["name"] += "_spare"; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_FULL)/report.json $(MARGIN_BAD_DIR)/report_other_config.json
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  report["inputs"] = {path.replace("/6_final/", "/6_final_spare/"): digest for path, digest in report["inputs"].items()}; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_FULL)/report.json $(MARGIN_BAD_DIR)/report_other_place.json
+	ln -s $(abspath $(BUILD)/$(DESIGN))/5_route/$(DESIGN).def $(MARGIN_BAD_DIR)/stages/6_final/$(DESIGN).def
+	misses=0; passes=0; \
+	$(call expect_failure,margin_table report of another configuration,is a sign-off run of configuration,\
+	  $(MARGIN_BAD_DIR)/other_config.log,\
+	  $(call margin_bad_run,other_config,$(BUILD)/$(DESIGN),$(MARGIN_BAD_DIR)/report_other_config.json)); \
+	$(call expect_failure,margin_table report with its final DEF at another place,does not name the layout,\
+	  $(MARGIN_BAD_DIR)/other_place.log,\
+	  $(call margin_bad_run,other_place,$(BUILD)/$(DESIGN),$(MARGIN_BAD_DIR)/report_other_place.json)); \
+	$(call expect_failure,margin_table stage folder of another layout,signs off the layout,\
+	  $(MARGIN_BAD_DIR)/other_stages.log,\
+	  $(call margin_bad_run,other_stages,$(MARGIN_BAD_DIR)/stages,$(SIGNOFF_FULL)/report.json)); \
+	echo "margin_table_fail: $$passes passed, $$misses failed"; \
+	test $$misses -eq 0
 
 # ============================================================================
 # Kit hand-off

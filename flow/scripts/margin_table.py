@@ -9,6 +9,7 @@ import hashlib
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 UNCERTAINTY_PS = 35.0
@@ -50,6 +51,14 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def in_build(path, build):
+    """A path of the sign-off configuration, in the build folder of this run."""
+    parts = Path(path).parts
+    if parts and parts[0] == "build":
+        return Path(build).joinpath(*parts[1:])
+    return Path(path)
+
+
 def read_margins(path):
     """Margins by check and stage."""
     text = Path(path).read_text()
@@ -85,6 +94,8 @@ def main():
     parser.add_argument("--margins", required=True)
     parser.add_argument("--stages", required=True, help="build folder of the design's stages")
     parser.add_argument("--signoff-report", required=True)
+    parser.add_argument("--config", required=True, help="sign-off configuration of the stage folder")
+    parser.add_argument("--build", required=True, help="build folder that the configuration's build/ paths stand for")
     parser.add_argument("--run", required=True, help="run name and commits of the layout and its sign-off")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -94,30 +105,46 @@ def main():
     margins = read_margins(args.margins)
     stages_dir = Path(args.stages)
 
-    # Sign-off must have read this very layout and netlist.
+    # Sign-off report and configuration
     report_path = Path(args.signoff_report)
     if not report_path.is_file():
         fail(f"missing sign-off report {report_path}")
-    report = json.loads(report_path.read_text())
-    for key in ("figures", "inputs"):
+    try:
+        report = json.loads(report_path.read_text())
+    except json.JSONDecodeError as error:
+        fail(f"{report_path} is not JSON: {error}")
+    for key in ("name", "figures", "inputs"):
         if key not in report:
             fail(f"{report_path} has no {key}")
+    config_path = Path(args.config)
+    if not config_path.is_file():
+        fail(f"missing sign-off configuration {config_path}")
+    try:
+        config = tomllib.loads(config_path.read_text())
+    except tomllib.TOMLDecodeError as error:
+        fail(f"{config_path} is not TOML: {error}")
+
+    # The run of another configuration can still name this layout, as an
+    # ECO's run names its start, so the configuration is matched first.
+    if report["name"] != config_path.stem:
+        fail(f"{report_path} is a sign-off run of configuration {report['name']}, not of {config_path.stem}")
+
+    # Sign-off must have read this layout and netlist, at this place
     checkpoints = {}
-    for name, file in (("layout", "6_final/iqe.def"), ("netlist", "1_synth/iqe.v")):
+    for name, key, file in (("layout", "def", "6_final/iqe.def"), ("netlist", "synth", "1_synth/iqe.v")):
         local = stages_dir / file
-        named = {path: digest for path, digest in report["inputs"].items() if path.endswith(file)}
-        # An ECO's report also names release 1.1's DEF, its frozen start. The
-        # input at the stage folder's own place is taken then.
-        if len(named) > 1:
-            named = {path: digest for path, digest in named.items() if Path(path).resolve() == local.resolve()}
-        read = list(named.values())
-        if len(read) != 1:
-            fail(f"{report_path} names no single {file}")
         if not local.is_file():
             fail(f"missing {local}")
-        if sha256(local) != read[0]:
-            fail(f"sign-off did not read this {name}: {local} differs from the one in {report_path}")
-        checkpoints[name] = (local, read[0])
+        named = config.get("files", {}).get(key)
+        if not named:
+            fail(f"{config_path} names no {key} file")
+        if in_build(named, args.build).resolve() != local.resolve():
+            fail(f"configuration {config_path.stem} signs off the {name} {named}, not {local} of this stage folder")
+        if named not in report["inputs"]:
+            fail(f"{report_path} does not name the {name} {named} among its inputs")
+        if sha256(local) != report["inputs"][named]:
+            fail(f"sign-off did not read this {name}: {local} differs from {named} in {report_path}")
+        checkpoints[name] = (local, report["inputs"][named])
     for figure in ("setup_slack_func_SS_ns", "hold_slack_func_FF_ns", "hold_slack_shift_FF_ns"):
         if figure not in report["figures"]:
             fail(f"{report_path} has no {figure}")
