@@ -241,41 +241,11 @@ repair-need:
 # ---------------------------------------------------------------- bad tables
 # Copies of the real trial tables, each case with one fault
 REPAIR_BAD_DIR := $(CHECK_DIR)/repair_need_bad
-REPAIR_TABLES  := need.tsv joint.tsv unneeded.tsv removable.tsv
-
-# $(call repair_bad_copy,CASE)
-repair_bad_copy = for mode in placement routed; do \
-	  mkdir -p $(REPAIR_BAD_DIR)/$(1)/$$mode; \
-	  cp $(addprefix $(REPAIR_DIR)/$$mode/,$(REPAIR_TABLES)) $(REPAIR_BAD_DIR)/$(1)/$$mode/; \
-	done
-
-# $(call repair_bad_run,CASE)
-repair_bad_run = $(call repair_need_table,$(REPAIR_BAD_DIR)/$(1)/placement,$(REPAIR_BAD_DIR)/$(1)/routed,\
-	$(REPAIR_BAD_DIR)/$(1).rpt) > $(REPAIR_BAD_DIR)/$(1).log 2>&1
 
 repair-need-fail:
-	rm -rf $(REPAIR_BAD_DIR)
-	mkdir -p $(REPAIR_BAD_DIR)
-	$(call repair_bad_copy,cut_line)
-	head -c -40 $(REPAIR_DIR)/routed/need.tsv > $(REPAIR_BAD_DIR)/cut_line/routed/need.tsv
-	$(call repair_bad_copy,garbled)
-	awk -F'\t' -v OFS='\t' 'NR == 3 { $$9 = "lots" } { print }' $(REPAIR_DIR)/placement/need.tsv \
-	  > $(REPAIR_BAD_DIR)/garbled/placement/need.tsv
-	$(call repair_bad_copy,no_joint_trial)
-	awk -F'\t' '$$1 != "removable"' $(REPAIR_DIR)/routed/joint.tsv > $(REPAIR_BAD_DIR)/no_joint_trial/routed/joint.tsv
-	$(call repair_bad_copy,missing_table)
-	rm $(REPAIR_BAD_DIR)/missing_table/routed/need.tsv
-	misses=0; passes=0; \
-	$(call expect_failure,repair_need_table need table cut in a line,cut off in its last line,\
-	  $(REPAIR_BAD_DIR)/cut_line.log,$(call repair_bad_run,cut_line)); \
-	$(call expect_failure,repair_need_table garbled slack,is not a number,\
-	  $(REPAIR_BAD_DIR)/garbled.log,$(call repair_bad_run,garbled)); \
-	$(call expect_failure,repair_need_table joint trials without the removable set,not none all unneeded removable,\
-	  $(REPAIR_BAD_DIR)/no_joint_trial.log,$(call repair_bad_run,no_joint_trial)); \
-	$(call expect_failure,repair_need_table missing need table,missing need table,\
-	  $(REPAIR_BAD_DIR)/missing_table.log,$(call repair_bad_run,missing_table)); \
-	echo "repair_need_fail: $$passes passed, $$misses failed"; \
-	test $$misses -eq 0
+	bash flow/scripts/repair_need_fail.sh --bad $(REPAIR_BAD_DIR) --trials $(REPAIR_DIR) --run "$(REPAIR_RUN)" \
+	  --placed-def $(REPAIR_PLACED).def --final-def $(REPAIR_FINAL).def --spef $(REPAIR_SPEF) \
+	  --signoff-report $(REPAIR_SIGNOFF)/report.json
 
 # ============================================================================
 # Power by kind
@@ -296,7 +266,7 @@ power-split:
 # ============================================================================
 
 # Each check script is run once on a bad input and must stop with its own
-# message. The inputs are made here from the real tables where there are
+# message. Its script makes the inputs from the real tables where there are
 # some, so that only the fault differs.
 BAD_DIR := $(CHECK_DIR)/bad_inputs
 
@@ -310,162 +280,29 @@ expect_failure = if ( $(4) ) > /dev/null 2>&1; then \
 	  misses=$$((misses + 1)); \
 	fi
 
+# The layout and OpenROAD runs as shell functions for the scripts of the
+# bad-input cases, which read their own logs. Only the script's command is
+# echoed after them, since the functions run long.
+export_runners = run_layout() { $(call run_layout,"$$1","$$2"); }; \
+	run_layout_hook() { $(call run_layout_hook,"$$1","$$2","$$3"); }; \
+	run_openroad() { $(call run_openroad,"$$1","$$2"); }; \
+	export -f run_layout run_layout_hook run_openroad
+
 check-scripts-fail:
 	$(call extract_nets,$(RC_STAGE))
 	$(call cts_endpoints)
-	rm -rf $(BAD_DIR)
-	mkdir -p $(BAD_DIR)
-	grep -v '^set_layer_rc -layer M4 ' $(PLATFORM_RC) > $(BAD_DIR)/rc_no_m4.tcl
-	head -n 2000 $(RC_NETS) > $(BAD_DIR)/nets_cut.tsv
-	$(CHECK_ENV) FLOW_ROUTED=$(RC_ODB) FLOW_RC=$(PLATFORM_RC) FLOW_SDC=$(SYNTH_SDC) FLOW_OUT=$(BAD_DIR)/wires.tsv \
-	  $(call run_layout,flow/scripts/net_wires.tcl,$(BAD_DIR)/net_wires.log)
-	sed '3s/\t[0-9.]*$$/\tlots/' $(BAD_DIR)/wires.tsv > $(BAD_DIR)/wires_garbled.tsv
-	grep -v '^end$$' $(SLACK_SIGNOFF) > $(BAD_DIR)/signoff_cut.tsv
-	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["inputs"][sys.argv[2]] = "0" * 64; \
-	  json.dump(report, open(sys.argv[3], "w"))' $(SIGNOFF_FULL)/report.json $(SLACK_FINAL).def $(BAD_DIR)/report_other_layout.json
-	awk -F'\t' -v OFS='\t' 'NR > 1 && !/^#/ { $$3 += 30 } { print }' $(SLACK_DIR)/cts_endpoints.tsv \
-	  > $(BAD_DIR)/endpoints_shifted.tsv
-	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } inside && /^ *- / && ++seen == 10 { next } { print }' $(PLACE_DEF) \
-	  > $(BAD_DIR)/components_cut.def
-	for corner in func/SS func/FF shift/SS shift/FF; do \
-	  mkdir -p $(BAD_DIR)/signoff_cut_run/timing/$$corner; \
-	  ln -sf $$(realpath $(SIGNOFF_FULL)/timing/$$corner/sta.tsv) $(BAD_DIR)/signoff_cut_run/timing/$$corner/sta.tsv; \
-	done
-	rm $(BAD_DIR)/signoff_cut_run/timing/func/FF/sta.tsv
-	grep -v '^end$$' $(SIGNOFF_FULL)/timing/func/FF/sta.tsv > $(BAD_DIR)/signoff_cut_run/timing/func/FF/sta.tsv
-	grep -v '^set layer_crowding' $(TECH_DIR)/rc.tcl > $(BAD_DIR)/rc_plain.tcl
-	echo 'set layer_crowding {M2 0.6 1.7 M3 0.5}' >> $(BAD_DIR)/rc_plain.tcl
-	for table in hold_garbled hold_garbled_shift hold_garbled_ss hold_garbled_ss_shift; do \
-	  printf 'corner\tmode\tchain\tclass\tbuffers\tendpoint\tstartpoint\tslack\thold_time\tlaunch_clock\tcapture_clock\tcrpr\tdata_delay\tbuffer_delay\n' \
-	    > $(BAD_DIR)/$$table.tsv; \
-	done
-	printf 'ff\tfunc\thold1\ta scan input\t1\tr2/SI\tr1/QN\t2O.5\t9.8\t110.0\t120.0\t-8.0\t40.0\t15.0\n' \
-	  >> $(BAD_DIR)/hold_garbled.tsv
-	misses=0; passes=0; \
-	$(call expect_failure,net_parasitics missing DEF,no routed DEF,$(BAD_DIR)/net_parasitics.log,\
-	  $(CHECK_ENV) FLOW_DEF=$(BAD_DIR)/missing.def FLOW_OUT=$(BAD_DIR)/nets.tsv \
-	  $(call run_openroad,flow/scripts/net_parasitics.tcl,$(BAD_DIR)/net_parasitics.log)); \
-	$(call expect_failure,net_wires RC table without M4,gives no values for M4,$(BAD_DIR)/net_wires_rc.log,\
-	  $(CHECK_ENV) FLOW_ROUTED=$(RC_ODB) FLOW_RC=$(BAD_DIR)/rc_no_m4.tcl FLOW_SDC=$(SYNTH_SDC) \
-	  FLOW_OUT=$(BAD_DIR)/wires_rc.tsv $(call run_layout,flow/scripts/net_wires.tcl,$(BAD_DIR)/net_wires_rc.log)); \
-	$(call expect_failure,rc_fit cut extraction table,was cut off,$(BAD_DIR)/rc_fit.log,\
-	  python3 flow/scripts/rc_fit.py --wires $(BAD_DIR)/wires.tsv --extracted $(BAD_DIR)/nets_cut.tsv \
-	  --platform $(PLATFORM_RC) --checkpoint $(RC_DEF) --out $(BAD_DIR)/rc_fitted.tcl > $(BAD_DIR)/rc_fit.log 2>&1); \
-	$(call expect_failure,rc_fit RC table without M4,gives no values for M4,$(BAD_DIR)/rc_fit_rc.log,\
-	  python3 flow/scripts/rc_fit.py --wires $(BAD_DIR)/wires.tsv --extracted $(RC_NETS) \
-	  --platform $(BAD_DIR)/rc_no_m4.tcl --checkpoint $(RC_DEF) --out $(BAD_DIR)/rc_fitted.tcl > $(BAD_DIR)/rc_fit_rc.log 2>&1); \
-	$(call expect_failure,wirecap_check garbled estimate,is not a number,$(BAD_DIR)/wirecap.log,\
-	  python3 flow/scripts/wirecap_check.py --wires $(BAD_DIR)/wires_garbled.tsv --extracted $(RC_NETS) \
-	  --report $(BAD_DIR)/wirecap.rpt > $(BAD_DIR)/wirecap.log 2>&1); \
-	$(call expect_failure,endpoint_slack missing CTS database,missing input,$(BAD_DIR)/endpoint_slack.log,\
-	  $(CHECK_ENV) FLOW_CTS=$(BAD_DIR)/missing.odb FLOW_SDC=$(SYNTH_SDC) FLOW_RC=$(PLATFORM_RC) \
-	  FLOW_OUT=$(BAD_DIR)/endpoints.tsv $(call run_layout,flow/scripts/endpoint_slack.tcl,$(BAD_DIR)/endpoint_slack.log)); \
-	$(call expect_failure,slack_check layout that sign-off did not read,did not read,$(BAD_DIR)/slack_layout.log,\
-	  python3 flow/scripts/slack_check.py --estimated $(SLACK_DIR)/cts_endpoints.tsv --signoff $(SLACK_SIGNOFF) \
-	  --layout $(SLACK_FINAL).def --signoff-report $(BAD_DIR)/report_other_layout.json \
-	  --report $(BAD_DIR)/slack.rpt > $(BAD_DIR)/slack_layout.log 2>&1); \
-	$(call expect_failure,slack_check cut sign-off timing,cut off,$(BAD_DIR)/slack_cut.log,\
-	  python3 flow/scripts/slack_check.py --estimated $(SLACK_DIR)/cts_endpoints.tsv \
-	  --signoff $(BAD_DIR)/signoff_cut.tsv --report $(BAD_DIR)/slack.rpt > $(BAD_DIR)/slack_cut.log 2>&1); \
-	$(call expect_failure,slack_check bar of 20 ps on slack 30 ps off,FAIL .* within,$(BAD_DIR)/slack_bar.log,\
-	  SLACK_WITHIN_PS=20 python3 flow/scripts/slack_check.py --estimated $(SLACK_DIR)/cts_endpoints.tsv \
-	  --standin $(BAD_DIR)/endpoints_shifted.tsv --report $(BAD_DIR)/slack.rpt > $(BAD_DIR)/slack_bar.log 2>&1); \
-	$(call expect_failure,design_counts SLVT bar of 0.1%,FAIL SLVT share,$(BAD_DIR)/counts.log,\
-	  $(CHECK_ENV) FLOW_CHECKPOINT=$(BUILD)/$(DESIGN)/3_place/$(DESIGN).odb FLOW_STAGE=3_place FLOW_SLVT_MAX_PCT=0.1 FLOW_OUT=$(BAD_DIR)/counts.tsv \
-	  $(call run_layout,flow/scripts/design_counts.tcl,$(BAD_DIR)/counts.log)); \
-	$(call expect_failure,design_counts missing checkpoint,no checkpoint,$(BAD_DIR)/counts_missing.log,\
-	  $(CHECK_ENV) FLOW_CHECKPOINT=$(BAD_DIR)/missing.odb FLOW_STAGE=missing FLOW_SLVT_MAX_PCT=35 \
-	  FLOW_OUT=$(BAD_DIR)/counts_missing.tsv $(call run_layout,flow/scripts/design_counts.tcl,$(BAD_DIR)/counts_missing.log)); \
-	$(call expect_failure,clock_report missing SPEF,missing input,$(BAD_DIR)/clock_report.log,\
-	  $(CHECK_ENV) FLOW_DEF=$(FINAL_DEF) FLOW_SPEF=$(BAD_DIR)/missing.spef FLOW_SDC=$(SDC_FUNC) \
-	  FLOW_OUT=$(BAD_DIR)/clock.tsv $(call run_openroad,flow/scripts/clock_report.tcl,$(BAD_DIR)/clock_report.log)); \
-	$(call expect_failure,instance_kinds DEF with a component left out,declares,$(BAD_DIR)/instance_kinds.log,\
-	  python3 flow/scripts/instance_kinds.py --netlist $(SYNTH_NET) --stage cut=$(BAD_DIR)/components_cut.def \
-	  --report $(BAD_DIR)/instance_kinds.rpt > $(BAD_DIR)/instance_kinds.log 2>&1); \
-	$(call expect_failure,net_wires without the estimate hook,no estimate hook,$(BAD_DIR)/net_wires_hook.log,\
-	  $(CHECK_ENV) FLOW_ROUTED=$(RC_ODB) FLOW_RC=$(PLATFORM_RC) FLOW_SDC=$(SYNTH_SDC) FLOW_OUT=$(BAD_DIR)/wires_hook.tsv \
-	  $(call run_layout_hook,flow/scripts/net_wires.tcl,$(BAD_DIR)/net_wires_hook.log,$(BAD_DIR)/missing_hook.tcl)); \
-	$(call expect_failure,rc_fit table with crowding factors not in threes,not in threes,$(BAD_DIR)/rc_fit_crowding.log,\
-	  python3 flow/scripts/rc_fit.py --wires $(BAD_DIR)/wires.tsv --extracted $(RC_NETS) \
-	  --platform $(BAD_DIR)/rc_plain.tcl --checkpoint $(RC_DEF) --out $(BAD_DIR)/rc_fitted.tcl > $(BAD_DIR)/rc_fit_crowding.log 2>&1); \
-	$(call expect_failure,worst_paths cut sign-off timing,cut off,$(BAD_DIR)/worst_paths.log,\
-	  python3 flow/scripts/worst_paths.py --signoff $(BAD_DIR)/signoff_cut_run --report $(BAD_DIR)/worst_paths.rpt \
-	  > $(BAD_DIR)/worst_paths.log 2>&1); \
-	$(call expect_failure,hold_chains missing SPEF,missing input,$(BAD_DIR)/hold_chains.log,\
-	  $(call hold_chains_env,ff,func,$(BAD_DIR)/missing.spef,$(BAD_DIR)/hold_chains.tsv) \
-	  $(call run_layout,flow/scripts/hold_chains.tcl,$(BAD_DIR)/hold_chains.log)); \
-	$(call expect_failure,hold_report garbled slack,cannot be parsed,$(BAD_DIR)/hold_report.log,\
-	  python3 flow/scripts/hold_report.py --run bad --table ff:func=$(BAD_DIR)/hold_garbled.tsv \
-	  --table ff:shift=$(BAD_DIR)/hold_garbled_shift.tsv --table ss:func=$(BAD_DIR)/hold_garbled_ss.tsv \
-	  --table ss:shift=$(BAD_DIR)/hold_garbled_ss_shift.tsv --report $(BAD_DIR)/hold.rpt > $(BAD_DIR)/hold_report.log 2>&1); \
-	echo "check_scripts_fail: $$passes passed, $$misses failed"; \
-	test $$misses -eq 0
+	@$(export_runners); set -x; $(CHECK_ENV) bash flow/scripts/check_scripts_fail.sh --bad $(BAD_DIR) \
+	  --platform-rc $(PLATFORM_RC) --rc-table $(TECH_DIR)/rc.tcl --rc-nets $(RC_NETS) --rc-odb $(RC_ODB) \
+	  --rc-def $(RC_DEF) --synth-net $(SYNTH_NET) --synth-sdc $(SYNTH_SDC) --sdc-func $(SDC_FUNC) \
+	  --place-def $(PLACE_DEF) --place-odb $(PLACE_ODB) --final-def $(FINAL_DEF) --final-odb $(FINAL_ODB) \
+	  --cts-endpoints $(SLACK_DIR)/cts_endpoints.tsv --signoff $(SIGNOFF_FULL) --signoff-timing $(SLACK_SIGNOFF)
 
 # ---------------------------------------------------------------- power split
 # Each case is a run folder that links the real report and layout and holds
 # a faulty copy of the instance table, or the real table with a faulty
 # report or configuration.
-POWER_BAD_DIR   := $(CHECK_DIR)/power_bad
-POWER_TABLE     := $(SIGNOFF_RUN)/power/instances.tsv
-
-# $(call power_bad_run_folder,CASE)
-power_bad_run_folder = mkdir -p $(POWER_BAD_DIR)/$(1)/power $(POWER_BAD_DIR)/$(1)/layout; \
-	ln -sf $(abspath $(SIGNOFF_RUN))/report.json $(POWER_BAD_DIR)/$(1)/report.json; \
-	ln -sf $(abspath $(SIGNOFF_RUN))/layout/final.def $(POWER_BAD_DIR)/$(1)/layout/final.def
-
-# $(call power_bad_run,CASE,EXTRA)
-power_bad_run = $(POWER_SPLIT) --signoff $(POWER_BAD_DIR)/$(1) $(2) --report $(POWER_BAD_DIR)/$(1).rpt \
-                > $(POWER_BAD_DIR)/$(1).log 2>&1
+POWER_BAD_DIR := $(CHECK_DIR)/power_bad
 
 power-split-fail:
-	rm -rf $(POWER_BAD_DIR)
-	mkdir -p $(POWER_BAD_DIR)
-	$(call power_bad_run_folder,cut_line)
-	{ head -n 50000 $(POWER_TABLE); sed -n '50001p' $(POWER_TABLE) | cut -c1-30 | tr -d '\n'; } \
-	  > $(POWER_BAD_DIR)/cut_line/power/instances.tsv
-	$(call power_bad_run_folder,cut_rows)
-	head -n 50000 $(POWER_TABLE) > $(POWER_BAD_DIR)/cut_rows/power/instances.tsv
-	$(call power_bad_run_folder,garbled)
-	awk -F'\t' -v OFS='\t' 'NR == 40000 { $$5 = "lots" } { print }' $(POWER_TABLE) \
-	  > $(POWER_BAD_DIR)/garbled/power/instances.tsv
-	$(call power_bad_run_folder,no_leakage)
-	cut -f1-4,6 $(POWER_TABLE) > $(POWER_BAD_DIR)/no_leakage/power/instances.tsv
-	$(call power_bad_run_folder,foreign_cell)
-	awk -F'\t' -v OFS='\t' '!done && $$2 ~ /^AO32x1_/ { $$2 = "NAND2_X1"; done = 1 } { print }' $(POWER_TABLE) \
-	  > $(POWER_BAD_DIR)/foreign_cell/power/instances.tsv
-	$(call power_bad_run_folder,macro_raised)
-	awk -F'\t' -v OFS='\t' -v CONVFMT=%.17g '!done && $$2 ~ /^fakeram/ { $$3 += 0.001; $$6 += 0.001; done = 1 } { print }' \
-	  $(POWER_TABLE) > $(POWER_BAD_DIR)/macro_raised/power/instances.tsv
-	$(call power_bad_run_folder,missing_table)
-	$(call power_bad_run_folder,no_power_check)
-	ln -sf $(abspath $(POWER_TABLE)) $(POWER_BAD_DIR)/no_power_check/power/instances.tsv
-	rm $(POWER_BAD_DIR)/no_power_check/report.json
-	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["checks"]["power"]; \
-	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_RUN)/report.json $(POWER_BAD_DIR)/no_power_check/report.json
-	awk '/^\[power.macro_mw\]/ { skip = 1 } skip && /^$$/ { skip = 0 } !skip { print }' signoff/iqe.limits.toml \
-	  > $(POWER_BAD_DIR)/limits_no_macro_power.toml
-	$(call power_bad_run_folder,no_macro_power)
-	ln -sf $(abspath $(POWER_TABLE)) $(POWER_BAD_DIR)/no_macro_power/power/instances.tsv
-	sed 's|"signoff/iqe.limits.toml"|"$(POWER_BAD_DIR)/limits_no_macro_power.toml"|' $(SIGNOFF_CONFIG) \
-	  > $(POWER_BAD_DIR)/no_macro_power.toml
-	misses=0; passes=0; \
-	$(call expect_failure,power_split table cut in a line,fields where the header has,$(POWER_BAD_DIR)/cut_line.log,\
-	  $(call power_bad_run,cut_line)); \
-	$(call expect_failure,power_split table cut at a line end,lacks .* instances of,$(POWER_BAD_DIR)/cut_rows.log,\
-	  $(call power_bad_run,cut_rows)); \
-	$(call expect_failure,power_split garbled leakage,is not a number,$(POWER_BAD_DIR)/garbled.log,\
-	  $(call power_bad_run,garbled)); \
-	$(call expect_failure,power_split table without leakage,has no column leakage_w,$(POWER_BAD_DIR)/no_leakage.log,\
-	  $(call power_bad_run,no_leakage)); \
-	$(call expect_failure,power_split cell of no kit,kind is unknown,$(POWER_BAD_DIR)/foreign_cell.log,\
-	  $(call power_bad_run,foreign_cell)); \
-	$(call expect_failure,power_split macro raised by 1 mW,does not add up,$(POWER_BAD_DIR)/macro_raised.log,\
-	  $(call power_bad_run,macro_raised)); \
-	$(call expect_failure,power_split missing table,missing instance table,$(POWER_BAD_DIR)/missing_table.log,\
-	  $(call power_bad_run,missing_table)); \
-	$(call expect_failure,power_split report without its power check,has no power check,$(POWER_BAD_DIR)/no_power_check.log,\
-	  $(call power_bad_run,no_power_check)); \
-	$(call expect_failure,power_split configuration without macro power,macro_power_mw .* against,$(POWER_BAD_DIR)/no_macro_power.log,\
-	  $(call power_bad_run,no_macro_power,--config $(POWER_BAD_DIR)/no_macro_power.toml)); \
-	echo "power_split_fail: $$passes passed, $$misses failed"; \
-	test $$misses -eq 0
+	bash flow/scripts/power_split_fail.sh --bad $(POWER_BAD_DIR) --signoff $(SIGNOFF_RUN) \
+	  --config $(SIGNOFF_CONFIG) --limits signoff/iqe.limits.toml

@@ -53,75 +53,17 @@ check-views:
 # The view check, the margin table and the cell lists are run on faulty
 # copies of the real inputs and must fail each with its own message.
 HANDOFF_BAD_DIR := $(CHECK_DIR)/handoff_bad
-VIEWS_BAD_DIR   := $(HANDOFF_BAD_DIR)/views
 
-# $(call bad_view,KIND,SDC,VIEWS,LOG)
-bad_view = $(call check_view,$(1),ss,$(2),$(3),$(4)); $(call view_verdict,$(4))
+# The view check and its verdict as shell functions for the script. Only
+# the script's command is echoed, since the functions run long.
+export_view_check = check_view() { $(call check_view,"$$1","$$2","$$3","$$4","$$5"); }; \
+	view_verdict() { $(call view_verdict,"$$1"); }; \
+	export -f check_view view_verdict
 
 check-handoff-fail:
-	rm -rf $(HANDOFF_BAD_DIR)
-	mkdir -p $(VIEWS_BAD_DIR)/views $(HANDOFF_BAD_DIR)/stages/3_place $(HANDOFF_BAD_DIR)/stages_floorplan/2_floorplan
-	for view in iqe.lef iqe.v iqe.spef; do ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_BAD_DIR)/views/$$view; done
-	sed 's/pin("axi_arready")/pin("axi_arready_spare")/' $(VIEWS_DIR)/iqe_ss.lib > $(VIEWS_BAD_DIR)/views/iqe_ss.lib
-	cp $(VIEWS_DIR)/work/func_source.sdc $(VIEWS_BAD_DIR)/flow_variables.sdc
-	sed '0,/{axi_arready}/s//{axi_arready_spare}/' $(VIEWS_DIR)/iqe_func_ss.sdc > $(VIEWS_BAD_DIR)/missing_port.sdc
-	{ cat $(VIEWS_DIR)/iqe_func_ss.sdc; echo 'set_load $$::env(PORT_LOAD) [get_ports {axi_arvalid}]'; } \
-	  > $(VIEWS_BAD_DIR)/env_load.sdc
-	grep -m1 '^set_input_delay .*-max' $(VIEWS_DIR)/work/func_ss_referenced.sdc | cat $(VIEWS_DIR)/iqe_func_ss.sdc - \
-	  > $(VIEWS_BAD_DIR)/reference_pin.sdc
-	grep -v '^set_input_delay' $(VIEWS_DIR)/iqe_func_ss.sdc > $(VIEWS_BAD_DIR)/no_input_delays.sdc
-	for stage in 1_synth 2_floorplan 4_cts 5_route 6_final; do ln -s $(abspath $(BUILD)/$(DESIGN))/$$stage $(HANDOFF_BAD_DIR)/stages/$$stage; done
-	grep -v '^worst slack' $(PLACE_DIR)/place.log > $(HANDOFF_BAD_DIR)/stages/3_place/place.log
-	for stage in 1_synth 3_place 4_cts 5_route 6_final; do \
-	  ln -s $(abspath $(BUILD)/$(DESIGN))/$$stage $(HANDOFF_BAD_DIR)/stages_floorplan/$$stage; \
-	done
-	grep -v '^floorplan: worst setup slack' $(FLOOR_DIR)/floorplan.log \
-	  > $(HANDOFF_BAD_DIR)/stages_floorplan/2_floorplan/floorplan.log
-	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
-	  [report["inputs"].__setitem__(path, "0" * 64) for path in report["inputs"] if path.endswith("6_final/iqe.def")]; \
-	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_FULL)/report.json $(HANDOFF_BAD_DIR)/report_other_layout.json
-	echo 'rc_fit: wrote $(HANDOFF_BAD_DIR)/rc_trial.tcl' > $(HANDOFF_BAD_DIR)/rc_fit_other.rpt
-	sed '0,/^ BUFx2_ASAP7_75t_L /s// BUFx2_SPARE /' $(FINAL_DIR)/$(DESIGN).v > $(HANDOFF_BAD_DIR)/unknown_master.v
-	misses=0; passes=0; \
-	$(call expect_failure,views_check SDC of the flow,is not a constraint command,$(VIEWS_BAD_DIR)/flow_variables.log,\
-	  $(call bad_view,sdc,$(VIEWS_BAD_DIR)/flow_variables.sdc,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/flow_variables.log)); \
-	$(call expect_failure,views_check port that the block lacks,printed:,$(VIEWS_BAD_DIR)/missing_port.log,\
-	  $(call bad_view,sdc,$(VIEWS_BAD_DIR)/missing_port.sdc,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/missing_port.log)); \
-	$(call expect_failure,views_check load from a variable,reads a variable,$(VIEWS_BAD_DIR)/env_load.log,\
-	  $(call bad_view,sdc,$(VIEWS_BAD_DIR)/env_load.sdc,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/env_load.log)); \
-	$(call expect_failure,views_check delay against a reference pin,reference pin,$(VIEWS_BAD_DIR)/reference_pin.log,\
-	  $(call bad_view,sdc,$(VIEWS_BAD_DIR)/reference_pin.sdc,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/reference_pin.log)); \
-	$(call expect_failure,views_check inputs without delays,printed:,$(VIEWS_BAD_DIR)/no_input_delays.log,\
-	  $(call bad_view,sdc,$(VIEWS_BAD_DIR)/no_input_delays.sdc,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/no_input_delays.log)); \
-	$(call expect_failure,views_check missing constraints file,missing constraints file,$(VIEWS_BAD_DIR)/missing.log,\
-	  $(call bad_view,sdc,$(VIEWS_BAD_DIR)/missing.sdc,$(VIEWS_DIR),$(VIEWS_BAD_DIR)/missing.log)); \
-	$(call expect_failure,views_check model with a pin renamed,pins in the LEF only,$(VIEWS_BAD_DIR)/model.log,\
-	  $(call bad_view,model,none,$(VIEWS_BAD_DIR)/views,$(VIEWS_BAD_DIR)/model.log)); \
-	$(call expect_failure,margin_table sign-off of another layout,did not read this layout,$(HANDOFF_BAD_DIR)/margin_layout.log,\
-	  $(MARGIN_TABLE_RUN) --stages $(BUILD)/$(DESIGN) \
-	  --signoff-report $(HANDOFF_BAD_DIR)/report_other_layout.json --run bad --out $(HANDOFF_BAD_DIR)/margins.txt \
-	  > $(HANDOFF_BAD_DIR)/margin_layout.log 2>&1); \
-	$(call expect_failure,margin_table placement log without its slack,reports no setup slack,$(HANDOFF_BAD_DIR)/margin_place.log,\
-	  $(MARGIN_TABLE_RUN) --stages $(HANDOFF_BAD_DIR)/stages \
-	  --signoff-report $(SIGNOFF_FULL)/report.json --run bad --out $(HANDOFF_BAD_DIR)/margins.txt \
-	  > $(HANDOFF_BAD_DIR)/margin_place.log 2>&1); \
-	$(call expect_failure,margin_table floorplan log without its slack,reports no setup slack,\
-	  $(HANDOFF_BAD_DIR)/margin_floorplan.log,\
-	  $(MARGIN_TABLE_RUN) --stages $(HANDOFF_BAD_DIR)/stages_floorplan \
-	  --signoff-report $(SIGNOFF_FULL)/report.json --run bad --out $(HANDOFF_BAD_DIR)/margins.txt \
-	  > $(HANDOFF_BAD_DIR)/margin_floorplan.log 2>&1); \
-	$(call expect_failure,cell_lists missing netlist,missing input,$(HANDOFF_BAD_DIR)/cell_lists.log,\
-	  tclsh flow/scripts/cell_lists.tcl $(TECH_TCL) $(HANDOFF_BAD_DIR)/missing.v $(SLVT_MAX_PCT) $(HANDOFF_BAD_DIR)/cells \
-	  > $(HANDOFF_BAD_DIR)/cell_lists.log 2>&1); \
-	$(call expect_failure,cell_lists instance of an unknown master,neither a standard cell nor a macro,\
-	  $(HANDOFF_BAD_DIR)/cell_lists_master.log,\
-	  tclsh flow/scripts/cell_lists.tcl $(TECH_TCL) $(HANDOFF_BAD_DIR)/unknown_master.v $(SLVT_MAX_PCT) \
-	  $(HANDOFF_BAD_DIR)/cells_master > $(HANDOFF_BAD_DIR)/cell_lists_master.log 2>&1); \
-	$(call expect_failure,kit-handoff RC report of another table,is not the report of,$(HANDOFF_BAD_DIR)/kit.log,\
-	  $(MAKE) --no-print-directory kit-handoff HANDOFF_DIR=$(HANDOFF_BAD_DIR)/handoff \
-	  RC_FIT_REPORT=$(HANDOFF_BAD_DIR)/rc_fit_other.rpt > $(HANDOFF_BAD_DIR)/kit.log 2>&1); \
-	echo "check_handoff_fail: $$passes passed, $$misses failed"; \
-	test $$misses -eq 0
+	@$(export_view_check); set -x; bash flow/scripts/check_handoff_fail.sh --bad $(HANDOFF_BAD_DIR) --views $(VIEWS_DIR) \
+	  --stages $(BUILD)/$(DESIGN) --netlist $(FINAL_DIR)/$(DESIGN).v --signoff-report $(SIGNOFF_FULL)/report.json \
+	  --margins $(MARGINS) --config $(SIGNOFF_CONFIG) --build $(BUILD) --tech $(TECH_TCL) --slvt-max-pct $(SLVT_MAX_PCT)
 
 # ============================================================================
 # Margin table
@@ -133,13 +75,12 @@ check-handoff-fail:
 # build's own, at the same place and with the same content. Name the run and
 # its commits, for example
 #   make margin-table MARGIN_RUN="estimates, layout of commit b1f3985, whole sign-off run of commit 26cd5b8"
-MARGIN_TABLE     ?= flow/margins_measured.txt
-MARGIN_TABLE_RUN  = python3 flow/scripts/margin_table.py --margins $(MARGINS) --config $(SIGNOFF_CONFIG) --build $(BUILD)
+MARGIN_TABLE ?= flow/margins_measured.txt
 
 margin-table:
 	@test -n "$(MARGIN_RUN)" || { echo "margin_table: give MARGIN_RUN, the run and the commits of its layout and sign-off"; exit 1; }
-	$(MARGIN_TABLE_RUN) --stages $(BUILD)/$(DESIGN) --signoff-report $(SIGNOFF_FULL)/report.json \
-	  --run "$(MARGIN_RUN)" --out $(MARGIN_TABLE)
+	python3 flow/scripts/margin_table.py --margins $(MARGINS) --config $(SIGNOFF_CONFIG) --build $(BUILD) \
+	  --stages $(BUILD)/$(DESIGN) --signoff-report $(SIGNOFF_FULL)/report.json --run "$(MARGIN_RUN)" --out $(MARGIN_TABLE)
 
 # ---------------------------------------------------------------- mismatched inputs
 # The real report renamed to another configuration, the real report with
@@ -147,31 +88,9 @@ margin-table:
 # is the routed one
 MARGIN_BAD_DIR := $(CHECK_DIR)/margin_bad
 
-# $(call margin_bad_run,CASE,STAGES,REPORT)
-margin_bad_run = $(MARGIN_TABLE_RUN) --stages $(2) --signoff-report $(3) --run bad \
-	--out $(MARGIN_BAD_DIR)/$(1).txt > $(MARGIN_BAD_DIR)/$(1).log 2>&1
-
 margin-table-fail:
-	rm -rf $(MARGIN_BAD_DIR)
-	mkdir -p $(MARGIN_BAD_DIR)/stages/6_final
-	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["name"] += "_spare"; \
-	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_FULL)/report.json $(MARGIN_BAD_DIR)/report_other_config.json
-	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
-	  report["inputs"] = {path.replace("/6_final/", "/6_final_spare/"): digest for path, digest in report["inputs"].items()}; \
-	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_FULL)/report.json $(MARGIN_BAD_DIR)/report_other_place.json
-	ln -s $(abspath $(BUILD)/$(DESIGN))/5_route/$(DESIGN).def $(MARGIN_BAD_DIR)/stages/6_final/$(DESIGN).def
-	misses=0; passes=0; \
-	$(call expect_failure,margin_table report of another configuration,is a sign-off run of configuration,\
-	  $(MARGIN_BAD_DIR)/other_config.log,\
-	  $(call margin_bad_run,other_config,$(BUILD)/$(DESIGN),$(MARGIN_BAD_DIR)/report_other_config.json)); \
-	$(call expect_failure,margin_table report with its final DEF at another place,does not name the layout,\
-	  $(MARGIN_BAD_DIR)/other_place.log,\
-	  $(call margin_bad_run,other_place,$(BUILD)/$(DESIGN),$(MARGIN_BAD_DIR)/report_other_place.json)); \
-	$(call expect_failure,margin_table stage folder of another layout,signs off the layout,\
-	  $(MARGIN_BAD_DIR)/other_stages.log,\
-	  $(call margin_bad_run,other_stages,$(MARGIN_BAD_DIR)/stages,$(SIGNOFF_FULL)/report.json)); \
-	echo "margin_table_fail: $$passes passed, $$misses failed"; \
-	test $$misses -eq 0
+	bash flow/scripts/margin_table_fail.sh --bad $(MARGIN_BAD_DIR) --stages $(BUILD)/$(DESIGN) \
+	  --signoff-report $(SIGNOFF_FULL)/report.json --margins $(MARGINS) --config $(SIGNOFF_CONFIG) --build $(BUILD)
 
 # ============================================================================
 # Kit hand-off
