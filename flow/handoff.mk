@@ -3,7 +3,7 @@
 # Hand-off view checks, margin table and kit hand-off
 # ============================================================================
 
-.PHONY: check-views check-handoff-fail margin-table margin-table-fail kit-handoff
+.PHONY: check-views check-handoff-fail lef-check lef-check-fail margin-table margin-table-fail kit-handoff
 
 VIEWS_CHECK_DIR := $(CHECK_DIR)/views
 VIEWS_CHECK_SDC ?= $(VIEWS_SDC)
@@ -64,6 +64,30 @@ check-handoff-fail:
 	@$(export_view_check); set -x; bash flow/scripts/check_handoff_fail.sh --bad $(HANDOFF_BAD_DIR) --views $(VIEWS_DIR) \
 	  --stages $(BUILD)/$(DESIGN) --netlist $(FINAL_DIR)/$(DESIGN).v --signoff-report $(SIGNOFF_FULL)/report.json \
 	  --margins $(MARGINS) --config $(SIGNOFF_CONFIG) --build $(BUILD) --tech $(TECH_TCL) --slvt-max-pct $(SLVT_MAX_PCT)
+
+# ============================================================================
+# Abstract against release 1.2
+# ============================================================================
+
+# The block keeps release 1.2's outline and pins, so its abstract must equal
+# release 1.2's, which is committed as the reference. The failing case moves
+# one pin shape of a copy by 1 nm.
+LEF_REFERENCE := tests/cases/release_1.2_abstract/iqe_top.lef
+LEF_BAD_DIR   := $(CHECK_DIR)/lef_bad
+
+lef-check:
+	python3 flow/scripts/lef_check.py --reference $(LEF_REFERENCE) --lef $(VIEWS_DIR)/$(DESIGN).lef
+
+lef-check-fail:
+	rm -rf $(LEF_BAD_DIR)
+	mkdir -p $(LEF_BAD_DIR)
+	awk '!done && /^ *RECT/ { $$2 = sprintf("%.3f", $$2 + 0.001); done = 1 } { print }' $(LEF_REFERENCE) \
+	  > $(LEF_BAD_DIR)/moved_pin.lef
+	if python3 flow/scripts/lef_check.py --reference $(LEF_REFERENCE) --lef $(LEF_BAD_DIR)/moved_pin.lef \
+	  > $(LEF_BAD_DIR)/moved_pin.log; then echo "lef_check_fail: a moved pin shape passed"; exit 1; fi
+	grep '^lef_check: pin ' $(LEF_BAD_DIR)/moved_pin.log \
+	  || { echo "lef_check_fail: the failure names no pin"; cat $(LEF_BAD_DIR)/moved_pin.log; exit 1; }
+	python3 flow/scripts/lef_check.py --reference $(LEF_REFERENCE) --lef $(LEF_REFERENCE)
 
 # ============================================================================
 # Margin table
