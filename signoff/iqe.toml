@@ -96,3 +96,27 @@ reason = "command lines are read 64-byte aligned and completion words written 4-
 what   = "unread_input"
 names  = ["axi_bid"]
 reason = "at most one completion write is outstanding, so its response needs no ID"
+
+# ---------------------------------------------------------------- faults of the LEAF change
+# Each patch applies to rtl/ and breaks one part of the LEAF change of
+# release 1.2. Three of them fail the bench's leaf run alone; a clear
+# LEAF_CAP fails every run at the model's first STATUS read.
+[[fault]]
+name  = "leaf_ignored"
+patch = "tests/faults/leaf_ignored.patch"
+fails = "bench:run/test=leaf,seed=12"
+
+[[fault]]
+name  = "leaf_on_inv_vmid"
+patch = "tests/faults/leaf_on_inv_vmid.patch"
+fails = "bench:run/test=leaf,seed=12"
+
+[[fault]]
+name  = "leaf_out_of_window"
+patch = "tests/faults/leaf_out_of_window.patch"
+fails = "bench:run/test=leaf,seed=12"
+
+[[fault]]
+name  = "leaf_cap_zero"
+patch = "tests/faults/leaf_cap_zero.patch"
+fails = "bench"
