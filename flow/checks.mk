@@ -306,3 +306,19 @@ POWER_BAD_DIR := $(CHECK_DIR)/power_bad
 power-split-fail:
 	bash flow/scripts/power_split_fail.sh --bad $(POWER_BAD_DIR) --signoff $(SIGNOFF_RUN) \
 	  --config $(SIGNOFF_CONFIG) --limits signoff/iqe.limits.toml
+
+# ============================================================================
+# Cell area by kind against another layout
+# ============================================================================
+
+# AREA_BEFORE names the other layout as NAME=DEF, for example release 1.2's
+# final DEF rebuilt from its commit.
+AREA_DIR ?= $(CHECK_DIR)/area
+
+.PHONY: area-by-kind
+
+area-by-kind:
+	@test -n "$(AREA_BEFORE)" || { echo "area_by_kind: give AREA_BEFORE=NAME=DEF"; exit 1; }
+	mkdir -p $(AREA_DIR)
+	python3 flow/scripts/area_by_kind.py --tech $(TECH_TCL) --before "$(AREA_BEFORE)" \
+	  --after "this layout=$(FINAL_DEF)" --report $(AREA_DIR)/area_by_kind.rpt
