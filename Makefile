@@ -202,7 +202,8 @@ SIGNOFF_OUT ?= $(BUILD)/signoff_full
 OWN_CHECKS  := four-state scan-shift scan-shift-cut scan-shift-final check-counts \
                check-wirecap check-slack clock-report check-scripts-fail check-views \
                check-handoff-fail worst-paths instance-counts toggle-coverage-waves toggle-coverage-fail \
-               power-split power-split-fail hold-chains lef-check lef-check-fail margin-table-fail
+               power-split power-split-fail hold-chains lef-check lef-check-fail margin-table-fail \
+               gatesim-synth gatesim-synth-fail
 
 signoff:
 	$(MAKE) gds views routed-picture

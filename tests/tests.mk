@@ -214,3 +214,50 @@ toggle-coverage-fail: toggle-coverage
 	echo "toggle_coverage_fail: $$passes passed, $$misses failed"; \
 	test $$misses -eq 0
 
+
+# ============================================================================
+# Bench on the synthesized netlist
+# ============================================================================
+
+# Every bench run on the synthesized netlist with the kit's cell models in
+# the event-driven simulator, as a check beside sign-off's gate-level runs.
+# The runs go side by side, one thread each, and each passes with exit
+# status 0 and BENCH PASS as its last bench line.
+GATESIM_DIR := $(BUILD)/gatesim_synth
+
+.PHONY: gatesim-synth gatesim-synth-fail
+
+# $(call gatesim_runs,NETLIST,OUT_DIR,ONLY)
+define gatesim_runs
+rm -rf $(2)
+mkdir -p $(2)
+python3 tests/scan_shift/cell_models.py $(1) $(2)/cells.v
+python3 tests/gatesim/run_lists.py --design $(DESIGN_JSON) --netlist $(1) --cells $(2)/cells.v --only "$(3)" --out $(2)
+for run in $$(cat $(2)/runs.txt); do \
+  { $(call run_simulation,$(2)/$$run.f,$(BENCH_TOP),1) > $(2)/$$run.log 2>&1; echo $$? > $(2)/$$run.status; } & \
+done; wait
+for run in $$(cat $(2)/runs.txt); do \
+  if test "$$(cat $(2)/$$run.status)" -eq 0 && test "$$(grep '^BENCH ' $(2)/$$run.log | tail -n 1)" = "BENCH PASS"; then \
+    echo "gatesim_synth: $$run PASS"; else echo "gatesim_synth: $$run FAIL"; fi; \
+done | tee $(2)/verdicts.txt
+endef
+
+gatesim-synth: $(SYNTH_NET)
+	$(call gatesim_runs,$(SYNTH_NET),$(GATESIM_DIR),)
+	! grep -q " FAIL$$" $(GATESIM_DIR)/verdicts.txt
+	@echo "GATESIM SYNTH PASS: $$(wc -l < $(GATESIM_DIR)/verdicts.txt) runs"
+
+# The tag clear's done flop with its data input tied low keeps the lookup
+# port from ever becoming ready, so the register run must fail.
+GATESIM_BAD_DIR := $(BUILD)/gatesim_synth_bad
+
+gatesim-synth-fail: $(SYNTH_NET)
+	mkdir -p $(GATESIM_BAD_DIR)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  bad, count = re.subn(r"(u_tag_arb\.clear_done\S*\s*\([^;]*?\.D\()[^)]*\)", r"\g<1>1'"'"'b0)", text); \
+	  count == 1 or sys.exit("gatesim_synth: clear_done flop not found once"); open(sys.argv[2], "w").write(bad)' \
+	  $(SYNTH_NET) $(GATESIM_BAD_DIR)/$(DESIGN)_bad.v
+	$(call gatesim_runs,$(GATESIM_BAD_DIR)/$(DESIGN)_bad.v,$(GATESIM_BAD_DIR)/runs,test=regs)
+	grep -q "test=regs,seed=1 FAIL$$" $(GATESIM_BAD_DIR)/runs/verdicts.txt \
+	  || { echo "gatesim_synth: the tied clear_done flop was not caught" >&2; exit 1; }
+	@echo "GATESIM SYNTH FAULT CAUGHT"

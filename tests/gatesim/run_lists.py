@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run_lists.py
+# File lists of the bench runs on a netlist
+# ============================================================================
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+SCRIPT = "run_lists"
+
+
+def fail(message):
+    print(f"{SCRIPT}: FAILED {message}")
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write one simulator file list per bench run of the design description.")
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--cells", required=True)
+    parser.add_argument("--only", default="", help="keep the runs whose name holds this text")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    design = json.loads(Path(arguments.design).read_text())
+    bench = design["bench"]
+    clock = next((c for c in design["clocks"] if c["port"] == "clk"), None)
+    if clock is None or not bench.get("plusargs"):
+        fail(f"{arguments.design} gives no clk or no bench runs")
+    for path in (arguments.netlist, arguments.cells):
+        if not Path(path).is_file():
+            fail(f"missing {path}")
+
+    # Kit cells, macro and clock gate models, the netlist, then the bench
+    sources = ["rtl/iqe_pkg.sv", arguments.cells] + sorted(str(p) for p in Path("tb/macros").glob("*.sv")) \
+        + sorted(str(p) for p in Path("tb/cells").glob("*.sv")) + [arguments.netlist] + bench["files"]
+    out = Path(arguments.out)
+    names = []
+    for plusargs in bench["plusargs"]:
+        name = re.sub(r"[^A-Za-z0-9=,_]", "", plusargs.replace(" ", ","))
+        if arguments.only and arguments.only not in name:
+            continue
+        options = ["--timescale", bench["timescale"], "-nospecify"] + plusargs.split() \
+            + [f"+period_ns={clock['period_ns']}"]
+        (out / f"{name}.f").write_text("\n".join(options + sources) + "\n")
+        names.append(name)
+    if not names:
+        fail(f"no run of {arguments.design} matches '{arguments.only}'")
+    (out / "runs.txt").write_text("\n".join(names) + "\n")
+    print(f"{SCRIPT}: {len(names)} runs on {arguments.netlist}")
+
+
+if __name__ == "__main__":
+    main()
