@@ -1,0 +1,160 @@
+.. ============================================================================
+.. grade950.rst
+.. First layout at the 1,052 ps clock
+.. ============================================================================
+
+==================================
+First layout at the 1,052 ps clock
+==================================
+
+1 Run
+=====
+
+Run grade950 is the first build of the folded RTL (release 1.2's function)
+at the 950 MHz clock, on release 1.2's floorplan, pins, grid and scripts
+with only the clock period and the crossing bound changed in the
+constraints (commit 5a053a5). ``make place`` and then
+``make gds views routed-picture`` ran at eight threads from an empty build
+folder, the second in 3 min 19 s. The whole sign-off run of commit 05d7eb4
+(``signoff run signoff/iqe.toml``) read this layout.
+
+2 First placement
+=================
+
+Synthesis estimated a worst slack of -202 ps with its 90 ps margin on top
+of the uncertainty, by ideal clocks and wires by fan-out alone. Placement
+repair then met its 45 ps margin everywhere: the worst placed slack at SS,
+ideal clocks and placement wires, was +71.9 ps. ``make placed-paths``
+counts the endpoints under 124 ps, the amount by which the period fell,
+by the classes of the plan's starting list. The starting list itself comes
+from release 1.2's sign-off timing at SS (``path_classes.py --signoff`` on
+that run's table gives the same 58 endpoints).
+
+The endpoints under 124 ps are listed below by class, with the worst slack
+of each class in ps.
+
+================================ ============== ========== ============ ==========
+Class                            Release 1.2    Worst      First        Worst
+                                 sign-off, SS   (1.2)      placement    (placed)
+================================ ============== ========== ============ ==========
+Slot drain count to head valid   15             +61.6      13           +93.4
+Inside the match array           14             +41.8      0            .
+rst_n                            11             +70.4      657          +71.9
+Inside fetch                     6              +68.7      4            +89.2
+Match array to head arbiter      6              +75.2      1            +95.4
+Registers to prefetch            6              +98.0      0            .
+Inside prefetch                  0              .          15           +89.3
+Registers to registers (u_regs)  0              .          7            +74.0
+Registers to fetch               0              .          2            +81.7
+Total                            58             +41.8      699          +71.9
+================================ ============== ========== ============ ==========
+
+Release 1.2's column is slack at 1,176 ps, so each of its endpoints would
+fail at 1,052 ps by the amount that it lies under 124 ps. At the first
+placement no endpoint fails, and the repair leaves the rest near its
+target. The AXI ready-to-load-enable paths, which keep about 40 ps on
+paper, did not appear among the 699. The classes of the starting list were
+closed by Vt swaps and sizing in the repairs: SLVT cells rose from 1.2% to
+6.8% of the standard cells, and the clock tree stage's repair resized
+5,754 cells, 4,392 of them to another Vt.
+
+The rst_n paths are the class that the period moves most. Their budget
+falls from 541 ps to 417 ps while the reset reaches every
+synchronous-reset flop, so the repair holds 657 of them just above its
+target. They were not changed further, since they met the placement margin
+and the sign-off setup bar.
+
+3 Whole flow
+============
+
+The placement went on to the clock tree (setup +29.6 ps, hold +5.3 ps at
+FF on placement wires), routing (160 global-route edges over the adjusted
+capacity after repair, 0 router violations, 0 antenna violations), the ECO
+stage (no violation on the block's extraction, database kept) and
+finishing. ``finish.log`` gives::
+
+    final: func_slow  setup    42.53 tns       0.00  hold    23.13 tns       0.00 ps
+    final: func_fast  setup   205.60 tns       0.00  hold     2.92 tns       0.00 ps
+
+The whole sign-off run passed timing, the layout checks and the views,
+and failed the bench items listed in section 4::
+
+    PASS  slack        36 of 36 items passed, 140 s
+    FAIL  bench        15 of 16 items passed, 485 s
+    figures: ... cell_area_um2=5001.1 ... power_mw=76.399 period_ns=1.052
+             setup_slack_ns=0.045923 hold_slack_ns=0.001763 ...
+
+Its worst setup endpoint is ``u_completion.response_valid`` from rst_n at
++45.9 ps, and 879 of the 887 endpoints under 124 ps come from rst_n. The
+worst hold endpoint is a scan input at +1.8 ps.
+
+4 Bench at 1,052 ps
+===================
+
+The bench, locked as release 1.2's, fails in two ways at the new clock.
+Both were traced with copies of the bench that print more, which are not
+kept.
+
+The stale-fill case of ``+test=ordering +seed=3`` aims a single-page
+predicate at each of the eight cycles from a lookup's handshake to three
+cycles after its answer. It measures the release-to-entry latency once,
+but entry follows the every-other-cycle ``axi_rready`` of the prefetch
+path. At 1.176 ns every attempt took nine cycles and all eight offsets
+were reached. At 1.052 ns the cycle phase of the ring's set-up writes
+differs, the latency alternates between nine and ten cycles, and the
+twelve attempts reach offsets 0 to 6 but not 7::
+
+    attempt 10 target 0 offset 6 ... achieved 6
+    attempt 11 target 0 offset 7 ... achieved 6
+    stale fill: predicate entry 7 cycles after the lookup not reached (target 0)
+
+Every offset that was reached gave the specified generation and miss. The
+run fails in the bench, in the gate-level runs of the final netlist and,
+since coverage and mutants need every run to pass, stops those two checks.
+
+Sign-off's gate-level runs of the synthesized netlist fail in nine of
+twelve runs from every start. The bench releases rst_n with a non-blocking
+assignment in an initial block at a rising clk edge, which the sign-off
+simulator executes as a blocking one (it warns so). The RTL's tag clear
+counter then starts at that edge and the netlist's one edge later, so the
+netlist's core runs one cycle behind the RTL's against the ring clock. The
+netlist of the same RTL synthesized for 1,176 ps passes every run but the
+ordering one in the same check, and the 1,052 ps netlist passes all twelve
+runs in the event-driven simulator with the kit's cell models
+(``make gatesim-synth``, with its bad-input twin).
+
+Coverage and mutants were measured on a copy whose design description
+leaves the ordering run out (``--only coverage,mutants`` on commit
+05d7eb4): lines 99.8%, branches 98.6%, and 28 of 30 and 17 of 20 mutants
+caught. Survivors 8 and 98 are new beside release 1.2's 23, 95 and 101,
+and whether the ordering run catches them was not checked. The bench is
+locked, so each item stands in signoff/pending with its cause.
+
+5 Against release 1.2
+=====================
+
+The figures below compare release 1.2 (run eco-leaf, its whole sign-off
+run with ``--record`` on commit cf1330e) with this run. Counts are by
+``make instance-counts``, area by ``make area-by-kind``, power by
+``make power-split``.
+
+=============================== ============ ============
+Figure                          Release 1.2  grade950
+=============================== ============ ============
+Worst setup at SS, ps           +41.8        +45.9
+Worst hold, ps                  +5.65        +1.76
+Sign-off cell_area_um2          4,972.13     5,001.1
+Utilization, fill left out      57.35%       57.48%
+Instances without fill          34,852       35,077
+Hold buffers                    870          736
+Repair buffers                  1,073        1,186
+SLVT share of instances         1.08%        6.07%
+Sign-off power_mw, TT, workload 68.449       76.399
+=============================== ============ ============
+
+The cell area grew by 28.9 um2: logic +17.2 (sizing and Vt swaps on the
+paths above), repair buffers +16.3, clock tree +2.5, hold buffers -9.8.
+Power grew by 7.95 mW, 4.20 of it the assumed macro power of the limits and
+3.24 the macros' own Liberty power at the higher clock, and 0.51 mW from the
+cells (registers +0.28, clock tree +0.13, logic +0.06, the rest under 0.03
+each).
