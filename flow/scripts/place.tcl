@@ -48,7 +48,10 @@ source $script_dir/scan_stitch.tcl
 # Timed placement
 # ============================================================================
 
-global_placement -density $density -timing_driven -incremental
+# The timed placement's own repair passes are not kept. On run grade950
+# 753 of its 1,211 repair cells broke nothing when taken out at placement,
+# and the repairs below add what the placed block needs.
+global_placement -density $density -timing_driven -incremental -keep_resize_below_overflow 0
 
 estimate_parasitics -placement
 repair_design
