@@ -209,6 +209,9 @@ proc port_net {name} {
   return $net
 }
 
+regexp {_75t_(\w+)$} $tap_cell -> first_vt
+set scan_out_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$first_vt]
+
 dict for {chain order} $chain_of {
   set previous [port_net "scan_in\[$chain\]"]
   foreach inst $order {
@@ -235,7 +238,14 @@ dict for {chain order} $chain_of {
       odb::dbNet_destroy $old_net
     }
   }
-  $bterm connect $previous
+
+  # The last flop's output also feeds logic, so the port gets a buffer of
+  # its own, as every port must.
+  set buffer [odb::dbInst_create $stitch_block $scan_out_buffer_master "port_buffer_scan_out_$chain"]
+  set buffer_net [odb::dbNet_create $stitch_block "port_net_scan_out_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $buffer_net
+  $bterm connect $buffer_net
   puts [format "scan_stitch: chain %d on %-8s %5d flops" $chain \
     [expr {$chain == $ring_chain ? "ring_clk" : "clk"}] [llength $order]]
 }
