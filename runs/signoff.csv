@@ -1,18 +1,18 @@
 name,figure,value
-iqe,bench_scan_cycles,1029
-iqe,cell_area_um2,4956.98
+iqe,bench_scan_cycles,1026
+iqe,cell_area_um2,4977.44
 iqe,core_area_um2,22737.8
 iqe,die_area_um2,23596.8
 iqe,excepted_endpoints,184
 iqe,exceptions,5
-iqe,hold_slack_ns,0.005855
-iqe,max_delays_ns,1.176
-iqe,period_ns,1.176
-iqe,power_mw,68.445
-iqe,setup_slack_ns,0.063195
-iqe,synth_cells,28234
-iqe,timed_endpoints,37001
-iqe,wire_length_um,314997
+iqe,hold_slack_ns,0.00085
+iqe,max_delays_ns,1.052
+iqe,period_ns,1.052
+iqe,power_mw,76.4256
+iqe,setup_slack_ns,0.05224
+iqe,synth_cells,28449
+iqe,timed_endpoints,37151
+iqe,wire_length_um,313787
 iqe_eco,bench_scan_cycles,1029
 iqe_eco,cell_area_um2,4972.13
 iqe_eco,core_area_um2,22737.8
