@@ -13,17 +13,3 @@ iqe,setup_slack_ns,0.05224
 iqe,synth_cells,28449
 iqe,timed_endpoints,37151
 iqe,wire_length_um,313787
-iqe_eco,bench_scan_cycles,1029
-iqe_eco,cell_area_um2,4972.13
-iqe_eco,core_area_um2,22737.8
-iqe_eco,die_area_um2,23596.8
-iqe_eco,excepted_endpoints,184
-iqe_eco,exceptions,5
-iqe_eco,hold_slack_ns,0.005651
-iqe_eco,max_delays_ns,1.176
-iqe_eco,period_ns,1.176
-iqe_eco,power_mw,68.4494
-iqe_eco,setup_slack_ns,0.041816
-iqe_eco,synth_cells,28282
-iqe_eco,timed_endpoints,37151
-iqe_eco,wire_length_um,321753
