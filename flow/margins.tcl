@@ -13,13 +13,13 @@
 # ---------------------------------------------------------------- margin table
 #   stage       check  ps   reason
 set margin_table {
-    synthesis   setup  90   {wires by fan-out, ideal clocks, no scan mux or hold buffers yet}
-    floorplan   setup  70   {scan flops in, timed with ideal clocks and no wires, since no cell is placed, before any buffering}
-    place       setup  45   {Steiner wires on the placement values of the fitted RC table, clock still ideal}
-    cts         setup  25   {propagated clock; estimated against extracted parasitics remains}
-    cts         hold   5    {placement wires; 99% of endpoints within 30 ps of a miss read under 4.4 ps optimistic}
-    route       hold   0    {global-route wires, within 4.1 ps of extraction at 99% of endpoints; the ECO stage pads what still misses}
-    eco         hold   8    {extracted wires and port budgets read 2.6 ps optimistic against sign-off; about 5 ps left for the top, where hold reads worse than in the block alone}
+    synthesis   setup  90   {wires by fan-out, ideal clocks, no scan mux or hold buffers yet; 3.6 ps under sign-off at 1,052 ps}
+    floorplan   setup  70   {scan flops in, timed with ideal clocks and no wires, since no cell is placed, before any buffering; 21.5 ps under sign-off}
+    place       setup  45   {Steiner wires on the placement values of the fitted RC table, clock still ideal; 24.8 ps over sign-off at 1,052 ps, 20.2 ps left}
+    cts         setup  25   {propagated clock; estimated against extracted parasitics remains; 25.4 ps under sign-off}
+    cts         hold   5    {placement wires; 4.4 ps optimistic against sign-off at FF at 1,052 ps, 0.6 ps left}
+    route       hold   0    {global-route wires, 1.4 ps optimistic at 1,052 ps; the ECO stage pads what misses on extraction}
+    eco         hold   8    {extracted wires and port budgets read 2.0 ps optimistic against sign-off at 1,052 ps; the rest is left for the top, where hold reads worse than in the block alone}
 }
 
 # ---------------------------------------------------------------- stage lookup
