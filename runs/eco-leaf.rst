@@ -160,14 +160,11 @@ which the patch gates with the history's LEAF bits. The walk cache RAM's
 write data follows at +41.9 ps. Whether each path runs through added
 cells was not traced.
 
-The picture below shows the ECO layout without its wires, each added
-cell filled red and each swept cell outlined in cyan at its released
-place (``make eco-picture``, halved). The changes lie in the decoder and
-slot logic near the middle of the die and along the scan controller, away
-from the edges and the pins.
-
-.. image:: ../doc/images/iqe_eco_layout.png
-   :alt: ECO layout with the added and swept cells marked
+The picture of the ECO layout without its wires, each added cell filled
+red and each swept cell outlined in cyan at its released place (``make
+eco-picture``, halved), is doc/images/iqe_eco_layout.png at commit
+95cd315. The changes lie in the decoder and slot logic near the middle of
+the die and along the scan controller, away from the edges and the pins.
 
 5 Abstract
 ==========
