@@ -531,6 +531,12 @@ The output ports kept at least 213 ps. Below 176 ps, the slack needed for a
 1 GHz is not the next grade. The list is counted again after the first
 synthesis and placement at 1,052 ps, and that count sets the repair work.
 
+At the first placement at 1,052 ps (run grade950) no endpoint failed, and
+699 lay under 124 ps, 657 of them from rst_n, where the internal budget
+falls from 541 ps to 417 ps. The other classes of the list were closed by
+the repairs' Vt swaps and sizing. The record of the first layout at 1,052
+ps gives the counts by class.
+
 11.4 AXI ready paths
 --------------------
 
@@ -555,6 +561,6 @@ fakeram7_128x64                     1.5          1.68
 fakeram_32x46                       0.5          0.56
 =================================== ============ ============
 
-The block's own power rises with the clock as well. The run record of
-release 2.0 will give its power, cell area and instances beside release
-1.2's.
+The block's own power rises with the clock as well. The record of the
+first layout at 1,052 ps gives its power, cell area and instances beside
+release 1.2's, and the release notes those of the released layout.
