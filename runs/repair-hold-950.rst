@@ -1,0 +1,117 @@
+.. ============================================================================
+.. repair-hold-950.rst
+.. Repair buffers and port hold chains at 1,052 ps
+.. ============================================================================
+
+================================================
+Repair buffers and port hold chains at 1,052 ps
+================================================
+
+1 Starting point
+================
+
+Release 1.1 left two items on area and hold open: 723 placement repair
+buffers that could go together, and 453 hold chains at input ports, whose
+capture registers are clocked after the mean arrival that the port budgets
+count from. The layout of release 2.0 is rebuilt, so both were tried on the
+layout of run grade950 (record of the first layout at 1,052 ps), which had
+1,186 repair buffers and 736 hold buffers in 553 chains, 467 of them from
+input ports.
+
+2 Repair buffers
+================
+
+``make repair-need`` on run grade950 took each tree of repair cells out
+alone at placement and on the final layout with sign-off's SS parasitics::
+
+    none found                     551    753
+    removable together             525    739         618     +0.46   +20.96
+
+753 of the 1,211 placed repair cells broke nothing when taken out at
+placement, and 662 of those were still removable together at the end.
+Removing all 739 removable cells from the final layout would leave +0.46 ps
+of setup slack, so they cannot simply be deleted at 1,052 ps. The cells
+without a reason come from the repair passes that timing-driven global
+placement runs at two overflow points and keeps. The timed placement now
+keeps none of them (``-keep_resize_below_overflow 0`` in ``place.tcl``),
+and the repairs after it add what the placed block needs: 255 buffers for
+slew and 338 for setup, against 125 before.
+
+The chain end of scan chain 8 then drove its port directly from a flop
+whose output also feeds logic, which sign-off's electrical check failed
+(``fail port_buffers: 1 ports meet logic with no buffer or pad between:
+scan_out[8]``) in an ``--only slack,electrical,ir,power`` run. The placer's
+repair had buffered it before by chance. The scan stitch now puts a buffer
+between each chain end and its port.
+
+3 Port hold chains
+==================
+
+The clock tree stage was given a step that clocks input-port capture
+registers one tree level earlier: a register whose hold slack at FF from an
+input port was under the stage's 5 ps hold margin before repair, and whose
+worst setup slack at SS was 70 ps or more (the 25 ps margin plus the 22 to
+44 ps that the move costs), was moved to a copy of its leaf driver fed from
+two levels above. The trial ran on a worktree of run grade950 and was not
+committed. Of 509 candidates, 424 sit behind clock gates (263 under the
+capture gate of the AXI read data, 96 under the lookup fill gate, 63 under
+the ring gates), where a copy fed from the gate's weak output made whole
+banks about 100 ps later, so those leaves were left alone. 73 registers
+moved and 12 were held back by the setup bound.
+
+================================= ============ ============
+Figure                            grade950     trial
+================================= ============ ============
+Hold buffers                      736          716
+Hold chains, from input ports     553, 467     557, 448
+Repair buffers                    1,186        1,277
+Instances without fill            35,077       35,062
+Sign-off setup at SS, ps          +45.9        +62.6
+Sign-off hold, ps                 +1.76        +6.86
+================================= ============ ============
+
+It took 20 hold buffers away and added 91 repair buffers, and a scan link
+from a moved register missed hold after routing until the ECO stage padded
+it. The setup gain came from a hold buffer that left the worst rst_n path
+by chance. The step was not adopted, since the chains that it cannot reach
+are those behind the clock gates. Moving the gates themselves was not
+tried: most AXI read data registers drive the prefetch RAM's write data
+with under 20 ps of hold slack at FF, so their hold buffers would move to
+the RAM inputs.
+
+4 Result
+========
+
+The layout of commit 3116858 (run grade950b) has both changes of section
+2. Its figures are given below beside run grade950's, from the final stage
+(``finish.log``, the block's own extraction) and ``make instance-counts``.
+
+================================= ============ ============
+Figure                            grade950     grade950b
+================================= ============ ============
+Repair buffers                    1,186        545
+Hold buffers                      736          726
+Port buffers                      448          467
+Clock-tree buffers                374          370
+Instances without fill            35,077       34,459
+Final setup at SS, ps             +42.5        +39.9
+Final hold at FF, ps              +2.92        +2.96
+Global-route edges over capacity  160          920
+Sign-off setup at SS, ps          +45.9        +52.2
+Sign-off hold, ps                 +1.76        +0.85
+Sign-off cell_area_um2            5,001.1      4,977.44
+================================= ============ ============
+
+The sign-off figures of run grade950b come from the whole sign-off run
+with ``--record`` on commit 3116858, which is SIGNOFF OPEN on the bench
+items of signoff/pending alone. Its hold slack of +0.85 ps at FF, from
+``axi_awready`` into ``u_completion.axi_awvalid``, is thin: the routed
+stage reads hold 1.4 ps optimistic against sign-off, and the ECO stage
+acts only on a negative slack.
+
+The global router reported no overflow on either layout, and the detailed
+router left no violation. The edges over the adjusted capacity lie in the
+band between the macro rows next to the lookup pins (x 121 to 126 um, y 44
+to 52 um), where the lookup port buffers and the compare slices meet. Their
+count moves with each placement (222 on the trial with the placer's repair
+off and without the scan output buffers) and was not reduced further.
