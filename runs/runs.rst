@@ -38,6 +38,10 @@ recovery                     3061b5c final     +49.3    0        +8.2  100 (5)  
 recovery2                    5b7a936 final     +48.7    0        +8.4  104 (5)  0      13,025     89,439 (16)
 place-m50 (15)               .       placement +152.2   0        .     .        .      12,865     33,305
 eco-leaf (17)                9c09b10 final     +12.0    0        +8.4  .        0      13,040     89,470 (17)
+grade950 (18)                5a053a5 final     +42.5    0        +2.92 160 (5)  0      12,965     89,753 (18)
+grade950-keep-off (19)       .       final     +39.6    0        +2.61 184 (5)  .      .          34,548 (13)
+port-hold-skew (20)          .       final     +47.0    .        +8.12 .        .      .          35,062 (13)
+grade950b (21)               3116858 final     +39.9    0        +2.96 920 (5)  0      12,942     87,234 (21)
 ============================ ======= ========= ======== ======== ===== ======== ====== ========== ===========
 
 Notes to the table:
@@ -98,6 +102,28 @@ Notes to the table:
     routing overflow is given. Its instances hold 54,618 fill cells. Its
     whole sign-off run with ``--record`` on commit cf1330e passed, with
     setup +41.8 ps and hold +5.65 ps.
+18. First layout at 1,052 ps, on release 1.2's floorplan, pins, grid and
+    scripts with only the clock period and the crossing bound changed (see
+    the record of the first layout at 1,052 ps). Area from ``make
+    area-by-kind``. Fill cells included (54,676 of them; 35,077 without
+    fill). The whole sign-off run of commit 05d7eb4 read this layout with
+    setup +45.9 ps and hold +1.76 ps, and its bench failed at the new clock.
+19. Run grade950 with the timed placement's own repair passes not kept, on
+    a worktree ahead of commit 99ae4b0 and without the scan output buffers
+    (see the record of the repair buffers and port hold chains at 1,052
+    ps). In a sign-off run of slack, electrical, IR and power the
+    electrical check failed ``scan_out[8]``, which drove its port from a
+    flop without a buffer. The layout was not taken further.
+20. Clock tree step that clocks input-port capture registers one tree level
+    earlier, on a worktree of run grade950, not committed (same record).
+    Sign-off read setup +62.6 ps and hold +6.86 ps. A dot means that the
+    figure was not recorded. The step was not adopted.
+21. The layout of release 2.0: both changes of note 19 and a buffer at each
+    scan output (same record). Final DEF sha256 1d16d386659ff8b7. Area is
+    sign-off's cell_area_um2 with the macros. Fill cells included (52,775
+    of them; 34,459 without fill). Its whole sign-off run with
+    ``--record`` on commit 3116858 gave SIGNOFF OPEN, with setup +52.2 ps
+    and hold +0.85 ps, and with the bench items of signoff/pending open.
 
 Area is the standard-cell and macro area reported by the stage, macros
 (7,964 um2) included. Hold, routing overflow and DRC are not measured before
