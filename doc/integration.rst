@@ -12,23 +12,28 @@ Willowherb-IQE integration
 
 ``iqe_top`` is delivered as one hardened ASAP7 block of 188.136 um by
 125.424 um (23,596.8 um2), 1.5 times as wide as it is high, with the wide side
-north. Signals use M1 to M7, and the supply grid uses M8 and M9.
+north. Signals use M1 to M7, and the supply grid uses M8 and M9. The core
+clock runs at 950 MHz (1.052 ns) and the ring clock at 200 MHz.
 
-The figures in these notes come from run recovery2 (layout of commit
-5b7a936, release 1.1), with the whole sign-off run with ``--record`` on
-that commit, whose figures the sign-off record holds. The pins, the outline
-and the supply straps are those of release 1.0. Section 7 gives what
-release 1.2 changes.
+The figures in these notes are those of release 2.0, from run grade950b
+(layout of commit 3116858, final DEF sha256 1d16d386659ff8b7) and the whole
+sign-off run with ``--record`` on that commit, whose figures the sign-off
+record holds. The pins, the outline and the supply straps are those of
+release 1.0, and the abstract is that of release 1.2. Section 7 gives what
+release 2.0 changes for a top that holds release 1.2, and section 8 what
+release 1.2 changed.
 
 2 Hand-off views
 ================
 
 ``make views`` writes the views below into build/iqe/views from the final
 database, and ``make gds`` (which ``make views`` also runs) writes the GDS
-into build/iqe/7_gds. None of them is committed. Each corner is timed in a
-session of its own, with only that corner's Liberty loaded, from copies of the
-constraints without ``set_driving_cell``, so that no input buffer of the
-block's own constraints is counted into the timing models.
+into build/iqe/7_gds. None of them is committed. For release 2.0 each view
+of the table is rebuilt from the layout of run grade950b, and the abstract
+comes out equal to release 1.2's. Each corner is timed in a session of its
+own, with only that corner's Liberty loaded, from copies of the constraints
+without ``set_driving_cell``, so that no input buffer of the block's own
+constraints is counted into the timing models.
 
 ==================== ============ ============================================
 File                 Target       Contents
@@ -36,7 +41,7 @@ File                 Target       Contents
 iqe.gds              make gds     layout, with the fakeram macros as black
                                   boxes
 iqe.lef              make views   abstract with pins, supply pins on M9, and
-                                  each layer in use closed (section 7)
+                                  each layer in use closed (section 8)
 iqe.v                make views   routed netlist for timing, without fill,
                                   decap and tap cells
 iqe_pg.v             make views   routed netlist with supply connections and
@@ -89,32 +94,20 @@ late arrival in an input's -max and an output's -min, the early arrival in
 the other two. Clocks are propagated. The reason for each exception is given
 in constraints/iqe_func.sdc and constraints/iqe_shift.sdc.
 
-The arrivals held in the delays are listed below (views of run recovery2,
-written on commit 5b7a936).
-
-======== =========== ============================ ============================
-Corner   Clock       Early arrival (ps)           Late arrival (ps)
-======== =========== ============================ ============================
-SS       clk         208.761                      245.703
-SS       ring_clk    73.717                       89.056
-TT       clk         155.528                      180.537
-TT       ring_clk    55.319                       66.357
-FF       clk         125.651                      145.308
-FF       ring_clk    45.008                       53.340
-======== =========== ============================ ============================
-
-At SS an AXI input, for example, has -max 845.703 ps (600 + 245.703) and
--min 208.761 ps, and an AXI output -max 391.239 ps (600 - 208.761) and
--min -245.703 ps. The driving cells of the constraints are left out at the
-clock ports too, so these arrivals hold no delay of a clock port driver.
-The top's own clock driver takes its place.
+The arrivals held in the delays are those of the layout of release 2.0,
+so the constraints of release 1.2 do not apply to it. At SS an AXI input,
+for example, has -max 600 ps plus the late arrival and -min the early
+arrival, and an AXI output -max 600 ps less the early arrival and -min the
+late arrival, negated. The driving cells of the constraints are left out
+at the clock ports too, so these arrivals hold no delay of a clock port
+driver. The top's own clock driver takes its place.
 
 When ``make views`` writes a file, it reads it back alone and compares each
 port's worst setup and hold slack with those of the referenced constraints.
-The inputs keep their slack exactly. An output loses the credit for the clock
-path that its launching register shares with the reference register, which
-a plain number cannot give: at most 28.4 ps at SS, 24.7 ps at TT and
-19.7 ps at FF, so the plain files are pessimistic there by that much.
+Each input must keep its slack within 0.01 ps, or the step fails. An
+output loses the credit for the clock path that its launching register
+shares with the reference register, which a plain number cannot give, so
+the plain files are pessimistic at the outputs by that credit.
 
 ``make check-views`` reads each constraints file with only the kit's LEF and
 Liberty of its corner, the timing netlist and the parasitics, and fails on a
@@ -130,28 +123,23 @@ among them. The worst slacks read so are listed below.
 Constraints         Setup (ps)   Hold (ps)    Sign-off     Sign-off
                                               setup (ps)   hold (ps)
 =================== ============ ============ ============ ============
-iqe_func_ss.sdc     +48.65       +7.78        +63.20       +8.71
-iqe_func_tt.sdc     +225.74      +9.12        +220.39      +8.35
-iqe_func_ff.sdc     +298.22      +5.42        +295.37      +5.86
+iqe_func_ss.sdc     +39.90       +3.23        +52.24       +8.80
+iqe_func_tt.sdc     +160.15      +6.63        +158.07      +8.96
+iqe_func_ff.sdc     +210.77      +0.13        +209.15      +0.85
 =================== ============ ============ ============ ============
 
 The sign-off figures are those of the whole sign-off run with ``--record``
-on commit 5b7a936, which extracts the parasitics with OpenRCX and keeps the
+on commit 3116858, which extracts the parasitics with OpenRCX and keeps the
 driving cells. The views' SPEF comes from the layout tool's own extractor,
-as the final stage's does, and the final stage reads the same +48.65 ps at
+as the final stage's does, and the final stage reads the same +39.90 ps at
 SS. On run table2 that extractor held 9.1% more wire capacitance than
 sign-off's, which made the views slower than sign-off by a median 2.84 ps
 on paths that start inside the block (the record of the view timing in
-runs/). On this layout sign-off's worst setup path at SS runs between
-registers, from ``u_match.g_slot[1].u_slot.drain_count[0]`` into
-``u_decode.valid_q[2]``, which is also the worst endpoint of the final
-stage on the layout tool's extraction (+48.65 ps). The layout tool's timer
-on sign-off's SPEF reads +62.94 ps there (record of the repair buffers), so
-about 14.3 ps of the 14.55 ps comes from the extraction and 0.26 ps from
-the timer. The views' own worst endpoint was read only as a slack, and how
-the difference spreads over the other endpoints of this layout was not
-traced. At TT the views read hold 0.77 ps
-better than sign-off, and at SS and FF worse.
+runs/). Sign-off's worst setup path at SS runs from ``rst_n`` to
+``u_fetch.axi_arvalid``. How the 12.34 ps between the views and sign-off
+at SS divides between extraction and timer was not traced on this layout.
+The views read hold lower than sign-off at each corner, +0.13 ps against
++0.85 ps at FF.
 
 3 Pins
 ======
@@ -172,8 +160,9 @@ clk, rst_n  2     south             M5, at the mouths of the south tag
                                     outputs
 =========== ===== ================= ==========================================
 
-Supply pins are the M9 straps, 0.6 um wide every 4.05 um, 45 for VDD and 46
-for VSS. The top's grid must reach each strap from M9 or above.
+No pin has moved since release 1.0. Supply pins are the M9 straps, 0.6 um
+wide every 4.05 um, 45 for VDD and 46 for VSS. The top's grid must reach
+each strap from M9 or above.
 
 4 Clocks
 ========
@@ -185,8 +174,8 @@ extraction (``make clock-report``).
 =========== ========== =========================== ============
 Clock       Sinks      Insertion delay (ps)        Skew (ps)
 =========== ========== =========================== ============
-clk         6,522      136.7 to 281.0, mean 256.8  144.4
-ring_clk    263        104.0 to 107.4, mean 105.4  3.3
+clk         6,552      143.6 to 272.3, mean 256.8  128.7
+ring_clk    263        117.8 to 121.0, mean 119.4  3.2
 =========== ========== =========================== ============
 
 The sinks of ``clk`` include the clock pins of the twelve macros, which
@@ -201,39 +190,55 @@ port registers are listed below.
 =========== ========== ============= ============================
 Interface   Clock      Registers     Arrivals (ps)
 =========== ========== ============= ============================
-``axi_``    clk        408           246.4 to 263.2
-``xlt_``    clk        192           240.6 to 275.5
-``ring_``   ring_clk   263           104.0 to 107.4
+``axi_``    clk        408           240.3 to 263.0
+``xlt_``    clk        192           248.0 to 260.8
+``ring_``   ring_clk   263           117.8 to 121.0
 =========== ========== ============= ============================
 
 The budgets are 600 ps for the AXI ports and the other core ports, 420 ps for
-the translation pipeline's ports, both against the 1176 ps core period, and
-2.0 ns for the ring ports against the 5.0 ns ring period. Hold is judged
-with zero external delay on every port.
+the translation pipeline's ports, both against the 1,052 ps core period, and
+2.0 ns for the ring ports against the 5.0 ns ring period. They are release
+1.2's budgets in absolute terms, so the block takes the whole 124 ps of the
+shorter period inside. Sign-off measures the skew of ``clk`` over its 1,603
+port registers at 13.9 ps at SS, against its limit of 52.6 ps, and that of
+``ring_clk`` at 2.1 ps. Hold is judged with zero external delay on every
+port.
 
 5 Timing and power at sign-off
 ==============================
 
-The block alone passes sign-off in both modes at SS and FF with 5% OCV and
-the constraints' uncertainty (35 ps setup, 10 ps hold). Its worst slacks are
-listed below.
+The block alone passes sign-off timing in both modes at SS and FF at
+1,052 ps with 5% OCV and the constraints' uncertainty (35 ps setup, 10 ps
+hold). Its worst slacks, drop and power are listed below, from the whole
+sign-off run with ``--record`` on commit 3116858.
 
 =================== ============ =================================================
 Figure              Value        Note
 =================== ============ =================================================
-Setup               +63.2 ps     worst over both modes and corners
-Hold                +5.9 ps      worst over both modes and corners
-Static drop         1.15%        VDD, 1.03% on VSS, with the macros' assumed
-                                 power
-Power               68.4 mW      at TT, from the bench's activity
+Setup               +52.2 ps     worst over both modes and corners, SS, from
+                                 ``rst_n`` to ``u_fetch.axi_arvalid``
+Hold                +0.85 ps     worst over both modes and corners, FF, from
+                                 ``axi_awready`` to ``u_completion.axi_awvalid``
+Static drop, VDD    1.28%        8.93 mV, with the macros' assumed power
+Static drop, VSS    1.15%        8.05 mV, with the macros' assumed power
+Power               76.43 mW     at TT and 0.7 V, from the bench's activity at
+                                 950 MHz, 39.20 mW of it assumed macro power
+Supply current      109 mA       through each of VDD and VSS, at TT and 0.7 V
 =================== ============ =================================================
 
+The worst drop on both rails lies at the queue context SRAM (``u_qctx``,
+at x 4.8 um and y 118.7 um), within the 3% limit. The assumed macro powers are the
+850 MHz figures scaled to 950 MHz: 3.92 mW for each of the nine tag
+macros, 1.68 mW for each prefetch macro and 0.56 mW for the queue context.
+
 A flat top can read hold inside a block a few picoseconds worse than the
-block alone. The block's hold repair ends 8 ps over the uncertainty on its
-own extraction, and sign-off reads +5.9 ps, which is what is left for that.
+block alone. The worst hold path starts at the ``axi_awready`` input, which
+sign-off times with zero external delay, so any minimum delay that the top
+gives that input adds to the +0.85 ps. The final stage reads +2.96 ps on the
+block's own extraction.
 
 The macros' timing views are typical only, so paths through them are
-estimates at SS and FF (section 2.1).
+estimates at SS and FF (section 2.1), and so are the drop and the power.
 
 6 Resets and test
 =================
@@ -243,12 +248,53 @@ their clocks by the SoC. ``rst_n`` is also the AXI ARESETn and the
 translation pipeline's reset. A reset of one domain alone leaves the other
 consistent, so either may be asserted alone.
 
-Scan uses nine chains: eight on ``clk`` (813 or 814 flip-flops each) and one
-on ``ring_clk`` (263). Each chain inverts or not as listed by the scan shift
-simulation (``make scan-shift-final``). Shift runs at 100 MHz on both clocks
+Scan uses nine chains: eight on ``clk`` (817 or 818 flip-flops each) and one
+on ``ring_clk`` (263). Each scan output is driven through a buffer of its
+own. Each chain inverts or not as listed by the scan shift simulation
+(``make scan-shift-final``). Shift runs at 100 MHz on both clocks
 with ``scan_en`` high, and ``scan_en`` must be 0 in functional mode.
 
-7 Release 1.2
+7 Release 2.0
+=============
+
+Release 2.0 runs release 1.2's function at 950 MHz on a layout rebuilt at
+the new clock (run grade950b). The changes that the SoC top sees are listed
+below.
+
+=================== ==========================================================
+Item                Change
+=================== ==========================================================
+Core clock          950 MHz (1.052 ns) in place of 850 MHz (1.176 ns); the
+                    ring clock and scan shift are unchanged
+Port budgets        unchanged in absolute terms (section 4)
+Views               every view of section 2 rebuilt: GDS, both netlists,
+                    SPEF, timing models at SS, TT and FF, and the
+                    constraints of each mode and corner
+Abstract LEF        equal to release 1.2's (``make lef-check``), with the
+                    pins, pin order, outline and supply pins unchanged
+Power               76.43 mW at TT in place of 68.45 mW, about 109 mA
+                    through each rail in place of about 98 mA
+Scan chains         817 or 818 flip-flops on each ``clk`` chain, with a
+                    buffer at each scan output
+=================== ==========================================================
+
+No pin moved, so the top's routing to the block can stay. Every standard
+cell of the block may have moved or changed, so the top must merge the new
+GDS, rerun its layout versus schematic against the new netlist with
+supplies, and redo its IR-drop analysis with the power and currents of
+section 5. The block draws about 12% more current through the same supply
+pins, and the top's drop adds to the block's own 1.28% on VDD and 1.15% on
+VSS.
+
+The generation bound is an integration requirement (interface
+specification, section 2.5). A walk must end within 65,535 predicate
+entries of its lookup, which at one entry a cycle and 950 MHz is at least
+68.9 us, where it was 77 us at 850 MHz. A longer walk can see the 16-bit
+generation wrap, and its fill can then write a tag that an earlier
+predicate invalidated. No port test can cover such a walk, so the
+translation pipeline of the top must keep to the bound.
+
+8 Release 1.2
 =============
 
 Release 1.2 adds the leaf-only range invalidation as a functional ECO on
@@ -276,9 +322,10 @@ Software that writes LEAF to a block of release 1.1 gets a full
 invalidation, which is safe, so it can read LEAF_CAP to tell the two
 apart.
 
-``make eco-flow`` writes the views of release 1.2 into build/eco/iqe/views
-and the GDS into build/eco/iqe/7_gds, as ``make views`` does for release
-1.1, with the files of section 2. The constraints hold the ECO layout's own clock arrivals. The largest loss
+The views of release 1.2 were written by the ECO stages of commit 95cd315,
+which main no longer has, into build/eco/iqe/views and the GDS into
+build/eco/iqe/7_gds, with the files of section 2. The constraints hold the
+ECO layout's own clock arrivals. The largest loss
 of an output's slack in the plain constraints is 23.4 ps at SS, 17.7 ps at
 TT and 19.0 ps at FF.
 
@@ -286,10 +333,10 @@ The abstract that release 1.1 handed off kept the block's shapes grown until
 they merged, with gaps that left up to half of M6 and M7 and most of M8
 open. The ECO's swept cells and rerouted nets change those shapes, so
 release 1.2 hands off an abstract closed on every layer from the implants
-to M9, which is equal for the layouts of release 1.1 and 1.2 (``make
-eco-lef-check``). The top must read it once, and it can no longer route
+to M9, which is equal for the layouts of release 1.1 and 1.2 (the ECO's
+abstract comparison at commit 95cd315). The top must read it once, and it can no longer route
 through the block on M1 to M9. The detailed abstract of the ECO layout
-differs from release 1.1's and stays an open item.
+differed from release 1.1's and was an open item of release 1.2.
 
 The clock tree keeps its buffers and gains the 30 flip-flops as sinks of
 its leaves. ``make clock-report`` on the ECO layout gives 6,552 sinks of
