@@ -7,10 +7,193 @@
 Willowherb-IQE releases
 =============================
 
-1 Release 1.1
+1 Release 2.0
 =============
 
 1.1 Contents
+------------
+
+Release 2.0 runs release 1.2's function at 950 MHz (1,052 ps) in release
+1.2's outline, with its pins, pin order, supply pins and abstract. The LEAF
+change of release 1.2 is folded into the RTL and the testbench (commit
+40148e6), the constraints carry the new period and crossing bound (commit
+5a053a5), and the flow keeps none of the timed placement's own repair
+passes and buffers each scan output (runs/repair-hold-950.rst). The layout
+is that of run grade950b at commit 3116858 (final DEF sha256
+1d16d386659ff8b7). The testbench and the limits are those of the lock, and
+the lock check passes 3 of 3. No layout file is committed, and ``make gds
+views`` rebuilds them. The deliverables are those of release 1.0 (section
+3.1), each rebuilt from the new layout but the abstract, which equals
+release 1.2's.
+
+Against release 1.2 the block holds the figures below. Release 1.2's are
+from the whole sign-off run of run eco-leaf with ``--record`` on commit
+cf1330e, and release 2.0's from the whole sign-off run of run grade950b with
+``--record`` on commit 3116858, with the counts of ``make instance-counts``
+and ``make check-counts`` on each layout.
+
+====================================== ============ ============ ============
+Figure                                 Limit        Release 1.2  Release 2.0
+====================================== ============ ============ ============
+Clock period, ps                       .            1,176        1,052
+Worst setup, ps                        0            +41.8        +52.2
+Worst hold, ps                         0            +5.65        +0.85
+cell_area_um2                          .            4,972.13     4,977.44
+Utilization, fill and decap left out   .            57.35%       57.37%
+Instances without fill                 100,000      34,852       34,459
+Hold buffers                           .            870          726
+Repair buffers                         .            1,073        545
+Port buffers                           .            447          467
+SLVT share of instances                35%          1.08%        4.27%
+Static drop, VDD                       3%           1.15%        1.28%
+Static drop, VSS                       3%           1.03%        1.15%
+power_mw, TT, workload                 .            68.449       76.426
+bench_scan_cycles                      1,100        1,029        1,026
+====================================== ============ ============ ============
+
+The drop of release 2.0 is taken with the macro powers of the limit scaled
+to 950 MHz (3.92, 1.68 and 0.56 mW). Of the 7.98 mW of added power, 4.20 mW
+is that scaling, 3.24 mW the macros' Liberty power at the higher clock and
+0.54 mW the standard cells (``make power-split`` on each layout).
+
+1.2 What was run
+----------------
+
+The runs behind release 2.0 are listed below in the order in which they
+were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Outcome
+   * - Run grade950, ``make place`` and then ``make gds views
+       routed-picture`` from an empty build folder (commit 5a053a5)
+     - final stage setup +42.5 ps, hold +2.92 ps, 160 global-route edges
+       over the adjusted capacity, no router or antenna violation
+   * - Whole sign-off run on run grade950's layout (commit 05d7eb4)
+     - slack 36 of 36, bench 15 of 16; setup +45.9 ps, hold +1.76 ps,
+       76.399 mW, cell_area_um2 5,001.1
+   * - Sign-off ``--only coverage,mutants`` on a copy of commit 05d7eb4
+       whose design description leaves run ``test=ordering,seed=3`` out
+     - lines 99.8% (1,075 of 1,077), branches 98.6% (479 of 486), mutants
+       28 of 30 and 17 of 20 (1 set aside); survivors 8, 23, 95, 98 and 101
+   * - ``make repair-need`` on run grade950
+     - 753 of the 1,211 placed repair cells broke nothing when taken out;
+       removing all 739 removable cells of the final layout leaves +0.46 ps
+   * - Trial with the timed placement's repair passes not kept (worktree of
+       run grade950)
+     - final stage setup +39.6 ps, hold +2.61 ps, 184 edges over the
+       adjusted capacity, 34,548 instances without fill; in a sign-off run
+       of slack, electrical, IR and power the electrical check failed the
+       unbuffered ``scan_out[8]``
+   * - Trial of the port hold skew (worktree of run grade950, not
+       committed)
+     - final stage setup +47.0 ps, hold +8.12 ps; sign-off setup +62.6 ps,
+       hold +6.86 ps; 716 hold and 1,277 repair buffers; not adopted
+   * - Run grade950b, the flow of commit 3116858
+     - final stage setup +39.9 ps, hold +2.96 ps, 920 edges over the
+       adjusted capacity, no router or antenna violation
+   * - Whole sign-off run with ``--record`` (commit 3116858)
+     - SIGNOFF OPEN, 25 checks passed, open bench, coverage, mutants and
+       gatesim, 5 not applicable; setup +52.2 ps, hold +0.85 ps, drop
+       1.28% (VDD) and 1.15% (VSS), 76.426 mW, cell_area_um2 4,977.44;
+       faults 4 of 4, lvs 7 of 7, drc 3 of 3; 12 min 38 s at the
+       command's own parallelism
+   * - Own checks of ``make signoff`` with ``make -k`` against that run
+       (working tree of commit 3116858)
+     - all pass but ``make check-wirecap`` and ``make
+       toggle-coverage-waves``, which fail as listed below, and ``make
+       toggle-coverage-fail``, which did not run
+   * - ``make margin-table`` on run grade950b
+     - flow/margins_measured.txt, the measured differences of section 1.3
+   * - ``make signoff`` from a fresh clone of the release commit
+     - not yet run
+   * - CI (``.ci/run``) from a fresh clone of the release commit with an
+       empty HOME
+     - not yet run
+   * - Release run, ``--release``
+     - not yet run
+
+1.3 What was not run or is not met
+----------------------------------
+
+* The locked testbench fails run ``test=ordering,seed=3`` at 1,052 ps, in
+  the bench and in the gate-level runs of the final netlist. The stale-fill
+  case measures the release-to-entry latency once, but entry follows the
+  every-other-cycle ``axi_rready``. At 1,052 ps that latency alternates
+  between nine and ten cycles, and the entry seven cycles after the lookup
+  is not reached. Every offset that was reached gave the specified
+  generation and miss. The bench is locked, so the run stays failing and
+  stands in signoff/pending.
+* Coverage and mutants cannot run while that run fails. The figures of
+  section 1.2 come from a copy without it and stand in for them. Survivors
+  8 and 98 are new beside release 1.2's 23, 95 and 101, and whether the
+  ordering run catches them was not checked.
+* Sign-off's gate-level runs of the synthesized netlist fail in nine of
+  twelve runs from every start. The bench releases ``rst_n`` with a
+  non-blocking assignment in an initial block at a rising clock edge,
+  which the sign-off simulator executes as a blocking one, so the netlist's
+  core runs one cycle behind the RTL's against the ring clock. The same
+  netlist passes all twelve runs in the event-driven simulator (``make
+  gatesim-synth``).
+* The wire capacitance correlation misses on every layer from M2 to M7
+  (47.1% to 87.0% of the nets within 15%, against 90%, and the M2 median at
+  +17.5% over 17 nets), so the design is not signed off in the sense of
+  the specification either.
+* No toggle coverage was taken at 1,052 ps, because the ordering run fails
+  in the event-driven simulator too.
+* Hold at sign-off is +0.85 ps, which leaves little for a top where hold
+  reads worse than in the block alone. The margin table reads the route
+  stage's hold 1.4 ps optimistic against sign-off with a margin of 0 ps,
+  and the clock-tree stage's 4.4 ps optimistic with 0.6 ps of its margin
+  left.
+* The global route leaves 920 edges over the adjusted capacity after
+  repair, in the band between the macro rows next to the lookup pins (x 121
+  to 126 um, y 44 to 52 um). The router reports no overflow and the
+  detailed route no violation, and the count was not reduced further.
+* 439 of the 540 hold chains start at input ports. Clocking their capture
+  registers one tree level earlier was tried on run grade950 and not
+  adopted, since most candidates sit behind clock gates, and moving the
+  gates themselves was not tried.
+* The macros have typical views only, so the drop, the power and every
+  path through a macro at SS and FF are estimates, with the assumed macro
+  powers of the drop limit.
+* The design rule check draws 50 of the die's 247 windows, and the other
+  windows were not checked on this layout.
+* The hand-off views read the worst setup at SS as +39.90 ps, as the final
+  stage does on the same extraction, against sign-off's +52.24 ps. The
+  difference was not traced on this layout.
+
+1.4 Report lines
+----------------
+
+The whole sign-off run with ``--record`` (commit 3116858) gave, among
+others::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    OPEN  bench        15 of 16 items passed, 470 s
+            fail run/test=ordering,seed=3: %Error: iqe_tb.sv:242: Assertion failed in iqe_tb.fail: test ordering: cycle 17401: stale fill: predicate entry 7 cycles after the lookup not reached (target 0); ...
+    OPEN  gatesim      14 of 24 items passed, 479 s
+    PASS  slack        36 of 36 items passed, 114 s
+    PASS  ir           2 of 2 items passed, 559 s
+    PASS  faults       4 of 4 items passed, 193 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_scan_cycles=1026 ... cell_area_um2=4977.4 ... power_mw=76.426 period_ns=1.052 setup_slack_ns=0.05224 hold_slack_ns=0.00085 ...
+    SIGNOFF OPEN iqe (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, record
+
+The own checks against that run gave, among others::
+
+    counts: 6_final  PASS SLVT share 4.27% within 35%
+    check_slack: 1999 of 2000 (100.0%) within 60 ps, bar 95%
+    check_wirecap: FAIL on 6 of 6 layers
+    clock_report: clk        6552 registers, insertion 143.6 to 272.3 ps (mean 256.8), skew 128.7 ps
+
+2 Release 1.1
+=============
+
+2.1 Contents
 ------------
 
 Release 1.1 is commit 8138761. It holds the RTL, testbench, constraints,
@@ -21,7 +204,7 @@ final DEF sha256 64b7a4dea11ac41c), which every build of the release
 reproduces. The testbench and the limits are those of the lock, and
 ``signoff run --only lock`` passes. No layout file is committed: ``make
 gds views`` rebuilds them. The deliverables and their targets are those of
-release 1.0 (section 2.1).
+release 1.0 (section 3.1).
 
 Against release 1.0 the block holds the figures below, each from the whole
 sign-off run of its layout (release 1.0: commit b02b904; release 1.1: with
@@ -39,7 +222,7 @@ Worst hold, ps                      0            +11.3        +5.9
 Post-CTS slack within 60 ps         95%          98.0%        99.9%
 =================================== ============ ============ ============
 
-1.2 What was run
+2.2 What was run
 ----------------
 
 The runs behind release 1.1 are listed below, all on the layout of run
@@ -56,7 +239,8 @@ recovery2.
    * - Whole sign-off run, both modes at SS and FF, with ``--record`` (commit 5b7a936)
      - SIGNOFF PASS, 28 checks passed and 6 not applicable; setup +63.2 ps,
        hold +5.9 ps, drop 1.15%, 68.445 mW, cell_area_um2 4,956.98
-   * - Own checks of the README's section 2, against that run (commit 5b7a936)
+   * - Own checks of section 2 of that commit's README, against that run
+       (commit 5b7a936)
      - all pass but ``make check-wirecap``, which fails as listed below
    * - Repair buffer need (``make repair-need``), against that run
      - 342 of the 1,077 repair cells needed singly, 723 removable together
@@ -76,7 +260,7 @@ recovery2.
      - passed in 8 min 19 s, coverage and mutants included (the lock check
        is not applicable in a clone outside the project folder)
 
-1.3 What was not run or is not met
+2.3 What was not run or is not met
 ----------------------------------
 
 * The wire capacitance correlation of the specification misses on every
@@ -104,7 +288,7 @@ recovery2.
   from its timer on the same endpoint. Its spread over the other endpoints
   was not traced on this layout.
 
-1.4 Report lines
+2.4 Report lines
 ----------------
 
 The whole sign-off run with ``--record`` (commit 5b7a936) ended::
@@ -137,10 +321,10 @@ The own checks against the run with ``--record`` gave, among others::
     counts: 6_final  PASS SLVT share 1.09% within 35%
     power_split: PASS 89,439 instances and 35.000 mW of assumed macro power add up to sign-off's 68.445 mW
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 1.0 is commit 648bc59. It holds the frozen RTL of commit 8e0213f,
@@ -165,7 +349,7 @@ Integration notes                    doc/integration.rst
 Technology datasheet                 doc/technology.rst
 ==================================== ========================================
 
-2.2 What was run
+3.2 What was run
 ----------------
 
 The runs behind the release are listed below with the commit of each, all
@@ -183,8 +367,8 @@ on the layout of run table2. Later commits rebuild that layout unchanged.
      - SIGNOFF PASS, 29 checks passed, the record 16 of 16
    * - Design rule check, ``--seed`` 2 to 6 (commit 31f4484, same layout)
      - each PASS, 50 windows a draw
-   * - Own checks of the README's section 2, against the whole sign-off run
-       of commit e2dae88 (commit 791bad8)
+   * - Own checks of section 2 of the README of commit 791bad8, against the
+       whole sign-off run of commit e2dae88
      - all pass but ``make check-wirecap``, which fails as listed below
    * - ``make signoff`` from a fresh clone of commit 648bc59
      - the same final DEF (sha256 1a2f1c8d31082931); SIGNOFF PASS, 29
@@ -198,7 +382,7 @@ on the layout of run table2. Later commits rebuild that layout unchanged.
      - 70.64% of the RTL bits rose and fell in one run at least (commit
        3d2fc8f), with no bar
 
-2.3 What was not run or is not met
+3.3 What was not run or is not met
 ----------------------------------
 
 * The wire capacitance correlation of the specification misses on every
@@ -222,7 +406,7 @@ on the layout of run table2. Later commits rebuild that layout unchanged.
   paths between registers at SS are a median 2.84 ps slower than sign-off
   times them (record of the view timing, traced after the release).
 
-2.4 Report lines
+3.4 Report lines
 ----------------
 
 The verdicts of the runs read as follows. The whole sign-off run with
@@ -248,24 +432,26 @@ The release run (commit df809b3)::
     check_handoff_fail: 11 passed, 0 failed
     toggle_coverage: 41157 of 58260 bits toggled both ways (70.64%) in 11 runs, 236 bits tied, 167641 model bits left out
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.2 is commit 95cd315. It adds the leaf-only range invalidation
-(interface specification, section 4) to release 1.1 as a functional ECO on release
-1.1's routed database. Release 1.1's RTL, testbench, constraints and
+(interface specification, section 4) to release 1.1 as a functional ECO on
+release 1.1's routed database. Release 1.1's RTL, testbench, constraints and
 layout stay as they were. The RTL and testbench changes are patches
-(eco/rtl.patch and eco/tb.patch) that ``make eco-source`` applies to a
-copy, and the ECO stages (``make eco-flow``) take release 1.1's final
-database to the layout of run eco-leaf (final DEF sha256
-50f0672bf7afdcfc), its GDS and its views. That layout is the hand-off of
-release 1.2. What the SoC top sees change is command bit 14 of INV_VA and
-INV_VA_VMID, STATUS bit 1 (LEAF_CAP), the timing models written from the
-ECO's database, the scan chain lengths and the abstract LEF, which is now
-closed on every layer that the block uses (integration notes, section 7).
+(eco/rtl.patch and eco/tb.patch) that ``make eco-source`` applies to a copy,
+and the ECO stages (``make eco-flow``) take release 1.1's final database to
+the layout of run eco-leaf (final DEF sha256 50f0672bf7afdcfc), its GDS and
+its views. That layout is the hand-off of release 1.2. The ECO targets named
+in this section (``make eco-source``, ``make eco-flow`` and the others) are
+those of commit 95cd315, and main no longer has them. What the SoC top sees
+change is command bit 14 of INV_VA and INV_VA_VMID, STATUS bit 1 (LEAF_CAP),
+the timing models written from the ECO's database, the scan chain lengths
+and the abstract LEF, which is now closed on every layer that the block uses
+(integration notes, section 8).
 
 The parts of the release are listed below.
 
@@ -288,7 +474,7 @@ Run record                  the record of the LEAF ECO, with its
                             before-and-after table
 =========================== ==================================================
 
-3.2 What was run
+4.2 What was run
 ----------------
 
 The runs behind release 1.2 are listed below, each on the layout of run
@@ -349,7 +535,7 @@ eco-leaf unless it says otherwise.
        patched copy's bench 16 of 16, coverage and mutants passed (the
        lock check is not applicable in a clone outside the project folder)
 
-3.3 What was not run or is not met
+4.3 What was not run or is not met
 ----------------------------------
 
 * The abstract that release 1.1 handed off, with the wires' own
@@ -367,7 +553,7 @@ eco-leaf unless it says otherwise.
 * The three mutants that survive on release 1.1 survive on the patched
   copy, with the same reasons (record of the mutants).
 
-3.4 Report lines
+4.4 Report lines
 ----------------
 
 The whole sign-off run of signoff/iqe_eco.toml with ``--record`` (commit
