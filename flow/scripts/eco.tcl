@@ -13,8 +13,10 @@ source $::env(FLOW_MARGINS)
 set_thread_count $::env(FLOW_THREADS)
 
 # ---------------------------------------------------------------- eco settings
-# A violation is any negative slack on the block's own extraction. The
-# routing settings are those of the routing stage.
+# A violation is a negative setup slack, or a hold slack under the stage's
+# margin, on the block's own extraction. The hold margin is what the block
+# leaves for the top, so a routed block whose hold merely meets is padded
+# too. The routing settings are those of the routing stage.
 set setup_margin     0
 set hold_margin      [eco_hold_margin]
 set layer_adjustment 0.25
@@ -123,7 +125,7 @@ proc violations {summary} {
   set found 0
   foreach name $::scenes {
     lassign [dict get $summary $name] setup setup_tns hold hold_tns
-    if {$setup < 0 || $hold < 0} {
+    if {$setup < 0 || $hold < $::hold_margin} {
       set found 1
     }
   }
