@@ -113,5 +113,5 @@ The global router reported no overflow on either layout, and the detailed
 router left no violation. The edges over the adjusted capacity lie in the
 band between the macro rows next to the lookup pins (x 121 to 126 um, y 44
 to 52 um), where the lookup port buffers and the compare slices meet. Their
-count moves with each placement (222 on the trial with the placer's repair
+count moves with each placement (184 on the trial with the placer's repair
 off and without the scan output buffers) and was not reduced further.
