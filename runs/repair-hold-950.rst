@@ -115,3 +115,38 @@ band between the macro rows next to the lookup pins (x 121 to 126 um, y 44
 to 52 um), where the lookup port buffers and the compare slices meet. Their
 count moves with each placement (184 on the trial with the placer's repair
 off and without the scan output buffers) and was not reduced further.
+
+5 Hold left for the top
+=======================
+
+On run grade950b the routed block met hold on its own extraction with
++2.9 ps at FF, so the ECO stage, which acted only on a negative slack,
+kept it unchanged, and sign-off read +0.85 ps (``axi_awready`` into
+``u_completion.axi_awvalid``). The ECO stage's 8 ps hold margin is what
+the block leaves for a top that reads hold a few picoseconds worse, so the
+stage now also repairs a hold slack under that margin (commit d9fc34a).
+Run grade950c is run grade950b with that change, rebuilt from the routed
+stage on.
+
+The stage added 22 hold cells and routed 44 nets again, with no router or
+antenna violation::
+
+    before: func_fast  setup   208.35 tns       0.00  hold     2.87 tns       0.00 ps
+    eco: 22 cells added, 0 resized, 0 removed, 0 moved, 44 nets routed again
+    after: func_fast  setup   208.35 tns       0.00  hold     8.16 tns       0.00 ps
+
+The whole sign-off run with ``--record`` on commit 3d58ed6 gives the
+figures below beside run grade950b's.
+
+================================= ============ ============
+Figure                            grade950b    grade950c
+================================= ============ ============
+Sign-off setup at SS, ps          +52.2        +51.8
+Sign-off hold, ps                 +0.85        +7.00
+Sign-off cell_area_um2            4,977.44     4,978.7
+Sign-off power_mw                 76.426       76.426
+================================= ============ ============
+
+The worst hold endpoint is now a lookup request register fed from
+``xlt_req_vpn[13]`` at FF. Run grade950c's layout is the layout of
+release 2.0.
