@@ -16,45 +16,54 @@ Willowherb-IQE releases
 Release 2.0 runs release 1.2's function at 950 MHz (1,052 ps) in release
 1.2's outline, with its pins, pin order, supply pins and abstract. The LEAF
 change of release 1.2 is folded into the RTL and the testbench (commit
-40148e6), the constraints carry the new period and crossing bound (commit
-5a053a5), and the flow keeps none of the timed placement's own repair
-passes and buffers each scan output (runs/repair-hold-950.rst). The layout
-is that of run grade950b at commit 3116858 (final DEF sha256
-1d16d386659ff8b7). The testbench and the limits are those of the lock, and
-the lock check passes 3 of 3. No layout file is committed, and ``make gds
-views`` rebuilds them. The deliverables are those of release 1.0 (section
-3.1), each rebuilt from the new layout but the abstract, which equals
-release 1.2's.
+40148e6), and the constraints carry the new period and crossing bound
+(commit 5a053a5). The flow keeps none of the timed placement's own repair
+passes and buffers each scan output, and its ECO stage repairs hold under
+the stage's 8 ps margin as well as negative hold (commit d9fc34a). Both are
+described in the record of the repair buffers and port hold chains at
+1,052 ps, sections 2 and 5 (runs/repair-hold-950.rst). The layout is that
+of run grade950c at commit 3d58ed6 (final DEF sha256 5b2a96ff65b54174).
+The testbench and the limits are those of the lock, and the lock check
+passes. No layout file is committed, and ``make gds views`` rebuilds them.
+The deliverables are those of release 1.0 (section 3.1), each rebuilt from
+the new layout but the abstract, which equals release 1.2's.
 
 Against release 1.2 the block holds the figures below. Release 1.2's are
 from the whole sign-off run of run eco-leaf with ``--record`` on commit
-cf1330e, and release 2.0's from the whole sign-off run of run grade950b with
-``--record`` on commit 3116858, with the counts of ``make instance-counts``
-and ``make check-counts`` on each layout.
+cf1330e, and release 2.0's from the whole sign-off run of run grade950c with
+``--record`` on commit 3d58ed6, with the counts of ``make instance-counts``
+and ``make check-counts`` and the Vt split of ``make area-by-kind`` on each
+layout.
 
-====================================== ============ ============ ============
-Figure                                 Limit        Release 1.2  Release 2.0
-====================================== ============ ============ ============
-Clock period, ps                       .            1,176        1,052
-Worst setup, ps                        0            +41.8        +52.2
-Worst hold, ps                         0            +5.65        +0.85
-cell_area_um2                          .            4,972.13     4,977.44
-Utilization, fill and decap left out   .            57.35%       57.37%
-Instances without fill                 100,000      34,852       34,459
-Hold buffers                           .            870          726
-Repair buffers                         .            1,073        545
-Port buffers                           .            447          467
-SLVT share of instances                35%          1.08%        4.27%
-Static drop, VDD                       3%           1.15%        1.28%
-Static drop, VSS                       3%           1.03%        1.15%
-power_mw, TT, workload                 .            68.449       76.426
-bench_scan_cycles                      1,100        1,029        1,026
-====================================== ============ ============ ============
+====================================== ======== ============== ==============
+Figure                                 Limit    Release 1.2    Release 2.0
+====================================== ======== ============== ==============
+Clock period, ps                       .        1,176          1,052
+Worst setup, ps                        0        +41.8          +51.8
+Worst hold, ps                         0        +5.65          +7.00
+cell_area_um2                          .        4,972.13       4,978.7
+Utilization, fill and decap left out   .        57.35%         57.38%
+Instances without fill                 100,000  34,852         34,481
+Hold buffers                           .        870            748
+Repair buffers                         .        1,073          545
+Port buffers                           .        447            467
+SLVT share of instances                35%      1.08%          4.27%
+Standard cells, RVT                    .        91.5% (28,644) 84.8% (26,223)
+Standard cells, LVT                    .        7.3% (2,272)   10.4% (3,227)
+Standard cells, SLVT                   .        1.2% (377)     4.8% (1,472)
+Static drop, VDD                       3%       1.15%          1.28%
+Static drop, VSS                       3%       1.03%          1.15%
+power_mw, TT, workload                 .        68.449         76.426
+bench_scan_cycles                      1,100    1,029          1,026
+====================================== ======== ============== ==============
 
-The drop of release 2.0 is taken with the macro powers of the limit scaled
-to 950 MHz (3.92, 1.68 and 0.56 mW). Of the 7.98 mW of added power, 4.20 mW
-is that scaling, 3.24 mW the macros' Liberty power at the higher clock and
-0.54 mW the standard cells (``make power-split`` on each layout).
+The standard-cell area is 6.59 um2 larger than release 1.2's (``make
+area-by-kind``), with 26.91 um2 more logic and 24.49 um2 less in repair
+buffers. The drop of release 2.0 is taken with the macro powers of the
+limit scaled to 950 MHz (3.92, 1.68 and 0.56 mW). Of the 7.977 mW of added
+power, 4.200 mW is that scaling, 3.238 mW the macros' Liberty power at the
+higher clock and 0.539 mW the standard cells (``make power-split`` on each
+layout).
 
 1.2 What was run
 ----------------
@@ -95,7 +104,8 @@ were made.
    * - Run grade950b, the flow of commit 3116858
      - final stage setup +39.9 ps, hold +2.96 ps, 920 edges over the
        adjusted capacity, no router or antenna violation
-   * - Whole sign-off run with ``--record`` (commit 3116858)
+   * - Whole sign-off run of run grade950b with ``--record`` (commit
+       3116858)
      - SIGNOFF OPEN, 25 checks passed, open bench, coverage, mutants and
        gatesim, 5 not applicable; setup +52.2 ps, hold +0.85 ps, drop
        1.28% (VDD) and 1.15% (VSS), 76.426 mW, cell_area_um2 4,977.44;
@@ -107,7 +117,25 @@ were made.
        toggle-coverage-waves``, which fail as listed below, and ``make
        toggle-coverage-fail``, which did not run
    * - ``make margin-table`` on run grade950b
-     - flow/margins_measured.txt, the measured differences of section 1.3
+     - flow/margins_measured.txt, later measured again on run grade950c
+   * - Run grade950c, run grade950b with the ECO stage of commit d9fc34a,
+       rebuilt from the routed stage on
+     - the ECO stage added 22 hold cells and routed 44 nets again with no
+       router or antenna violation; final stage setup +39.9 ps, hold
+       +8.17 ps, 920 edges over the adjusted capacity
+   * - Whole sign-off run of run grade950c with ``--record`` (commit
+       3d58ed6)
+     - SIGNOFF OPEN, 25 checks passed, open bench, coverage, mutants and
+       gatesim, 5 not applicable; setup +51.8 ps, hold +7.00 ps, drop
+       1.28% (VDD) and 1.15% (VSS), 76.426 mW, cell_area_um2 4,978.7;
+       16 min 25 s
+   * - Own checks of ``make signoff`` with ``make -k`` against that run
+     - all pass but ``make check-wirecap``, which fails as listed below;
+       the toggle coverage targets were not run again
+   * - ``make margin-table`` on run grade950c
+     - flow/margins_measured.txt, with the hold of the clock-tree and route
+       stages taken from run grade950b (Layout flow and checks,
+       flow/README.rst, section 2)
    * - ``make signoff`` from a fresh clone of the release commit
      - not yet run
    * - CI (``.ci/run``) from a fresh clone of the release commit with an
@@ -144,16 +172,11 @@ were made.
   the specification either.
 * No toggle coverage was taken at 1,052 ps, because the ordering run fails
   in the event-driven simulator too.
-* Hold at sign-off is +0.85 ps, which leaves little for a top where hold
-  reads worse than in the block alone. The margin table reads the route
-  stage's hold 1.4 ps optimistic against sign-off with a margin of 0 ps,
-  and the clock-tree stage's 4.4 ps optimistic with 0.6 ps of its margin
-  left.
 * The global route leaves 920 edges over the adjusted capacity after
   repair, in the band between the macro rows next to the lookup pins (x 121
   to 126 um, y 44 to 52 um). The router reports no overflow and the
   detailed route no violation, and the count was not reduced further.
-* 439 of the 540 hold chains start at input ports. Clocking their capture
+* 445 of the 560 hold chains start at input ports. Clocking their capture
   registers one tree level earlier was tried on run grade950 and not
   adopted, since most candidates sit behind clock gates, and moving the
   gates themselves was not tried.
@@ -163,32 +186,37 @@ were made.
 * The design rule check draws 50 of the die's 247 windows, and the other
   windows were not checked on this layout.
 * The hand-off views read the worst setup at SS as +39.90 ps, as the final
-  stage does on the same extraction, against sign-off's +52.24 ps. The
+  stage does on the same extraction, against sign-off's +51.80 ps. The
   difference was not traced on this layout.
 
 1.4 Report lines
 ----------------
 
-The whole sign-off run with ``--record`` (commit 3116858) gave, among
-others::
+The ECO stage of run grade950c reported::
 
-    PASS  lock         3 of 3 items passed, 0 s
-    OPEN  bench        15 of 16 items passed, 470 s
-            fail run/test=ordering,seed=3: %Error: iqe_tb.sv:242: Assertion failed in iqe_tb.fail: test ordering: cycle 17401: stale fill: predicate entry 7 cycles after the lookup not reached (target 0); ...
-    OPEN  gatesim      14 of 24 items passed, 479 s
-    PASS  slack        36 of 36 items passed, 114 s
-    PASS  ir           2 of 2 items passed, 559 s
-    PASS  faults       4 of 4 items passed, 193 s
-    N/A   record       14 figures were written to runs/signoff.csv, not compared
-    figures: bench_scan_cycles=1026 ... cell_area_um2=4977.4 ... power_mw=76.426 period_ns=1.052 setup_slack_ns=0.05224 hold_slack_ns=0.00085 ...
+    before: func_fast  setup   208.35 tns       0.00  hold     2.87 tns       0.00 ps
+    eco: 22 cells added, 0 resized, 0 removed, 0 moved, 44 nets routed again
+    after: func_fast  setup   208.35 tns       0.00  hold     8.16 tns       0.00 ps
+
+The whole sign-off run of run grade950c with ``--record`` (commit 3d58ed6)
+gave, among others::
+
+    figures: bench_scan_cycles=1026 ... cell_area_um2=4978.7 ... power_mw=76.426 period_ns=1.052 setup_slack_ns=0.051804 hold_slack_ns=0.006999 ...
     SIGNOFF OPEN iqe (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, record
 
 The own checks against that run gave, among others::
 
     counts: 6_final  PASS SLVT share 4.27% within 35%
-    check_slack: 1999 of 2000 (100.0%) within 60 ps, bar 95%
+    check_slack: 1998 of 2000 (99.9%) within 60 ps, bar 95%
     check_wirecap: FAIL on 6 of 6 layers
     clock_report: clk        6552 registers, insertion 143.6 to 272.3 ps (mean 256.8), skew 128.7 ps
+
+The whole sign-off run of run grade950b with ``--record`` (commit 3116858)
+gave for the bench and the gate-level runs::
+
+    OPEN  bench        15 of 16 items passed, 470 s
+            fail run/test=ordering,seed=3: %Error: iqe_tb.sv:242: Assertion failed in iqe_tb.fail: test ordering: cycle 17401: stale fill: predicate entry 7 cycles after the lookup not reached (target 0); ...
+    OPEN  gatesim      14 of 24 items passed, 479 s
 
 2 Release 1.1
 =============
