@@ -15,8 +15,8 @@ Willowherb-IQE integration
 north. Signals use M1 to M7, and the supply grid uses M8 and M9. The core
 clock runs at 950 MHz (1.052 ns) and the ring clock at 200 MHz.
 
-The figures in these notes are those of release 2.0, from run grade950b
-(layout of commit 3116858, final DEF sha256 1d16d386659ff8b7) and the whole
+The figures in these notes are those of release 2.0, from run grade950c
+(layout of commit 3d58ed6, final DEF sha256 5b2a96ff65b54174) and the whole
 sign-off run with ``--record`` on that commit, whose figures the sign-off
 record holds. The pins, the outline and the supply straps are those of
 release 1.0, and the abstract is that of release 1.2. Section 7 gives what
@@ -29,7 +29,7 @@ release 1.2 changed.
 ``make views`` writes the views below into build/iqe/views from the final
 database, and ``make gds`` (which ``make views`` also runs) writes the GDS
 into build/iqe/7_gds. None of them is committed. For release 2.0 each view
-of the table is rebuilt from the layout of run grade950b, and the abstract
+of the table is rebuilt from the layout of run grade950c, and the abstract
 comes out equal to release 1.2's. Each corner is timed in a session of its
 own, with only that corner's Liberty loaded, from copies of the constraints
 without ``set_driving_cell``, so that no input buffer of the block's own
@@ -119,27 +119,26 @@ address bits) is tied in the netlist. ``make check-handoff-fail`` shows the
 check failing on seven faulty copies of the views, the flow's own constraints
 among them. The worst slacks read so are listed below.
 
-=================== ============ ============ ============ ============
-Constraints         Setup (ps)   Hold (ps)    Sign-off     Sign-off
-                                              setup (ps)   hold (ps)
-=================== ============ ============ ============ ============
-iqe_func_ss.sdc     +39.90       +3.23        +52.24       +8.80
-iqe_func_tt.sdc     +160.15      +6.63        +158.07      +8.96
-iqe_func_ff.sdc     +210.77      +0.13        +209.15      +0.85
-=================== ============ ============ ============ ============
+=================== ============ ============
+Constraints         Setup (ps)   Hold (ps)
+=================== ============ ============
+iqe_func_ss.sdc     +39.90       +3.23
+iqe_func_tt.sdc     +160.49      +10.79
+iqe_func_ff.sdc     +210.77      +6.65
+=================== ============ ============
 
-The sign-off figures are those of the whole sign-off run with ``--record``
-on commit 3116858, which extracts the parasitics with OpenRCX and keeps the
-driving cells. The views' SPEF comes from the layout tool's own extractor,
-as the final stage's does, and the final stage reads the same +39.90 ps at
-SS. On run table2 that extractor held 9.1% more wire capacitance than
-sign-off's, which made the views slower than sign-off by a median 2.84 ps
-on paths that start inside the block (the record of the view timing in
-runs/). Sign-off's worst setup path at SS runs from ``rst_n`` to
-``u_fetch.axi_arvalid``. How the 12.34 ps between the views and sign-off
-at SS divides between extraction and timer was not traced on this layout.
-The views read hold lower than sign-off at each corner, +0.13 ps against
-+0.85 ps at FF.
+The whole sign-off run with ``--record`` on commit 3d58ed6, which extracts
+the parasitics with OpenRCX and keeps the driving cells, reads +51.80 ps of
+setup at SS and hold of +12.6 ps at SS and +7.00 ps at FF. The views' SPEF
+comes from the layout tool's own extractor, as the final stage's does, and
+the final stage reads the same +39.90 ps at SS. On run table2 that
+extractor held 9.1% more wire capacitance than sign-off's, which made the
+views slower than sign-off by a median 2.84 ps on paths that start inside
+the block (the record of the view timing in runs/). Sign-off's worst setup
+path at SS runs from ``rst_n`` to ``u_fetch.axi_arvalid``. How the 11.90 ps
+between the views and sign-off at SS divides between extraction and timer
+was not traced on this layout. The views read hold lower than sign-off at
+SS and FF, +6.65 ps against +7.00 ps at FF.
 
 3 Pins
 ======
@@ -199,9 +198,10 @@ The budgets are 600 ps for the AXI ports and the other core ports, 420 ps for
 the translation pipeline's ports, both against the 1,052 ps core period, and
 2.0 ns for the ring ports against the 5.0 ns ring period. They are release
 1.2's budgets in absolute terms, so the block takes the whole 124 ps of the
-shorter period inside. Sign-off measures the skew of ``clk`` over its 1,603
-port registers at 13.9 ps at SS, against its limit of 52.6 ps, and that of
-``ring_clk`` at 2.1 ps. Hold is judged with zero external delay on every
+shorter period inside. On run grade950b, whose clock tree run grade950c
+keeps, sign-off measured the skew of ``clk`` over its 1,603 port registers
+at 13.9 ps at SS, against its limit of 52.6 ps, and that of ``ring_clk`` at
+2.1 ps. Hold is judged with zero external delay on every
 port.
 
 5 Timing and power at sign-off
@@ -210,15 +210,16 @@ port.
 The block alone passes sign-off timing in both modes at SS and FF at
 1,052 ps with 5% OCV and the constraints' uncertainty (35 ps setup, 10 ps
 hold). Its worst slacks, drop and power are listed below, from the whole
-sign-off run with ``--record`` on commit 3116858.
+sign-off run with ``--record`` on commit 3d58ed6.
 
 =================== ============ =================================================
 Figure              Value        Note
 =================== ============ =================================================
-Setup               +52.2 ps     worst over both modes and corners, SS, from
+Setup               +51.8 ps     worst over both modes and corners, SS, from
                                  ``rst_n`` to ``u_fetch.axi_arvalid``
-Hold                +0.85 ps     worst over both modes and corners, FF, from
-                                 ``axi_awready`` to ``u_completion.axi_awvalid``
+Hold                +7.00 ps     worst over both modes and corners, FF, from
+                                 ``xlt_req_vpn[13]`` to
+                                 ``u_match.u_lookup.request_vpn[13]``
 Static drop, VDD    1.28%        8.93 mV, with the macros' assumed power
 Static drop, VSS    1.15%        8.05 mV, with the macros' assumed power
 Power               76.43 mW     at TT and 0.7 V, from the bench's activity at
@@ -232,10 +233,12 @@ at x 4.8 um and y 118.7 um), within the 3% limit. The assumed macro powers are t
 macros, 1.68 mW for each prefetch macro and 0.56 mW for the queue context.
 
 A flat top can read hold inside a block a few picoseconds worse than the
-block alone. The worst hold path starts at the ``axi_awready`` input, which
-sign-off times with zero external delay, so any minimum delay that the top
-gives that input adds to the +0.85 ps. The final stage reads +2.96 ps on the
-block's own extraction.
+block alone. The ECO stage repairs hold to its 8 ps margin on the block's
+own extraction, which reads hold 1.2 ps optimistic against sign-off, so the
+block leaves the top 7.0 ps of hold at sign-off. The final stage reads
++8.17 ps. The worst hold path starts at the ``xlt_req_vpn[13]`` input,
+which sign-off times with zero external delay, so any minimum delay that
+the top gives that input adds to the +7.00 ps.
 
 The macros' timing views are typical only, so paths through them are
 estimates at SS and FF (section 2.1), and so are the drop and the power.
@@ -258,7 +261,7 @@ with ``scan_en`` high, and ``scan_en`` must be 0 in functional mode.
 =============
 
 Release 2.0 runs release 1.2's function at 950 MHz on a layout rebuilt at
-the new clock (run grade950b). The changes that the SoC top sees are listed
+the new clock (run grade950c). The changes that the SoC top sees are listed
 below.
 
 =================== ==========================================================
