@@ -42,6 +42,7 @@ grade950 (18)                5a053a5 final     +42.5    0        +2.92 160 (5)  
 grade950-keep-off (19)       .       final     +39.6    0        +2.61 184 (5)  .      .          34,548 (13)
 port-hold-skew (20)          .       final     +47.0    .        +8.12 .        .      .          35,062 (13)
 grade950b (21)               3116858 final     +39.9    0        +2.96 920 (5)  0      12,942     87,234 (21)
+grade950c (22)               3d58ed6 final     +39.9    0        +8.17 920 (5)  0      12,943     87,262 (22)
 ============================ ======= ========= ======== ======== ===== ======== ====== ========== ===========
 
 Notes to the table:
@@ -118,12 +119,22 @@ Notes to the table:
     earlier, on a worktree of run grade950, not committed (same record).
     Sign-off read setup +62.6 ps and hold +6.86 ps. A dot means that the
     figure was not recorded. The step was not adopted.
-21. The layout of release 2.0: both changes of note 19 and a buffer at each
-    scan output (same record). Final DEF sha256 1d16d386659ff8b7. Area is
-    sign-off's cell_area_um2 with the macros. Fill cells included (52,775
-    of them; 34,459 without fill). Its whole sign-off run with
-    ``--record`` on commit 3116858 gave SIGNOFF OPEN, with setup +52.2 ps
-    and hold +0.85 ps, and with the bench items of signoff/pending open.
+21. Both changes of note 19 and a buffer at each scan output (same
+    record). Final DEF sha256 1d16d386659ff8b7. Area is sign-off's
+    cell_area_um2 with the macros. Fill cells included (52,775 of them;
+    34,459 without fill). Its whole sign-off run with ``--record`` on
+    commit 3116858 gave SIGNOFF OPEN, with setup +52.2 ps and hold
+    +0.85 ps, and with the bench items of signoff/pending open. Run
+    grade950c (note 22) took its place as the layout of release 2.0.
+22. Run grade950b with the ECO stage repairing hold under its 8 ps margin
+    (commit d9fc34a), rebuilt from the routed stage on (same record,
+    section 5). The ECO stage added 22 hold cells and routed 44 nets
+    again. This is the layout of release 2.0, final DEF sha256
+    5b2a96ff65b54174. Area is sign-off's cell_area_um2 (4,978.7) with the
+    macros. Fill cells included (52,781 of them; 34,481 without fill). Its
+    whole sign-off run with ``--record`` on commit 3d58ed6 gave SIGNOFF
+    OPEN, with setup +51.8 ps and hold +7.00 ps, and with the bench items
+    of signoff/pending open.
 
 Area is the standard-cell and macro area reported by the stage, macros
 (7,964 um2) included. Hold, routing overflow and DRC are not measured before
