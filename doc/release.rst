@@ -136,13 +136,20 @@ were made.
      - flow/margins_measured.txt, with the hold of the clock-tree and route
        stages taken from run grade950b (Layout flow and checks,
        flow/README.rst, section 2)
-   * - ``make signoff`` from a fresh clone of the release commit
-     - not yet run
-   * - CI (``.ci/run``) from a fresh clone of the release commit with an
-       empty HOME
-     - not yet run
-   * - Release run, ``--release``
-     - not yet run
+   * - ``make signoff`` from a fresh clone of commit 808ae45 (its tree
+       differs from the release only in documents)
+     - the same final DEF (sha256 5b2a96ff65b54174); SIGNOFF OPEN, 25
+       checks passed, the record 16 of 16 (the lock check is not applicable
+       outside the project folder); every own check passed but ``make
+       check-wirecap`` and ``make toggle-coverage-waves``; 28 min at eight
+       threads
+   * - CI (``.ci/run``) from a fresh clone of commit de28602 with an empty
+       HOME
+     - passed in 6 min 22 s; its sign-off step is SIGNOFF PARTIAL with the
+       bench, coverage and mutants open as listed in signoff/pending, and
+       both equivalence proofs of the flow gave EQUIVALENT (exit 0)
+   * - Release run, ``--release`` (commit de28602)
+     - SIGNOFF FAIL, as it must be while items are open: bench, coverage, mutants and gatesim failed as listed in signoff/pending; 26 checks passed, among them lock 3 of 3, faults 4 of 4 and record 16 of 16; 19 min
 
 1.3 What was not run or is not met
 ----------------------------------
