@@ -13,8 +13,8 @@ Willowherb-IQE releases
 1.1 Contents
 ------------
 
-Release 2.0 runs release 1.2's function at 950 MHz (1,052 ps) in release
-1.2's outline, with its pins, pin order, supply pins and abstract. The LEAF
+Release 2.0 is commit 8d71f46. It runs release 1.2's function at 950 MHz
+(1,052 ps) in release 1.2's outline, with its pins, pin order, supply pins and abstract. The LEAF
 change of release 1.2 is folded into the RTL and the testbench (commit
 40148e6), and the constraints carry the new period and crossing bound
 (commit 5a053a5). The flow keeps none of the timed placement's own repair
