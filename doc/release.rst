@@ -88,6 +88,14 @@ were made.
        whose design description leaves run ``test=ordering,seed=3`` out
      - lines 99.8% (1,075 of 1,077), branches 98.6% (479 of 486), mutants
        28 of 30 and 17 of 20 (1 set aside); survivors 8, 23, 95, 98 and 101
+   * - Mutants 8 and 98 switched on in that run's mutant bench, run
+       ``test=ordering,seed=3`` past its first failure
+     - without a mutant 8 failures (planned entries missed by one cycle);
+       each mutant adds failures in cases that pass without it, so the
+       ordering run catches both
+   * - Sign-off ``--only gatesim`` on commit d7fa389
+     - synthesized netlist 9 of 12 runs fail from every start, final
+       netlist only the ordering run fails, as before
    * - ``make repair-need`` on run grade950
      - 753 of the 1,211 placed repair cells broke nothing when taken out;
        removing all 739 removable cells of the final layout leaves +0.46 ps
@@ -164,15 +172,17 @@ were made.
   stands in signoff/pending.
 * Coverage and mutants cannot run while that run fails. The figures of
   section 1.2 come from a copy without it and stand in for them. Survivors
-  8 and 98 are new beside release 1.2's 23, 95 and 101, and whether the
-  ordering run catches them was not checked.
+  8 and 98 are new beside release 1.2's 23, 95 and 101. Each switched on
+  in sign-off's mutant bench of that copy makes the ordering run fail in a
+  case that passes without it, so the ordering run catches both.
 * Sign-off's gate-level runs of the synthesized netlist fail in nine of
   twelve runs from every start. The bench releases ``rst_n`` with a
   non-blocking assignment in an initial block at a rising clock edge,
   which the sign-off simulator executes as a blocking one, so the netlist's
   core runs one cycle behind the RTL's against the ring clock. The same
   netlist passes all twelve runs in the event-driven simulator (``make
-  gatesim-synth``).
+  gatesim-synth``). Run again on commit d7fa389, the sign-off check gave
+  the same result.
 * The wire capacitance correlation misses on every layer from M2 to M7
   (47.1% to 87.0% of the nets within 15%, against 90%, and the M2 median at
   +17.5% over 17 nets), so the design is not signed off in the sense of

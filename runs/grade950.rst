@@ -112,6 +112,24 @@ Every offset that was reached gave the specified generation and miss. The
 run fails in the bench, in the gate-level runs of the final netlist and,
 since coverage and mutants need every run to pass, stops those two checks.
 
+The bench stops at its first failure. Run on past it, in the mutant bench
+that sign-off built for the copy named below with no mutant switched on and
+the simulator's error limit raised (``+verilator+error+limit+1000``), the
+ordering run fails in eight places of three cases and nowhere else::
+
+    stale fill: predicate entry 7 cycles after the lookup not reached (target 0)
+    stale fill: predicate entry 6 cycles after the lookup not reached (target 1)
+    stale fill: predicate entry 7 cycles after the lookup not reached (target 1)
+    walk fill and write-back: predicate entry not pinned            (3 of 6 rounds)
+    sync after a hit: predicate entered -23917 cycles after the lookup, planned 2
+    sync after a hit: predicate entered -24514 cycles after the lookup, planned 4
+
+The walk fill and sync cases aim their lookups at the measured latency too.
+Where the predicate entered one cycle later, no lookup was offered in its
+entry cycle, so the bench could not pin it (the negative offsets are its
+not-pinned value less the lookup's cycle). The other rounds of both cases
+passed their checks.
+
 Sign-off's gate-level runs of the synthesized netlist fail in nine of
 twelve runs from every start. The bench releases rst_n with a non-blocking
 assignment in an initial block at a rising clk edge, which the sign-off
@@ -126,9 +144,17 @@ runs in the event-driven simulator with the kit's cell models
 Coverage and mutants were measured on a copy whose design description
 leaves the ordering run out (``--only coverage,mutants`` on commit
 05d7eb4): lines 99.8%, branches 98.6%, and 28 of 30 and 17 of 20 mutants
-caught. Survivors 8 and 98 are new beside release 1.2's 23, 95 and 101,
-and whether the ordering run catches them was not checked. The bench is
-locked, so each item stands in signoff/pending with its cause.
+caught. Survivors 8 and 98 are new beside release 1.2's 23, 95 and 101.
+The ordering run catches both when each is switched on in the same way,
+in cases that pass without a mutant (Surviving mutants, runs/mutants.rst,
+section 4). The bench is locked, so each item stands in signoff/pending
+with its cause.
+
+Sign-off's gate-level check was run again on commit d7fa389
+(``--only gatesim``, 3 min 42 s). Its simulator still warns that the two
+reset assignments are executed as blocking ones, and nine of the twelve
+runs of the synthesized netlist fail from every start, as before. The final
+netlist fails only the ordering run.
 
 5 Against release 1.2
 =====================

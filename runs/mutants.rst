@@ -95,3 +95,39 @@ Mutant Reason
        every lookup in flight has been answered, so the ordering rules hold
        either way. All eleven runs pass with it applied to every slot.
 ====== =====================================================================
+
+4 Survivors at 1,052 ps
+=======================
+
+At 1,052 ps the mutation check cannot run, because run
+``test=ordering,seed=3`` fails without a mutant (record of the first layout
+at 1,052 ps, runs/grade950.rst, section 4). A copy of commit 05d7eb4 whose
+design description leaves that run out gave 28 of 30 and 17 of 20, with
+survivors 8 and 98 new beside 23, 95 and 101 above.
+
+Both new survivors were then switched on in the mutant bench that sign-off
+built for that copy, which holds every test of the bench, and run as
+``+test=ordering +seed=3 +period_ns=1.052`` in the way that its
+``mutants/runs/NUMBER.log.cmd`` repeats a run. The simulator's error limit
+was raised (``+verilator+error+limit+1000``) so that the run goes on past
+its first failure. The RTL and bench of that copy are those of commit
+d7fa389. The results are listed below.
+
+====== ================================================ =========================================
+Mutant Change                                           Ordering run, seed 3
+====== ================================================ =========================================
+none   .                                                8 failures, all planned predicate entries
+                                                        missed by one cycle (section 4 of the
+                                                        record named above)
+8      ``tc_set[i] == cancel_set`` stuck at 0 in the    the same 8, and the four fills offered
+       write-back queue's kept ways                     10, 13, 16 and 19 cycles after the
+                                                        beacon's drop lose their hit (4 bench
+                                                        and 4 model failures)
+98     ``age > AGE_LIMIT`` stuck at 1 in the lookup's   the same 8, and a fill nine predicates
+       age count                                        old hits where it must miss
+====== ================================================ =========================================
+
+The ordering run therefore catches both, in cases that pass without a
+mutant. Mutant 8 fails in the four cases of mutant 7 in section 2, for
+which test_fill_cancels_youngest_writeback was written. Neither needs a new
+test, and the bench is locked in any case. Survivors 23, 95 and 101 are those of section 3.
