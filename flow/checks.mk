@@ -315,10 +315,47 @@ power-split-fail:
 # final DEF rebuilt from its commit.
 AREA_DIR ?= $(CHECK_DIR)/area
 
-.PHONY: area-by-kind
+.PHONY: area-by-kind area-by-class area-by-class-fail
 
 area-by-kind:
 	@test -n "$(AREA_BEFORE)" || { echo "area_by_kind: give AREA_BEFORE=NAME=DEF"; exit 1; }
 	mkdir -p $(AREA_DIR)
 	python3 flow/scripts/area_by_kind.py --tech $(TECH_TCL) --before "$(AREA_BEFORE)" \
 	  --after "this layout=$(FINAL_DEF)" --report $(AREA_DIR)/area_by_kind.rpt
+
+# ============================================================================
+# Cell area by path class against another layout
+# ============================================================================
+
+# CLASS_BEFORE names the other layout as NAME=FOLDER, the folder holding its
+# final ODB, SPEF, SDC and DEF. Each cell takes the class of the worst setup
+# path through it, timed at SS on the layout's own extraction.
+CLASS_AFTER      ?= this layout=$(FINAL_DIR)
+CLASS_DIR        ?= $(AREA_DIR)/class
+CLASS_BEFORE_DIR  = $(lastword $(subst =, ,$(CLASS_BEFORE)))
+CLASS_AFTER_DIR   = $(lastword $(subst =, ,$(CLASS_AFTER)))
+
+# $(call class_cells,FOLDER,TABLE)
+class_cells = $(CHECK_ENV) FLOW_FINAL=$(1)/$(DESIGN).odb FLOW_SPEF=$(1)/$(DESIGN).spef FLOW_SDC=$(1)/$(DESIGN).sdc \
+	FLOW_OUT=$(2).tsv $(call run_layout,flow/scripts/class_cells.tcl,$(2).log)
+
+area-by-class:
+	@test -n "$(CLASS_BEFORE)" || { echo "area_by_class: give CLASS_BEFORE=NAME=FOLDER"; exit 1; }
+	mkdir -p $(CLASS_DIR)
+	$(call class_cells,$(CLASS_BEFORE_DIR),$(CLASS_DIR)/before)
+	@grep -h "^class_cells:" $(CLASS_DIR)/before.log
+	$(call class_cells,$(CLASS_AFTER_DIR),$(CLASS_DIR)/after)
+	@grep -h "^class_cells:" $(CLASS_DIR)/after.log
+	python3 flow/scripts/area_by_class.py --tech $(TECH_TCL) \
+	  --before "$(subst =$(CLASS_BEFORE_DIR),,$(CLASS_BEFORE))=$(CLASS_DIR)/before.tsv" \
+	  --before-def $(CLASS_BEFORE_DIR)/$(DESIGN).def \
+	  --after "$(subst =$(CLASS_AFTER_DIR),,$(CLASS_AFTER))=$(CLASS_DIR)/after.tsv" \
+	  --after-def $(CLASS_AFTER_DIR)/$(DESIGN).def --report $(CLASS_DIR)/area_by_class.rpt
+
+# ---------------------------------------------------------------- bad tables
+# Faulty copies of the after layout's table from the last area-by-class
+CLASS_BAD_DIR := $(CHECK_DIR)/area_class_bad
+
+area-by-class-fail:
+	bash flow/scripts/area_by_class_fail.sh --bad $(CLASS_BAD_DIR) --tech $(TECH_TCL) \
+	  --table $(CLASS_DIR)/after.tsv --def $(CLASS_AFTER_DIR)/$(DESIGN).def
