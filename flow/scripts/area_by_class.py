@@ -16,10 +16,11 @@ from path_classes import CLASSES, path_class
 
 SCRIPT = "area_by_class"
 HEADER = ["instance", "master", "slack_ps", "startpoint", "endpoint"]
-TRAILER = re.compile(r"^# end (\d+) instances, (\d+) on paths, (\d+) endpoints enumerated from (\d+) paths, "
+TRAILER = re.compile(r"^# end (\d+) instances, (\d+) on paths \((\d+) by the worst path through them\), "
+                     r"(\d+) endpoints enumerated from (\d+) paths, "
                      r"(\d+) of (\d+) timer endpoints unconstrained$")
 LEFT_OUT = ("fill", "taps", "macros")
-NO_PATH = "on no endpoint's worst path"
+NO_PATH = "on no timed path"
 
 # Clock-tree and hold buffers get rows of their own by kind, because neither
 # is placed for setup. Every other standard cell takes the class of the
@@ -167,8 +168,9 @@ def main():
     lines = []
     for name, table, def_path, trailer, _, _, _ in layouts:
         lines += [f"{name}: {table}", f"  components of {def_path}",
-                  f"  {int(trailer.group(3)):,} endpoints enumerated from {int(trailer.group(4)):,} setup paths, "
-                  f"{int(trailer.group(5))} of {int(trailer.group(6)):,} timer endpoints unconstrained"]
+                  f"  {int(trailer.group(4)):,} endpoints enumerated from {int(trailer.group(5)):,} setup paths, "
+                  f"{int(trailer.group(6))} of {int(trailer.group(7)):,} timer endpoints unconstrained, "
+                  f"{int(trailer.group(3)):,} cells classed by the worst path through them"]
 
     # ---------------------------------------------------------------- area
     lines += ["", "Standard-cell area by path class in um2, fill, taps and macros left out:", "",

@@ -85,6 +85,30 @@ foreach path_end $ends {
   }
 }
 
+# ---------------------------------------------------------------- cells on no worst path
+# A cell that lies on no endpoint's worst path takes the worst path through
+# its outputs, so that every timed cell gets a class.
+set through 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[info exists slack($name)] || [[$inst getMaster] isFiller]} {
+    continue
+  }
+  set outputs [get_pins -quiet -of_objects [sta::find_instance [string map {\\ ""} $name]] -filter "direction == output"]
+  if {![llength $outputs]} {
+    continue
+  }
+  set found [find_timing_paths -path_delay max -through $outputs -group_path_count 1]
+  if {![llength $found]} {
+    continue
+  }
+  set path_end [lindex $found 0]
+  set slack($name) [format %.3f [get_property $path_end slack]]
+  set start($name) [get_full_name [get_property $path_end startpoint]]
+  set end($name)   [get_full_name [get_property $path_end endpoint]]
+  incr through
+}
+
 # ---------------------------------------------------------------- endpoints left out
 # An endpoint that no path reached must have no constrained path to it. The
 # usual ones are unloaded macro outputs and the unloaded carry of a full
@@ -125,8 +149,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   puts $out [join $row \t]
   incr written
 }
-set summary "$written instances, $on_paths on paths, [array size enumerated] endpoints enumerated\
-  from [llength $ends] paths, $unconstrained of $timer_ends timer endpoints unconstrained"
+set summary "$written instances, $on_paths on paths ($through by the worst path through them),\
+  [array size enumerated] endpoints enumerated from [llength $ends] paths, $unconstrained of $timer_ends\
+  timer endpoints unconstrained"
 puts $out "# end $summary"
 close $out
 puts "class_cells: $summary"
