@@ -309,7 +309,8 @@ release 2.0 and stay open until those runs have passed.
      - Vt swaps, restructuring and placement come before upsizing. Cell
        area, utilization and the Vt split are reported beside release
        1.2's, with the growth by path class.
-     - placement and final counts, global-route overflow (runs/)
+     - placement and final counts, global-route overflow, ``make
+       area-by-class`` against release 1.2 (runs/)
    * - DR-21
      - The hand-off was given as the netlist, the timing models and the
        SPEF only. The layout is rebuilt, so the GDS changes as well, and a

@@ -59,7 +59,9 @@ bench_scan_cycles                      1,100    1,029          1,026
 
 The standard-cell area is 6.59 um2 larger than release 1.2's (``make
 area-by-kind``), with 26.91 um2 more logic and 24.49 um2 less in repair
-buffers. The drop of release 2.0 is taken with the macro powers of the
+buffers. By path class (``make area-by-class``) the ``rst_n`` paths gained
+59.3 um2 and most of the added SLVT area, and the match array lost 30.8
+um2. The drop of release 2.0 is taken with the macro powers of the
 limit scaled to 950 MHz (3.92, 1.68 and 0.56 mW). Of the 7.977 mW of added
 power, 4.200 mW is that scaling, 3.238 mW the macros' Liberty power at the
 higher clock and 0.539 mW the standard cells (``make power-split`` on each
@@ -96,6 +98,10 @@ were made.
    * - Sign-off ``--only gatesim`` on commit d7fa389
      - synthesized netlist 9 of 12 runs fail from every start, final
        netlist only the ordering run fails, as before
+   * - ``make area-by-class`` on release 1.2's layout and run grade950c's
+       (commit 32a6c34)
+     - ``rst_n`` class +59.3 um2 (SLVT 15.5 to 117.2 um2), match array
+       -30.8 um2, total +6.59 um2 as by kind
    * - ``make repair-need`` on run grade950
      - 753 of the 1,211 placed repair cells broke nothing when taken out;
        removing all 739 removable cells of the final layout leaves +0.46 ps

@@ -150,3 +150,53 @@ Sign-off power_mw                 76.426       76.426
 The worst hold endpoint is now a lookup request register fed from
 ``xlt_req_vpn[13]`` at FF. Run grade950c's layout is the layout of
 release 2.0.
+
+6 Growth by path class
+======================
+
+``make area-by-class`` times each final layout at SS in functional mode on
+its own extraction, takes the worst setup path of every endpoint, and gives
+each standard cell the class of the first (worst) of those paths that
+passes through it. A cell on none of them takes the worst path through its
+outputs. Clock-tree and hold buffers are counted as rows of their own,
+since neither is placed for setup. The run compared release 1.2 (run
+eco-leaf, built from commit 95cd315, final DEF sha256 50f0672bf7afdcfc)
+with run grade950c (commit 3d58ed6) using the script of commit 32a6c34, in
+5.7 s at four threads. Each layout had 15,142 endpoints enumerated from
+15,234 paths, and the endpoints left out have no constrained path. The
+totals equal those of ``make area-by-kind``.
+
+The classes of the plan's starting list and the three largest changes
+among the other classes are listed below, with area in um2 and the SLVT
+area of each class.
+
+================================== ========== ========== ======== ========== ==========
+Class                              1.2 area   2.0 area   Change   1.2 SLVT   2.0 SLVT
+================================== ========== ========== ======== ========== ==========
+rst_n                              468.05     527.36     +59.31   15.45      117.15
+Slot drain count to head valid     31.35      39.18      +7.83    0.64       3.34
+Inside the match array             1,825.50   1,794.74   -30.76   11.84      23.40
+Match array to head arbiter        14.78      4.26       -10.53   0.34       0.00
+Inside fetch                       331.99     325.00     -6.98    3.91       7.01
+Registers to prefetch              49.11      39.02      -10.09   2.54       5.47
+Fetch to prefetch                  27.16      34.50      +7.33    0.17       0.31
+Head arbiter to match array        400.50     390.71     -9.78    0.22       2.16
+Match array to decoder             32.64      24.82      -7.83    0.16       0.35
+Other classes                      1,624.60   1,636.22   +11.62   0.78       11.22
+Clock-tree buffers                 59.18      62.26      +3.08    0.00       0.00
+Hold buffers                       71.79      62.75      -9.04    0.00       0.00
+On no timed path                   35.43      37.89      +2.46    0.00       0.00
+Total                              4,972.13   4,978.72   +6.59    36.06      170.41
+================================== ========== ========== ======== ========== ==========
+
+The reset paths account for the growth. Their class gained 273 cells and
+59.3 um2, and its SLVT area rose from 15.5 to 117.2 um2, more than two
+thirds of the block's SLVT area. The input budget of ``rst_n`` fell from
+541 to 417 ps while the reset reaches every synchronous-reset flop, so the
+repairs sized and swapped its distribution rather than any one path. The
+other classes of the starting list lost cells and area beside release 1.2,
+the slot drain count aside, and their Vt swaps cost no area. Which of the
+new synthesis and the smaller repair removed those cells was not traced.
+The cells on no timed path in functional mode are the scan-enable buffers
+and tie cells. The full report, with every unit-to-unit class and the Vt
+split, was read from the run's output folder and is not committed.
