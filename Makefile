@@ -203,7 +203,7 @@ OWN_CHECKS  := four-state scan-shift scan-shift-cut scan-shift-final check-count
                check-wirecap check-slack clock-report check-scripts-fail check-views \
                check-handoff-fail worst-paths instance-counts toggle-coverage-waves toggle-coverage-fail \
                power-split power-split-fail hold-chains lef-check lef-check-fail margin-table-fail \
-               gatesim-synth gatesim-synth-fail
+               gatesim-synth gatesim-synth-fail model-corners model-corners-fail
 
 signoff:
 	$(MAKE) gds views routed-picture

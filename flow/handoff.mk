@@ -3,7 +3,8 @@
 # Hand-off view checks, margin table and kit hand-off
 # ============================================================================
 
-.PHONY: check-views check-handoff-fail lef-check lef-check-fail margin-table margin-table-fail kit-handoff
+.PHONY: check-views check-handoff-fail model-corners model-corners-fail lef-check lef-check-fail margin-table \
+        margin-table-fail kit-handoff
 
 VIEWS_CHECK_DIR := $(CHECK_DIR)/views
 VIEWS_CHECK_SDC ?= $(VIEWS_SDC)
@@ -64,6 +65,23 @@ check-handoff-fail:
 	@$(export_view_check); set -x; bash flow/scripts/check_handoff_fail.sh --bad $(HANDOFF_BAD_DIR) --views $(VIEWS_DIR) \
 	  --stages $(BUILD)/$(DESIGN) --netlist $(FINAL_DIR)/$(DESIGN).v --signoff-report $(SIGNOFF_FULL)/report.json \
 	  --margins $(MARGINS) --config $(SIGNOFF_CONFIG) --build $(BUILD) --tech $(TECH_TCL) --slvt-max-pct $(SLVT_MAX_PCT)
+
+# ============================================================================
+# Timing models across corners
+# ============================================================================
+
+# Each model is written in a session of its own. The check reads the three
+# and requires every clock-to-output arc to fall from SS to TT to FF, which
+# a fast model that took the slow delays fails.
+MODEL_CORNERS_DIR := $(CHECK_DIR)/model_corners
+
+model-corners:
+	mkdir -p $(MODEL_CORNERS_DIR)
+	python3 flow/scripts/model_corners.py --ss $(VIEWS_DIR)/$(DESIGN)_ss.lib --tt $(VIEWS_DIR)/$(DESIGN)_tt.lib \
+	  --ff $(VIEWS_DIR)/$(DESIGN)_ff.lib --report $(MODEL_CORNERS_DIR)/model_corners.rpt
+
+model-corners-fail:
+	bash flow/scripts/model_corners_fail.sh --bad $(CHECK_DIR)/model_corners_bad --views $(VIEWS_DIR)
 
 # ============================================================================
 # Abstract against release 1.2
