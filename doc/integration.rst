@@ -34,6 +34,13 @@ comes out equal to release 1.2's. Each corner is timed in a session of its
 own, with only that corner's Liberty loaded, from copies of the constraints
 without ``set_driving_cell``, so that no input buffer of the block's own
 constraints is counted into the timing models.
+With several corners loaded, a fast model would take the slow corner's
+clock-to-output and hide hold misses at the top. ``make model-corners``
+reads the three models of run grade950c and finds every clock-to-output
+arc falling from SS to TT to FF (882 arcs of 441 output pins, each read at
+nine points of the range that the corners share). The TT delays are 0.714
+of the SS delays at the median and the FF delays 0.553, from 0.449 to
+0.723.
 
 ==================== ============ ============================================
 File                 Target       Contents
