@@ -8,6 +8,12 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := all
 
+# The platform's set-up and RC values come from the flow scripts' folder,
+# which the machine gives as FLOW_HOME.
+ifeq ($(wildcard $(FLOW_HOME)/platforms/asap7/config.mk),)
+$(error FLOW_HOME must name the OpenROAD flow scripts' flow folder, which holds platforms/asap7)
+endif
+
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
