@@ -13,8 +13,11 @@ Willowherb-IQE releases
 1.1 Contents
 ------------
 
-Release 2.0 is commit 8d71f46. It runs release 1.2's function at 950 MHz
-(1,052 ps) in release 1.2's outline, with its pins, pin order, supply pins and abstract. The LEAF
+Release 2.0 is commit 19f7d87. It runs release 1.2's function at 950 MHz
+(1,052 ps) in release 1.2's outline, with its pins, pin order, supply pins
+and abstract. It builds the layout of commit 8d71f46, which was named
+first, and adds the checks of the area by path class and of the timing
+models across corners, and the records of section 1.2. The LEAF
 change of release 1.2 is folded into the RTL and the testbench (commit
 40148e6), and the constraints carry the new period and crossing bound
 (commit 5a053a5). The flow keeps none of the timed placement's own repair
@@ -150,8 +153,18 @@ were made.
      - flow/margins_measured.txt, with the hold of the clock-tree and route
        stages taken from run grade950b (Layout flow and checks,
        flow/README.rst, section 2)
+   * - ``make signoff`` from a fresh clone of commit 19f7d87
+     - the same final DEF (sha256 5b2a96ff65b54174); SIGNOFF OPEN, 25
+       checks passed, the record 16 of 16; every own check passed but
+       ``make check-wirecap`` and ``make toggle-coverage-waves``, the new
+       ``make model-corners`` and ``make model-corners-fail`` (4 of 4)
+       among those that passed; 23 min 22 s at eight threads
+   * - CI (``.ci/run``) from a fresh clone of commit 19f7d87 with an empty
+       HOME
+     - passed in 5 min 27 s, with both equivalence proofs of the flow
+       EQUIVALENT (exit 0)
    * - ``make signoff`` from a fresh clone of commit 808ae45 (its tree
-       differs from the release only in documents)
+       differs from commit 8d71f46 only in documents)
      - the same final DEF (sha256 5b2a96ff65b54174); SIGNOFF OPEN, 25
        checks passed, the record 16 of 16 (the lock check is not applicable
        outside the project folder); every own check passed but ``make
@@ -162,6 +175,11 @@ were made.
      - passed in 6 min 22 s; its sign-off step is SIGNOFF PARTIAL with the
        bench, coverage and mutants open as listed in signoff/pending, and
        both equivalence proofs of the flow gave EQUIVALENT (exit 0)
+   * - Release run, ``--release`` (commit 19f7d87)
+     - SIGNOFF FAIL, as it must be while items are open: bench, coverage,
+       mutants and gatesim failed as listed in signoff/pending; 26 checks
+       passed, among them lock 3 of 3, faults 4 of 4 and record 16 of 16;
+       14 min 40 s
    * - Release run, ``--release`` (commit de28602)
      - SIGNOFF FAIL, as it must be while items are open: bench, coverage, mutants and gatesim failed as listed in signoff/pending; 26 checks passed, among them lock 3 of 3, faults 4 of 4 and record 16 of 16; 19 min
 
