@@ -211,8 +211,11 @@ were made.
   (47.1% to 87.0% of the nets within 15%, against 90%, and the M2 median at
   +17.5% over 17 nets), so the design is not signed off in the sense of
   the specification either.
-* No toggle coverage was taken at 1,052 ps, because the ordering run fails
-  in the event-driven simulator too.
+* No toggle coverage was taken at 1,052 ps with every run, because the
+  ordering run fails in the event-driven simulator too. On a copy of commit
+  536bde0 without that run, 71.50% of the RTL's bits toggled both ways over
+  the other eleven runs (release 1.2: 73.58% over twelve), and ``make
+  toggle-coverage-fail`` caught 7 of 7 faulty inputs.
 * The global route leaves 920 edges over the adjusted capacity after
   repair, in the band between the macro rows next to the lookup pins (x 121
   to 126 um, y 44 to 52 um). The router reports no overflow and the
