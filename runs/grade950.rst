@@ -133,9 +133,9 @@ passed their checks.
 The same bench binary run with ``+period_ns=1.176`` passes the ordering run
 (``BENCH PASS``). All eight entry offsets of both targets are reached, and
 every round of the walk fill case is pinned. The RTL is the same, and its
-behaviour in core cycles does not depend on the period, so each case that
-misses at 1,052 ps was met by this RTL at 1,176 ps. Only the phase of the
-ring's set-up writes against the core clock differs.
+response to the same inputs in core cycles does not depend on the period,
+so each case that misses at 1,052 ps was met by this RTL at 1,176 ps. Only
+the phase of the ring's set-up writes against the core clock differs.
 
 Sign-off's gate-level runs of the synthesized netlist fail in nine of
 twelve runs from every start. The bench releases rst_n with a non-blocking
