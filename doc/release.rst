@@ -101,6 +101,9 @@ were made.
    * - Sign-off ``--only gatesim`` on commit d7fa389
      - synthesized netlist 9 of 12 runs fail from every start, final
        netlist only the ordering run fails, as before
+   * - Sign-off ``--only gatesim`` on commit 20a2111
+     - the same nine runs of the synthesized netlist fail from every start,
+       final netlist only the ordering run fails
    * - ``make area-by-class`` on release 1.2's layout and run grade950c's
        (commit 32a6c34)
      - ``rst_n`` class +59.3 um2 (SLVT 15.5 to 117.2 um2), match array
@@ -205,8 +208,8 @@ were made.
   which the sign-off simulator executes as a blocking one, so the netlist's
   core runs one cycle behind the RTL's against the ring clock. The same
   netlist passes all twelve runs in the event-driven simulator (``make
-  gatesim-synth``). Run again on commit d7fa389, the sign-off check gave
-  the same result.
+  gatesim-synth``). Run again on commits d7fa389 and 20a2111, the
+  sign-off check gave the same result.
 * The wire capacitance correlation misses on every layer from M2 to M7
   (47.1% to 87.0% of the nets within 15%, against 90%, and the M2 median at
   +17.5% over 17 nets), so the design is not signed off in the sense of

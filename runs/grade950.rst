@@ -163,6 +163,11 @@ reset assignments are executed as blocking ones, and nine of the twelve
 runs of the synthesized netlist fail from every start, as before. The final
 netlist fails only the ordering run.
 
+A third run of the same check on commit 20a2111 (``--only gatesim``, 4 min
+5 s, version 1.6d) printed the same two warnings and failed the same nine
+runs of the synthesized netlist from every start. The final netlist again
+failed only the ordering run.
+
 5 Against release 1.2
 =====================
 
