@@ -34,15 +34,18 @@ CHECK_ENV = FLOW_TECH=$(TECH_TCL) FLOW_THREADS=$(THREADS)
 # ============================================================================
 
 # OpenRCX with the platform's rules, as sign-off extracts, on the DEF. The
-# table is kept until the DEF or the script is newer.
+# table is kept while the hash of the DEF and the script is unchanged.
 # $(call extract_nets,STAGE)
 extract_nets = nets=$(CHECK_DIR)/extracted/$(1)/nets.tsv; \
 	def=$(BUILD)/$(DESIGN)/$(1)/$(DESIGN).def; \
-	if [ ! -s $$nets ] || [ $$def -nt $$nets ] || [ flow/scripts/net_parasitics.tcl -nt $$nets ]; then \
+	sum=$$(cat $$def flow/scripts/net_parasitics.tcl | sha256sum | cut -d' ' -f1); \
+	if [ ! -s $$nets ] || [ "$$(cat $$nets.sha 2>/dev/null)" != "$$sum" ]; then \
 	  mkdir -p $$(dirname $$nets); \
+	  rm -f $$nets.sha; \
 	  $(CHECK_ENV) FLOW_DEF=$$def FLOW_OUT=$$nets.new FLOW_SPEF=$$(dirname $$nets)/$(DESIGN).spef \
 	    $(call run_openroad,flow/scripts/net_parasitics.tcl,$$(dirname $$nets)/net_parasitics.log); \
 	  mv $$nets.new $$nets; \
+	  echo $$sum > $$nets.sha; \
 	fi
 
 # ============================================================================
