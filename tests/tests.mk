@@ -234,7 +234,8 @@ mkdir -p $(2)
 python3 tests/scan_shift/cell_models.py $(1) $(2)/cells.v
 python3 tests/gatesim/run_lists.py --design $(DESIGN_JSON) --netlist $(1) --cells $(2)/cells.v --only "$(3)" --out $(2)
 for run in $$(cat $(2)/runs.txt); do \
-  { $(call run_simulation,$(2)/$$run.f,$(BENCH_TOP),1) > $(2)/$$run.log 2>&1; echo $$? > $(2)/$$run.status; } & \
+  { $(call run_simulation,$(2)/$$run.f,$(BENCH_TOP),1) > $(2)/$$run.log 2>&1 \
+    && echo 0 > $(2)/$$run.status || echo $$? > $(2)/$$run.status; } & \
 done; wait
 for run in $$(cat $(2)/runs.txt); do \
   if test "$$(cat $(2)/$$run.status)" -eq 0 && test "$$(grep '^BENCH ' $(2)/$$run.log | tail -n 1)" = "BENCH PASS"; then \
@@ -248,7 +249,8 @@ gatesim-synth: $(SYNTH_NET)
 	@echo "GATESIM SYNTH PASS: $$(wc -l < $(GATESIM_DIR)/verdicts.txt) runs"
 
 # The tag clear's done flop with its data input tied low keeps the lookup
-# port from ever becoming ready, so the register run must fail.
+# port from ever becoming ready, so the register run must fail. Cell models
+# of a coarser precision than the bench's must be refused.
 GATESIM_BAD_DIR := $(BUILD)/gatesim_synth_bad
 
 gatesim-synth-fail: $(SYNTH_NET)
@@ -260,4 +262,11 @@ gatesim-synth-fail: $(SYNTH_NET)
 	$(call gatesim_runs,$(GATESIM_BAD_DIR)/$(DESIGN)_bad.v,$(GATESIM_BAD_DIR)/runs,test=regs)
 	grep -q "test=regs,seed=1 FAIL$$" $(GATESIM_BAD_DIR)/runs/verdicts.txt \
 	  || { echo "gatesim_synth: the tied clear_done flop was not caught" >&2; exit 1; }
-	@echo "GATESIM SYNTH FAULT CAUGHT"
+	rm -rf $(GATESIM_BAD_DIR)/coarse
+	mkdir -p $(GATESIM_BAD_DIR)/coarse
+	sed 's|^`timescale 1ns/1ps|`timescale 1ns/10ps|' $(GATESIM_BAD_DIR)/runs/cells.v > $(GATESIM_BAD_DIR)/coarse/cells.v
+	! python3 tests/gatesim/run_lists.py --design $(DESIGN_JSON) --netlist $(SYNTH_NET) \
+	  --cells $(GATESIM_BAD_DIR)/coarse/cells.v --out $(GATESIM_BAD_DIR)/coarse > $(GATESIM_BAD_DIR)/coarse/run_lists.log
+	grep -q "coarser than the bench's" $(GATESIM_BAD_DIR)/coarse/run_lists.log \
+	  || { echo "gatesim_synth: cell models of 10 ps precision were not refused" >&2; exit 1; }
+	@echo "GATESIM SYNTH FAULTS CAUGHT: tied flop, coarse timescale"

@@ -11,11 +11,20 @@ import sys
 from pathlib import Path
 
 SCRIPT = "run_lists"
+TIMESCALE = re.compile(r"`timescale\s+(\d+\s*[munpf]?s)\s*/\s*(\d+\s*[munpf]?s)")
+UNITS = {"s": 1.0, "ms": 1e-3, "us": 1e-6, "ns": 1e-9, "ps": 1e-12, "fs": 1e-15}
 
 
 def fail(message):
     print(f"{SCRIPT}: FAILED {message}")
     sys.exit(1)
+
+
+def seconds(text):
+    match = re.fullmatch(r"(\d+)\s*([munpf]?s)", text.strip())
+    if not match:
+        fail(f"unreadable time '{text}'")
+    return int(match.group(1)) * UNITS[match.group(2)]
 
 
 def main():
@@ -39,6 +48,15 @@ def main():
     # Kit cells, macro and clock gate models, the netlist, then the bench
     sources = ["rtl/iqe_pkg.sv", arguments.cells] + sorted(str(p) for p in Path("tb/macros").glob("*.sv")) \
         + sorted(str(p) for p in Path("tb/cells").glob("*.sv")) + [arguments.netlist] + bench["files"]
+
+    # A timescale directive holds for the files after it, so a coarser
+    # precision ahead of the bench would round its clock period.
+    precision = seconds(bench["timescale"].split("/")[1])
+    for path in sources:
+        for match in TIMESCALE.finditer(Path(path).read_text(errors="replace")):
+            if seconds(match.group(2)) > precision:
+                fail(f"{path} sets timescale {match.group(1)}/{match.group(2)}, coarser than the bench's "
+                     f"{bench['timescale']}, which would round the clock period")
     out = Path(arguments.out)
     names = []
     for plusargs in bench["plusargs"]:

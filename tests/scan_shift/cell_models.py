@@ -59,7 +59,7 @@ def main():
         sys.exit(f"cell_models: no ASAP7 cells found in {args.netlist}")
 
     # Primitives first and once each
-    lines = ["`timescale 1ns/10ps", ""]
+    lines = ["`timescale 1ns/1ps", ""]
     for name in sorted(primitives):
         lines += [primitives[name], ""]
 
