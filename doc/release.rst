@@ -104,6 +104,11 @@ were made.
    * - Sign-off ``--only gatesim`` on commit 20a2111
      - the same nine runs of the synthesized netlist fail from every start,
        final netlist only the ordering run fails
+   * - ``make gatesim-synth`` and ``make gatesim-synth-fail`` with the cell
+       models at 1 ps precision (commit 4b1b6c7)
+     - eleven of twelve runs pass, the ordering run fails in the RTL's
+       lines and cycles; both bad inputs refused; ports equal to the RTL's
+       at the first 28,000 clock edges of the ordering run
    * - ``make area-by-class`` on release 1.2's layout and run grade950c's
        (commit 32a6c34)
      - ``rst_n`` class +59.3 um2 (SLVT 15.5 to 117.2 um2), match array
@@ -190,7 +195,8 @@ were made.
 ----------------------------------
 
 * The locked testbench fails run ``test=ordering,seed=3`` at 1,052 ps, in
-  the bench and in the gate-level runs of the final netlist. The stale-fill
+  the bench, in the gate-level runs of the final netlist and in those of
+  the synthesized netlist in the event-driven simulator. The stale-fill
   case measures the release-to-entry latency once, but entry follows the
   every-other-cycle ``axi_rready``. At 1,052 ps that latency alternates
   between nine and ten cycles, and the entry seven cycles after the lookup
@@ -206,10 +212,15 @@ were made.
   twelve runs from every start. The bench releases ``rst_n`` with a
   non-blocking assignment in an initial block at a rising clock edge,
   which the sign-off simulator executes as a blocking one, so the netlist's
-  core runs one cycle behind the RTL's against the ring clock. The same
-  netlist passes all twelve runs in the event-driven simulator (``make
-  gatesim-synth``). Run again on commits d7fa389 and 20a2111, the
-  sign-off check gave the same result.
+  core runs one cycle behind the RTL's against the ring clock. In the
+  event-driven simulator (``make gatesim-synth``) the same netlist passes
+  the eleven runs that the RTL passes and fails the ordering run in the
+  same lines. Run again on commits d7fa389 and 20a2111, the sign-off check
+  gave the same result.
+* ``make gatesim-synth`` ran the netlist at 1,060 ps until commit 4b1b6c7,
+  because the generated cell models set a 10 ps timescale that rounded the
+  bench's clock, and so reported twelve of twelve runs passing. Corrected,
+  it fails the ordering run with the cause above.
 * The wire capacitance correlation misses on every layer from M2 to M7
   (47.1% to 87.0% of the nets within 15%, against 90%, and the M2 median at
   +17.5% over 17 nets), so the design is not signed off in the sense of

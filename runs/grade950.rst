@@ -144,9 +144,10 @@ simulator executes as a blocking one (it warns so). The RTL's tag clear
 counter then starts at that edge and the netlist's one edge later, so the
 netlist's core runs one cycle behind the RTL's against the ring clock. The
 netlist of the same RTL synthesized for 1,176 ps passes every run but the
-ordering one in the same check, and the 1,052 ps netlist passes all twelve
-runs in the event-driven simulator with the kit's cell models
-(``make gatesim-synth``, with its bad-input twin).
+ordering one in the same check. In the event-driven simulator with the
+kit's cell models (``make gatesim-synth``) the 1,052 ps netlist passes
+eleven runs and fails the ordering run exactly as the RTL does (see the
+last paragraphs of this section).
 
 Coverage and mutants were measured on a copy whose design description
 leaves the ordering run out (``--only coverage,mutants`` on commit
@@ -167,6 +168,35 @@ A third run of the same check on commit 20a2111 (``--only gatesim``, 4 min
 5 s, version 1.6d) printed the same two warnings and failed the same nine
 runs of the synthesized netlist from every start. The final netlist again
 failed only the ordering run.
+
+``make gatesim-synth`` had reported all twelve runs passing on the
+netlist of commit 3116858, the ordering run included. A probe on commit
+8cbf743 ran the ordering run on the RTL and on that netlist in the
+event-driven simulator, dumped the 68 ports of ``iqe_top`` for the first
+30 us and compared them at each rising clk edge. The netlist run's clock
+was 1,060 ps. The generated cell models began with a timescale of 1ns/10ps,
+which held for the bench files listed after them and rounded the half
+period of 0.526 ns to 0.53 ns, so the check had run every netlist run at a
+period that the specification does not use. The probe also showed that
+a failing run left no exit status, since each recipe line runs under
+errexit, and the check read the missing status as a failure::
+
+    rst_n rtl [(0, '0'), (26826, '1')]
+    rst_n net [(0, '0'), (27030, '1')]
+    cat: 'build/gatesim_synth_bad/runs/test=regs,seed=1.status': No such file or directory
+
+The cell models now carry 1ns/1ps, the file lists are refused when any
+source sets a coarser precision than the bench's, and the status of a
+failing run is written. ``make gatesim-synth-fail`` gained a second bad
+input, a copy of the cell models at 10 ps, and refused it. At 1,052 ps the
+netlist passes eleven runs and fails the ordering run in the same twelve
+error lines, at the same cycles, as the RTL in the toggle run. Repeated
+with the corrected models, the probe found the netlist's ports equal to
+the RTL's at every one of the first 28,000 clock edges, apart from 11
+edges at which one side was unknown (response way and hit outputs while no
+response was valid, and the ring output data before its first word). The
+own check ``gatesim-synth`` stands in signoff/pending with the bench's
+cause.
 
 5 Against release 1.2
 =====================
