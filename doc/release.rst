@@ -13,10 +13,11 @@ Willowherb-IQE releases
 1.1 Contents
 ------------
 
-Release 2.0 is commit 19f7d87. It runs release 1.2's function at 950 MHz
+Release 2.0 is commit 57b76ec. It runs release 1.2's function at 950 MHz
 (1,052 ps) in release 1.2's outline, with its pins, pin order, supply pins
-and abstract. It builds the layout of commit 8d71f46, which was named
-first, and adds the checks of the area by path class and of the timing
+and abstract. It builds the layout of commits 8d71f46 and 19f7d87, which
+were named first, runs the gate-level bench runs of the own checks at the
+specified clock (commit 4b1b6c7), and adds the checks of the area by path class and of the timing
 models across corners, and the records of section 1.2. The LEAF
 change of release 1.2 is folded into the RTL and the testbench (commit
 40148e6), and the constraints carry the new period and crossing bound
@@ -161,6 +162,21 @@ were made.
      - flow/margins_measured.txt, with the hold of the clock-tree and route
        stages taken from run grade950b (Layout flow and checks,
        flow/README.rst, section 2)
+   * - ``make signoff`` from a fresh clone of commit 57b76ec
+     - the same final DEF (sha256 5b2a96ff65b54174); SIGNOFF OPEN, 25
+       checks passed, the record 16 of 16, setup +51.8 ps, hold +7.00 ps,
+       cell_area_um2 4,978.7, 76.426 mW; every own check passed but
+       ``make check-wirecap``, ``make toggle-coverage-waves`` and ``make
+       gatesim-synth`` (eleven of twelve runs), as listed in
+       signoff/pending; 17 min 55 s at eight threads
+   * - CI (``.ci/run``) from a fresh clone of commit 57b76ec with an empty
+       HOME
+     - passed in 4 min 41 s
+   * - Release run, ``--release`` (commit 57b76ec)
+     - SIGNOFF FAIL, as it must be while items are open: bench, coverage,
+       mutants and gatesim failed as listed in signoff/pending; 26 checks
+       passed, among them lock 3 of 3, faults 4 of 4 and record 16 of 16;
+       17 min 38 s
    * - ``make signoff`` from a fresh clone of commit 19f7d87
      - the same final DEF (sha256 5b2a96ff65b54174); SIGNOFF OPEN, 25
        checks passed, the record 16 of 16; every own check passed but

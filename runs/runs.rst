@@ -136,7 +136,7 @@ Notes to the table:
     whole sign-off run with ``--record`` on commit 3d58ed6 gave SIGNOFF
     OPEN, with setup +51.8 ps and hold +7.00 ps, and with the bench items
     of signoff/pending open. ``make signoff`` from fresh clones of commits
-    808ae45 and 19f7d87 rebuilt the same final DEF.
+    808ae45, 19f7d87 and 57b76ec rebuilt the same final DEF.
 
 Area is the standard-cell and macro area reported by the stage, macros
 (7,964 um2) included. Hold, routing overflow and DRC are not measured before
