@@ -169,6 +169,11 @@ A third run of the same check on commit 20a2111 (``--only gatesim``, 4 min
 runs of the synthesized netlist from every start. The final netlist again
 failed only the ordering run.
 
+A fourth run on commit ee7b958 (``--only gatesim``, 238 s, version 1.6d)
+gave the same result: the same two warnings, the same nine runs of the
+synthesized netlist failing from every start, and only the ordering run
+failing on the final netlist.
+
 ``make gatesim-synth`` had reported all twelve runs passing on the
 netlist of commit 3116858, the ordering run included. A probe on commit
 8cbf743 ran the ordering run on the RTL and on that netlist in the
