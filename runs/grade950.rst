@@ -172,7 +172,9 @@ failed only the ordering run.
 A fourth run on commit ee7b958 (``--only gatesim``, 238 s, version 1.6d)
 gave the same result: the same two warnings, the same nine runs of the
 synthesized netlist failing from every start, and only the ordering run
-failing on the final netlist.
+failing on the final netlist. CI (``.ci/run``) from a fresh clone of
+commit d27c876, which records that run, passed with an empty HOME in
+5 min 47 s at eight threads.
 
 ``make gatesim-synth`` had reported all twelve runs passing on the
 netlist of commit 3116858, the ordering run included. A probe on commit
