@@ -179,7 +179,9 @@ commit d27c876, which records that run, passed with an empty HOME in
 A fifth run on commit 0e648f6 (``--only gatesim``, 212 s, version 1.6d,
 whose files are unchanged) printed the same two warnings, failed the same
 nine runs of the synthesized netlist from every start and only the ordering
-run on the final netlist.
+run on the final netlist. CI (``.ci/run``) from a fresh clone of commit
+892bb60, which records that run, passed with an empty HOME in 4 min 19 s
+at eight threads.
 
 ``make gatesim-synth`` had reported all twelve runs passing on the
 netlist of commit 3116858, the ordering run included. A probe on commit
