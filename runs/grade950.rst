@@ -187,7 +187,9 @@ A sixth run on commit 99c991d (``--only gatesim``, 214 s, version 1.6d,
 whose files are still unchanged) printed the same two warnings, at lines
 3202 and 3204 of the bench, failed the same nine runs of the synthesized
 netlist from every start and only the ordering run on the final netlist.
-The final DEF read was that of run grade950c (sha256 5b2a96ff65b54174).
+The final DEF read was that of run grade950c (sha256 5b2a96ff65b54174). CI
+(``.ci/run``) from a fresh clone of commit d2868bf, which records that run,
+passed with an empty HOME in 4 min 52 s at eight threads.
 
 ``make gatesim-synth`` had reported all twelve runs passing on the
 netlist of commit 3116858, the ordering run included. A probe on commit
