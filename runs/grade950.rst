@@ -250,7 +250,9 @@ A thirteenth run on commit e24c1b8 (``--only gatesim``, 236 s, version
 printed the same two warnings at lines 3202 and 3204 of the bench, failed
 the same nine runs of the synthesized netlist from every start and only the
 ordering run on the final netlist, which was again that of run grade950c
-(sha256 5b2a96ff65b54174).
+(sha256 5b2a96ff65b54174). CI (``.ci/run``) from a fresh clone of commit
+479e283, which records that run, passed with an empty HOME in 5 min 9 s at
+eight threads.
 
 ``make gatesim-synth`` had reported all twelve runs passing on the
 netlist of commit 3116858, the ordering run included. A probe on commit
