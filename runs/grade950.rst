@@ -254,6 +254,13 @@ ordering run on the final netlist, which was again that of run grade950c
 479e283, which records that run, passed with an empty HOME in 5 min 9 s at
 eight threads.
 
+A fourteenth run on commit 2ce9e8c (``--only gatesim``, 240 s, version
+1.6d, whose files are still unchanged, and the locked files unchanged)
+printed the same two warnings at lines 3202 and 3204 of the bench, failed
+the same nine runs of the synthesized netlist from every start and only the
+ordering run on the final netlist, which was again that of run grade950c
+(sha256 5b2a96ff65b54174).
+
 ``make gatesim-synth`` had reported all twelve runs passing on the
 netlist of commit 3116858, the ordering run included. A probe on commit
 8cbf743 ran the ordering run on the RTL and on that netlist in the
