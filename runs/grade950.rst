@@ -263,6 +263,13 @@ ordering run on the final netlist, which was again that of run grade950c
 3844341, which records that run, passed with an empty HOME in 4 min 58 s at
 eight threads.
 
+A fifteenth run on commit 0e3d945 (``--only gatesim``, 226 s, version
+1.6d, whose files are still unchanged, and the locked files unchanged)
+printed the same two warnings at lines 3202 and 3204 of the bench, failed
+the same nine runs of the synthesized netlist from every start and only the
+ordering run on the final netlist, which was again that of run grade950c
+(sha256 5b2a96ff65b54174).
+
 ``make gatesim-synth`` had reported all twelve runs passing on the
 netlist of commit 3116858, the ordering run included. A probe on commit
 8cbf743 ran the ordering run on the RTL and on that netlist in the
