@@ -268,7 +268,9 @@ A fifteenth run on commit 0e3d945 (``--only gatesim``, 226 s, version
 printed the same two warnings at lines 3202 and 3204 of the bench, failed
 the same nine runs of the synthesized netlist from every start and only the
 ordering run on the final netlist, which was again that of run grade950c
-(sha256 5b2a96ff65b54174).
+(sha256 5b2a96ff65b54174). CI (``.ci/run``) from a fresh clone of commit
+1d04932, which records that run, passed with an empty HOME in 4 min 49 s at
+eight threads.
 
 ``make gatesim-synth`` had reported all twelve runs passing on the
 netlist of commit 3116858, the ordering run included. A probe on commit
