@@ -272,6 +272,15 @@ ordering run on the final netlist, which was again that of run grade950c
 1d04932, which records that run, passed with an empty HOME in 4 min 49 s at
 eight threads.
 
+A sixteenth run on commit 308120d (``--only gatesim``, 270 s, version
+1.6d, whose files are still unchanged, and the locked files unchanged)
+printed the same two warnings at lines 3202 and 3204 of the bench, failed
+the same nine runs of the synthesized netlist from every start and only the
+ordering run on the final netlist, which was again that of run grade950c
+(sha256 5b2a96ff65b54174). The row of signoff/pending now lists the
+fourteen runs after the second in one clause, with their commits and
+times.
+
 ``make gatesim-synth`` had reported all twelve runs passing on the
 netlist of commit 3116858, the ordering run included. A probe on commit
 8cbf743 ran the ordering run on the RTL and on that netlist in the
