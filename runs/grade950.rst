@@ -279,7 +279,9 @@ the same nine runs of the synthesized netlist from every start and only the
 ordering run on the final netlist, which was again that of run grade950c
 (sha256 5b2a96ff65b54174). The row of signoff/pending now lists the
 fourteen runs after the second in one clause, with their commits and
-times.
+times. CI (``.ci/run``) from a fresh clone of commit 1555e7e, which
+records that run, passed with an empty HOME in 5 min 17 s at eight
+threads.
 
 ``make gatesim-synth`` had reported all twelve runs passing on the
 netlist of commit 3116858, the ordering run included. A probe on commit
