@@ -288,7 +288,9 @@ A seventeenth run on commit d5824b5 (``--only gatesim``, 273 s, version
 printed the same two warnings at lines 3202 and 3204 of the bench, failed
 the same nine runs of the synthesized netlist from every start and only the
 ordering run on the final netlist, which was again that of run grade950c.
-The row of signoff/pending now lists fifteen runs after the second.
+The row of signoff/pending now lists fifteen runs after the second. CI
+(``.ci/run``) from a fresh clone of commit 7393bc6, which records that run,
+passed with an empty HOME in 6 min 8 s at eight threads.
 
 ``make gatesim-synth`` had reported all twelve runs passing on the
 netlist of commit 3116858, the ordering run included. A probe on commit
