@@ -292,6 +292,13 @@ The row of signoff/pending now lists fifteen runs after the second. CI
 (``.ci/run``) from a fresh clone of commit 7393bc6, which records that run,
 passed with an empty HOME in 6 min 8 s at eight threads.
 
+An eighteenth run on commit 79f53b9 (``--only gatesim``, 227 s, version
+1.6d, whose files are still unchanged, and the locked files unchanged)
+printed the same two warnings at lines 3202 and 3204 of the bench, failed
+the same nine runs of the synthesized netlist from every start and only the
+ordering run on the final netlist, which was again that of run grade950c.
+The row of signoff/pending now lists sixteen runs after the second.
+
 ``make gatesim-synth`` had reported all twelve runs passing on the
 netlist of commit 3116858, the ordering run included. A probe on commit
 8cbf743 ran the ordering run on the RTL and on that netlist in the
