@@ -297,7 +297,9 @@ An eighteenth run on commit 79f53b9 (``--only gatesim``, 227 s, version
 printed the same two warnings at lines 3202 and 3204 of the bench, failed
 the same nine runs of the synthesized netlist from every start and only the
 ordering run on the final netlist, which was again that of run grade950c.
-The row of signoff/pending now lists sixteen runs after the second.
+The row of signoff/pending now lists sixteen runs after the second. CI
+(``.ci/run``) from a fresh clone of commit ba2f4a9, which records that run,
+passed with an empty HOME in 4 min 47 s at eight threads.
 
 ``make gatesim-synth`` had reported all twelve runs passing on the
 netlist of commit 3116858, the ordering run included. A probe on commit
