@@ -342,7 +342,9 @@ A twenty-third run on commit 26dc209 (``--only gatesim``, 249 s, version
 printed the same two warnings at lines 3202 and 3204 of the bench, failed
 the same nine runs of the synthesized netlist from every start and only the
 ordering run on the final netlist, which was again that of run grade950c.
-The row of signoff/pending now lists twenty-one runs after the second.
+The row of signoff/pending now lists twenty-one runs after the second. CI
+(``.ci/run``) from a fresh clone of commit a816ff5, which records that run,
+passed with an empty HOME in 5 min 2 s at eight threads.
 
 ``make gatesim-synth`` had reported all twelve runs passing on the
 netlist of commit 3116858, the ordering run included. A probe on commit
