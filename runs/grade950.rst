@@ -346,6 +346,13 @@ The row of signoff/pending now lists twenty-one runs after the second. CI
 (``.ci/run``) from a fresh clone of commit a816ff5, which records that run,
 passed with an empty HOME in 5 min 2 s at eight threads.
 
+A twenty-fourth run on commit 878e54f (``--only gatesim``, 241 s, version
+1.6d, whose files are still unchanged, and the locked files unchanged)
+printed the same two warnings at lines 3202 and 3204 of the bench, failed
+the same nine runs of the synthesized netlist from every start and only the
+ordering run on the final netlist, which was again that of run grade950c.
+The row of signoff/pending now lists twenty-two runs after the second.
+
 ``make gatesim-synth`` had reported all twelve runs passing on the
 netlist of commit 3116858, the ordering run included. A probe on commit
 8cbf743 ran the ordering run on the RTL and on that netlist in the
