@@ -168,6 +168,9 @@ were made.
    * - Sign-off ``--only gatesim`` on commit 878e54f
      - the same nine runs of the synthesized netlist fail from every start,
        final netlist only the ordering run fails
+   * - Sign-off ``--only gatesim`` on commit 720e2cd
+     - the same nine runs of the synthesized netlist fail from every start,
+       final netlist only the ordering run fails
    * - ``make gatesim-synth`` and ``make gatesim-synth-fail`` with the cell
        models at 1 ps precision (commit 4b1b6c7)
      - eleven of twelve runs pass, the ordering run fails in the RTL's
@@ -297,7 +300,8 @@ were made.
   same lines. Run again on commits d7fa389, 20a2111, ee7b958, 0e648f6,
   99c991d, f5eada6, 620c217, d12d3c2, 430baee, e44ebb5, 8e6d028, e24c1b8,
   2ce9e8c, 0e3d945, 308120d, d5824b5, 79f53b9, f41565e, 5c60bae, 5ed22ae,
-  788bbd9, 26dc209 and 878e54f, the sign-off check gave the same result.
+  788bbd9, 26dc209, 878e54f and 720e2cd, the sign-off check gave the same
+  result.
 * ``make gatesim-synth`` ran the netlist at 1,060 ps until commit 4b1b6c7,
   because the generated cell models set a 10 ps timescale that rounded the
   bench's clock, and so reported twelve of twelve runs passing. Corrected,

@@ -355,6 +355,13 @@ The row of signoff/pending now lists twenty-two runs after the second. CI
 (``.ci/run``) from a fresh clone of commit 25d6c58, which records that run,
 passed with an empty HOME in 4 min 59 s at eight threads.
 
+A twenty-fifth run on commit 720e2cd (``--only gatesim``, 237 s, version
+1.6d, whose files are still unchanged, and the locked files unchanged)
+printed the same two warnings at lines 3202 and 3204 of the bench, failed
+the same nine runs of the synthesized netlist from every start and only the
+ordering run on the final netlist, which was again that of run grade950c.
+The row of signoff/pending now lists twenty-three runs after the second.
+
 ``make gatesim-synth`` had reported all twelve runs passing on the
 netlist of commit 3116858, the ordering run included. A probe on commit
 8cbf743 ran the ordering run on the RTL and on that netlist in the
