@@ -361,6 +361,8 @@ printed the same two warnings at lines 3202 and 3204 of the bench, failed
 the same nine runs of the synthesized netlist from every start and only the
 ordering run on the final netlist, which was again that of run grade950c.
 The row of signoff/pending now lists twenty-three runs after the second.
+CI (``.ci/run``) from a fresh clone of commit 2730eeb, which records that
+run, passed with an empty HOME in 4 min 44 s at eight threads.
 
 ``make gatesim-synth`` had reported all twelve runs passing on the
 netlist of commit 3116858, the ordering run included. A probe on commit
