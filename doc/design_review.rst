@@ -336,3 +336,72 @@ release 2.0 and stay open until those runs have passed.
        65,535 entries, at least 68.9 us at 950 MHz.
      - the integration requirement on the generation bound (integration
        notes and specification); no port test can cover a longer walk
+
+4 Release 2.1 findings
+======================
+
+Release 2.1 mends two defects of the tag-port arbiter, which break rules of
+the interface specification (section 5.2) without corrupting a translation.
+The change was reviewed by reading before it was written, against the rules
+of the design plan for an RTL change at 950 MHz (section 11.2): the cycle
+latencies, the throughput figure and the specified behaviour of every port.
+DR-23 to DR-25 are the defects, DR-26 and DR-27 come from that reading.
+The cycle model of the tag port credits a read's hits in its compare cycle
+and retires a predicate in the same step, so it holds neither delay and
+covers none of these rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - Under a lookup in every cycle, one translation cache fill drops
+       ``xlt_req_ready`` in two cycles, once when it has waited 16 cycles
+       and again in the cycle in which it is granted, because its wait count
+       clears only at the end of that cycle. A single-page read does the
+       same, and a walk cache fill drops ready four times.
+     - low
+     - A class that is granted in the current cycle is left out of the
+       starvation drop, so each operation drops ready once.
+     - tag_port run, ready cases of a fill, a walk cache fill and a
+       single-page read
+   * - DR-24
+     - A scan read that compares in the cycle in which a predicate retires
+       queues its write-back one cycle later with that predicate's hits, so
+       a translation cache entry filled after the predicate's own reads is
+       cleared after its sync has completed.
+     - medium
+     - A read's hits are credited only to slots that are active in both its
+       compare cycle and its enqueue cycle.
+     - tag_port run, late clear of the translation cache
+   * - DR-25
+     - The walk cache locked write takes its clear from the predicates
+       active at the locked read, and under load it is written up to about
+       20 cycles later, after a matching predicate has retired and its sync
+       has completed.
+     - medium
+     - The locked read keeps, for each way, the slots that matched it, and
+       drops a slot from that mask in every cycle in which the slot is free.
+       The write clears a way only for a slot that is still active.
+     - tag_port run, late clear of the walk cache
+   * - DR-26
+     - A slot that retires while a locked write waits can take a new
+       predicate before the write, and would then clear the way for a
+       predicate that entered after the locked read.
+     - medium
+     - A slot is free for at least one cycle between two predicates, so the
+       mask, dropped in every free cycle, never passes to the new predicate.
+     - by reading (the slot's free-on-write assertion holds it)
+   * - DR-27
+     - The new terms must not lengthen a path at 1,052 ps. The starvation
+       drop now reads the grant, which follows the registered lookup valid
+       and no port, and the write-back push and the locked write data read
+       the slots' active flip-flops.
+     - low
+     - No port path is added. Timing is judged on the new layout.
+     - whole sign-off run of release 2.1

@@ -500,9 +500,10 @@ channels, which are already the most crowded part of the floorplan. Cell
 area, utilization and the Vt split are reported beside release 1.2's, with
 the growth broken down by path class.
 
-An RTL change needs a path report that the layout cannot close. The change
-must keep the cycle latencies, the throughput figure and the behaviour of
-every port, and it is reviewed by reading before it is written.
+An RTL change needs a path report that the layout cannot close, or a test
+that fails a rule of the interface specification. The change must keep the
+cycle latencies, the throughput figure and the specified behaviour of every
+port, and it is reviewed by reading before it is written.
 
 11.3 Starting list
 ------------------
