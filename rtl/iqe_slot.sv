@@ -111,8 +111,6 @@ module iqe_slot
   end
 
   // ---------------------------------------------------------------- write-backs
-  // The count is kept across a new entry, because a write-back queued from a
-  // compare just before retirement can still carry this slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       writeback_count <= '0;
@@ -173,6 +171,9 @@ module iqe_slot
   // ---------------------------------------------------------------- checks
   a_write_free : assert property (@(posedge clk) disable iff (!rst_n) write |-> !valid)
     else $error("slot written while busy");
+
+  a_writeback_live : assert property (@(posedge clk) disable iff (!rst_n) writeback_add |-> valid)
+    else $error("write-back credited to a free slot");
 
   a_count_floor : assert property (@(posedge clk) disable iff (!rst_n)
                                    writeback_done |-> (writeback_count != '0) || writeback_add)

@@ -257,14 +257,16 @@ module iqe_tag_arb
   // ============================================================================
 
   // Ready is registered, so a reserved cycle is seen two cycles ahead: ready
-  // is dropped in the cycle before it and no lookup can hold it.
+  // is dropped in the cycle before it and no lookup can hold it. A starving
+  // class drops ready once. Its wait count clears only after its grant, so
+  // the class is left out in the cycle in which it is granted.
   logic reserve_drop;
   logic starve_drop;
   logic starve_drop_last;
   logic clear_done_next;
 
   assign reserve_drop    = (phase == 2'd1) && (scan_any || scan_enter);
-  assign starve_drop     = (starving != '0) && !reserve_drop && !starve_drop_last;
+  assign starve_drop     = ((starving & ~grant) != '0) && !reserve_drop && !starve_drop_last;
   assign clear_done_next = clear_done || clear_last;
 
   always_ff @(posedge clk) begin
@@ -393,16 +395,21 @@ module iqe_tag_arb
     fill_way_last <= fill_way;
   end
 
+  // A slot that retired after the compare cycle is left out, so no
+  // write-back is credited to a predicate that has already retired.
   logic [TC_WAYS-1:0]   tc_hit_ways;
   logic [NUM_SLOTS-1:0] slot_hits;
+  logic [NUM_SLOTS-1:0] e_live;
+
+  assign e_live = e_active & slot_active;
 
   always_comb begin
     tc_hit_ways = '0;
     push_wc     = 1'b0;
     slot_hits   = '0;
     for (int w = 0; w < TC_WAYS; w++) begin
-      tc_hit_ways[w] = |(tc_pred_hit[w] & e_active);
-      slot_hits      = slot_hits | (tc_pred_hit[w] & e_active);
+      tc_hit_ways[w] = |(tc_pred_hit[w] & e_live);
+      slot_hits      = slot_hits | (tc_pred_hit[w] & e_live);
       if (op_fill_tc && (fill_set == e_tc_set) && (fill_way == 3'(w))) begin
         tc_hit_ways[w] = 1'b0;
       end
@@ -411,8 +418,8 @@ module iqe_tag_arb
       end
     end
     for (int w = 0; w < WC_WAYS; w++) begin
-      push_wc   = push_wc | (|(wc_pred_hit[w] & e_active));
-      slot_hits = slot_hits | (wc_pred_hit[w] & e_active);
+      push_wc   = push_wc | (|(wc_pred_hit[w] & e_live));
+      slot_hits = slot_hits | (wc_pred_hit[w] & e_live);
     end
   end
 
@@ -449,9 +456,10 @@ module iqe_tag_arb
   end
 
   // ---------------------------------------------------------------- held word
-  logic         hold_clk;
-  logic [255:0] hold_word;
-  logic [WC_WAYS-1:0] clear_ways;
+  logic                 hold_clk;
+  logic [255:0]         hold_word;
+  logic [NUM_SLOTS-1:0] clear_slots [WC_WAYS];
+  logic [WC_WAYS-1:0]   clear_ways;
 
   iqe_clock_gate u_hold_gate (
     .clk       (clk),
@@ -464,11 +472,23 @@ module iqe_tag_arb
     hold_word <= wc_rdata;
   end
 
+  // ---------------------------------------------------------------- clear mask
+  // The write can wait many cycles after its read. A slot that retires in
+  // the meantime is dropped from the mask, and a slot that is written again
+  // has been free for a cycle first, so a new predicate never inherits it.
   always_ff @(posedge clk) begin
-    if (lock_state == LOCK_MASK) begin
-      for (int w = 0; w < WC_WAYS; w++) begin
-        clear_ways[w] <= |(wc_pred_hit[w] & e_active);
+    for (int w = 0; w < WC_WAYS; w++) begin
+      if (lock_state == LOCK_MASK) begin
+        clear_slots[w] <= wc_pred_hit[w] & e_live;
+      end else begin
+        clear_slots[w] <= clear_slots[w] & slot_active;
       end
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < WC_WAYS; w++) begin
+      clear_ways[w] = |(clear_slots[w] & slot_active);
     end
   end
 
