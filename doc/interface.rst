@@ -101,7 +101,9 @@ handshake. ``axi_bready`` is high while the write waits for its response.
 ----------------------------------------
 
 The lookup port serves the translation pipeline. Requests and fills use
-valid and ready. The response has no ready. Its signals are listed below.
+valid and ready, and only a cycle with both high transfers. The pipeline may
+lower ``xlt_req_valid`` or ``xlt_fill_valid`` before ready has risen. The
+response has no ready. The signals are listed below.
 
 ========================= ====== ====== =================================================
 Port                      Dir    Width  Function
@@ -207,22 +209,33 @@ A response has DEST equal to the request's SRC, SRC equal to
 ------------------
 
 Every flit that is not taken off is forwarded in order, and a packet leaves
-in consecutive cycles as it arrived. Packets whose DEST equals
-``ring_node_id`` are taken off and their slots leave empty. Only requests are
+in consecutive cycles as it arrived. A forwarded flit leaves one ring cycle
+after it arrives, plus the cycles that it spends in the bypass buffer.
+Packets whose DEST equals ``ring_node_id`` are taken off and their slots
+leave empty. Only requests are
 served, and a response addressed to this node is discarded.
 
 The node inserts its response packet only between packets, when no forwarded
 packet is in progress and its bypass buffer is empty. Flits that arrive while
 the response is sent are held in the four-flit bypass buffer and forwarded in
-order after it. The buffer drains only in cycles with no incoming flit, so a
-forwarded packet can be delayed by up to four cycles but is never split.
+order after it. The buffer shrinks by one in each cycle with no flit to
+forward, a cycle whose flit is taken off included, so a forwarded packet can
+be delayed by up to four cycles but is never split.
 
-A request is answered once. A request that arrives while an earlier one is
-still outstanding is taken off and not answered (integration requirement 4).
+A request is answered once, and it counts from the cycle in which its last
+flit arrives. A request that arrives while an earlier one is still
+outstanding is taken off and not answered (integration requirement 4).
 While the core is in reset, and until the crossing has been cleared after it,
-each request is answered with ERROR set. A request outstanding when the core
-enters reset is answered with ERROR set, whether or not the core had carried
-it out.
+each request is answered with ERROR set. The crossing is clear within five
+ring cycles of the first rising edge of ``clk`` that samples ``rst_n`` high,
+or within ten ring cycles of the first that samples it low, whichever is
+later. A request outstanding when the core enters reset is answered with
+ERROR set, whether or not the core had carried it out, unless its answer has
+already started. The ring side learns of the reset through the crossing's
+synchronizers, so an answer that begins on ``ring_out`` within four ring
+cycles of the first rising edge of ``clk`` that samples ``rst_n`` low may be
+sent as it was. Such an answer is true, since the core had carried the
+request out.
 
 3.3 Register map
 ----------------
@@ -250,16 +263,20 @@ Bits not listed read 0. LEAF_CAP reads 1 and tells software that the block
 honours the LEAF field (section 4). Release 1.1 predates the field, reads
 LEAF_CAP as 0 and ignores LEAF, which only invalidates more. The base and
 completion words are kept in the queue context memory. A write to QBASE_LO
-or QCMPL_LO is held in one staging register that both share, and a write to
-the matching HI register then writes the staging value and the HI fields
-together. A read of a LO or HI register returns the stored word. The context
-memory is not cleared by reset.
+or QCMPL_LO is held in one staging register, which the QBASE_LO and QCMPL_LO
+of every queue share, and a write to the matching HI register then writes
+the staging value and the HI fields together. A read of a LO or HI register
+returns the stored word. A core reset clears the staging register. The
+context memory is not cleared by reset, so a queue's context words are
+written before the queue is first enabled.
 
 A ring holds 2^SIZE commands of 16 bytes (SIZE 2 to 15; 0 and 1 act as 2).
 WEIGHT sets how many line reads the queue may issue in a row (0 acts as 1).
 QTAIL and QHEAD are free-running 16-bit counts of commands, and command
 count n lies at base + 16 x (n mod 2^SIZE). The queue holds QTAIL - QHEAD
-(mod 2^16) commands, which must not exceed 2^SIZE.
+(mod 2^16) commands, which must not exceed 2^SIZE. OVERFLOW is checked when
+a running queue decides its next line read, against the SIZE in the context
+memory, so a queue that is disabled is checked once it is enabled.
 
 QHEAD counts the commands that have left the queue's head: a predicate when it
 enters a slot, a sync when it passes to the completion write, and an illegal
@@ -276,14 +293,20 @@ Code  Name        Cause
 4     OVERFLOW    QTAIL - QHEAD exceeded 2^SIZE
 ===== =========== ==========================================================
 
-ERROR_CODE holds the code of the error that set ERROR. An error of the same
-queue while ERROR is still set (a completion write that was already in
-flight, for example) leaves it unchanged.
+ERROR_CODE holds the code of the error that set ERROR, and reads 0 while
+ERROR is 0. An error of the same queue while ERROR is still set (a
+completion write that was already in flight, for example) leaves it
+unchanged.
 
 A queue runs while ENABLE is 1 and ERROR is 0. A queue that stops keeps what
 it has already passed to the slots and the completion write, and discards the
-commands that it had read but not yet passed on. When it runs again it
-fetches from QHEAD, after any read that was in flight for it has returned.
+commands that it had read but not yet passed on. A queue stopped by an
+error response, of a command read or of a completion write, starts no
+command read (``axi_arvalid`` with its ``axi_arid``) later than four cycles
+after that response's handshake. The data of a read that was in flight when
+its queue stopped is discarded with its commands, and an error response to
+it is ignored. When the queue runs again it fetches from QHEAD, after any
+read that was in flight for it has returned.
 
 4 Commands
 ==========
@@ -350,6 +373,9 @@ one entry.
 
 After every core reset the block clears all tags. Lookup and fill ready stay
 low for the 256 cycles of the clear, and STATUS.TAG_READY rises when it ends.
+Counting the cycle that ends at the first rising edge of ``clk`` that
+samples ``rst_n`` high as cycle 0, ``xlt_req_ready`` is first high in cycle
+256 and ``xlt_fill_ready`` in cycle 257.
 
 5.2 Tag port and scan
 ---------------------
@@ -358,24 +384,39 @@ The tag memories are read and written through one port, one operation a
 cycle. An accepted lookup reads its sets in the next cycle. While a scan is
 active, every fourth cycle is reserved for the scan read, so
 ``xlt_req_ready`` is low in the cycle before each reserved cycle. The
-reserved cycles are counted from the end of the core reset, so they keep one
-phase within a scan and from one scan to the next. A lookup
-accepted just before a scan starts keeps its read, and that one reserved
-cycle is lost to the scan. Fills,
-write-backs and single-page reads take cycles that no lookup uses. When one
-of them has waited 16 cycles, ``xlt_req_ready`` is low for one cycle.
+reserved cycles are counted from the end of the core reset: with the cycle
+count of section 5.1, cycles 3, 7, 11 and so on are reserved, within a scan
+and from one scan to the next. A lookup accepted just before a scan starts
+keeps its read, and that one reserved cycle is lost to the scan.
+
+Fills, write-backs and single-page reads take cycles that no lookup uses.
+When one of them has waited 16 cycles, ``xlt_req_ready`` is low for one
+cycle. The 16 cycles count from the first cycle in which the operation could
+take the tag port, which for a fill is the second cycle after its handshake.
+Under a lookup in every cycle, a translation cache fill accepted in cycle c
+is therefore written in cycle c+20. A translation cache fill is written at
+most 34 cycles after its handshake, and a walk cache fill, whose locked read
+and write each wait, at most 69 cycles after it.
 
 A single-page predicate reads its translation cache set and its walk cache
 set once. A scan predicate joins the shared scan pointer at its current set
 and retires after 256 further scan reads. Each scan read covers translation
 cache set p and walk cache set p mod 64. A predicate's read that finds
-matching entries queues a write-back of that set. A predicate retires when its
-reads and write-backs are done, and frees its slot.
+matching entries queues a write-back of that set two cycles later. A
+predicate retires when its reads and write-backs are done, and frees its
+slot.
+
+A way is cleared on behalf of a predicate only while that predicate is
+active. A read's matches are credited to the predicates that are still
+active when its write-back is queued, and the write-back then keeps them
+from retiring until it is written. Matches of a predicate that has retired
+since the read are dropped.
 
 A fill is accepted when no other fill is pending and is written in a later
 tag cycle. A walk cache fill and a walk cache write-back read the set and
 write it back in the next free tag cycle, with no other write to that set
-between. That write also clears each way that matches an active predicate.
+between. That write also clears each way that matched, at its read, a
+predicate that is still active at the write.
 
 A leaf predicate matches no walk cache entry in either rule. Its reads queue
 no walk cache write-back, and a walk cache fill's or write-back's write does
@@ -489,9 +530,10 @@ no time for a path from one port to another. After it every queue is disabled wi
 are empty, the generation is 0 and the tags are cleared (section 5.1). The
 queue context memory keeps its contents. The ring node keeps forwarding
 other nodes' packets, and answers this node's requests as section 3.2 says.
-The core answers ring requests again once the crossing has been cleared,
-which takes a few ring cycles after ``rst_n`` rises. A reset of one cycle is
-enough to reset the core, and is seen by the ring side.
+The staging register of section 3.3 is cleared. The core answers ring
+requests again once the crossing has been cleared, within the bound of
+section 3.2. A reset of one cycle is enough to reset the core, and is seen
+by the ring side.
 
 8.2 Ring reset alone
 --------------------

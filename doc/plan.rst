@@ -158,11 +158,15 @@ A single-page predicate reads one set of each cache. Every other predicate
 joins the shared scan pointer at its current set and retires after 256
 further scan reads. The walk cache index is the scan pointer's low six bits,
 so each scan window also covers every walk cache set. A predicate read that
-finds hits in the translation cache queues one write-back for that set, which
-writes zero into each hit way. Every walk cache write, fill or write-back, is
-a locked read followed by a write in the next free tag cycle. Its read also
-clears each way that matches an active predicate, so a walk cache
-write-back carries only the set.
+finds hits in the translation cache queues one write-back for that set two
+cycles later, which writes zero into each hit way. Every walk cache write,
+fill or write-back, is a locked read followed by a write in the next free
+tag cycle. The write also clears each way that matched, at the read, a
+predicate that is still active at the write, so a walk cache write-back
+carries only the set. In both caches a way is cleared for a predicate only
+while it is active: a read's hits are credited only to the predicates that
+are still active when its write-back is queued, and the write-back holds
+them from retiring until it is written.
 
 4.4 Lookup pipeline
 -------------------
