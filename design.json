@@ -62,7 +62,8 @@
       "+test=ring +seed=8",
       "+test=workload +seed=9",
       "+test=axi_stress +seed=10",
-      "+test=leaf +seed=12"
+      "+test=leaf +seed=12",
+      "+test=tag_port +seed=13"
     ]
   },
   "spec": "doc/interface.rst",
