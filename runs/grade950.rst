@@ -393,6 +393,31 @@ response was valid, and the ring output data before its first word). The
 own check ``gatesim-synth`` stands in signoff/pending with the bench's
 cause.
 
+The cause of the nine failing runs lay in the bench and not in the sign-off
+command. The run block released ``ring_rst_n`` and ``rst_n`` with
+non-blocking assignments after a rising edge, a form that the sign-off
+simulator executes as a blocking one and warned of, so the RTL saw each
+release one edge earlier than the netlist. Commit e63931e releases both at
+a falling edge, as the bench's reset tasks do, and changes nothing else.
+``--only gatesim`` on that commit (192 s, version 1.6d, with the synthesized
+netlist of the release 2.0 RTL and no final DEF) printed no INITIALDLY
+warning and passed eleven of the twelve runs of the synthesized netlist from
+every start. The ordering run failed there in the line and cycle in which it
+fails on the RTL::
+
+    ERROR gatesim      11 of 13 items passed, 192 s
+            error final/build: files.def: there is no file build/iqe/6_final/iqe.def
+            fail synth/test=ordering,seed=3: fails from seed1, seed2, seed3, ones: ... cycle 17439: stale fill: predicate entry 5 cycles after the lookup not reached (target 0)
+
+The release also moved the ordering run's first failure in the bench. The
+run measures a release-to-entry latency of 9 cycles and misses the
+stale-fill entries five to seven cycles after the lookup, where it missed
+entry seven before. In the event-driven simulator it measures 10 cycles,
+reaches every stale-fill entry and misses two offsets of the
+sync-after-a-hit case. The row ``iqe:gatesim:synth/*`` is replaced
+by one row for the ordering run (record of the tag-port change of release
+2.1, runs/tagport.rst, for the runs on its layout).
+
 5 Against release 1.2
 =====================
 

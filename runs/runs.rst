@@ -43,6 +43,7 @@ grade950-keep-off (19)       .       final     +39.6    0        +2.61 184 (5)  
 port-hold-skew (20)          .       final     +47.0    .        +8.12 .        .      .          35,062 (13)
 grade950b (21)               3116858 final     +39.9    0        +2.96 920 (5)  0      12,942     87,234 (21)
 grade950c (22)               3d58ed6 final     +39.9    0        +8.17 920 (5)  0      12,943     87,262 (22)
+tagport (23)                 32c45d8 final     +47.5    0        +8.49 159 (5)  0      12,938     87,960 (23)
 ============================ ======= ========= ======== ======== ===== ======== ====== ========== ===========
 
 Notes to the table:
@@ -137,6 +138,13 @@ Notes to the table:
     OPEN, with setup +51.8 ps and hold +7.00 ps, and with the bench items
     of signoff/pending open. ``make signoff`` from fresh clones of commits
     808ae45, 19f7d87 and 57b76ec rebuilt the same final DEF.
+23. The flow of release 2.0 on the RTL of the tag-port change (commit
+    32c45d8), from an empty build folder (record of the tag-port change of
+    release 2.1, runs/tagport.rst). The ECO stage added 18 hold cells and
+    routed 36 nets again. This is the layout of release 2.1, final DEF
+    sha256 532c3b5c03e254b6. Area is sign-off's cell_area_um2 (4,973.9)
+    with the macros. Fill cells included (53,485 of them; 34,475 without
+    fill).
 
 Area is the standard-cell and macro area reported by the stage, macros
 (7,964 um2) included. Hold, routing overflow and DRC are not measured before
