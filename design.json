@@ -62,9 +62,7 @@
       "+test=ring +seed=8",
       "+test=workload +seed=9",
       "+test=axi_stress +seed=10",
-      "+test=leaf +seed=12",
-      "+test=tag_port +seed=13",
-      "+test=leaf_slots +seed=14"
+      "+test=leaf +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
