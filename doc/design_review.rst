@@ -348,7 +348,9 @@ latencies, the throughput figure and the specified behaviour of every port.
 DR-23 to DR-25 are the defects, DR-26 and DR-27 come from that reading.
 The cycle model of the tag port credits a read's hits in its compare cycle
 and retires a predicate in the same step, so it holds neither delay and
-covers none of these rows.
+covers none of these rows. Every test named below passed in the whole
+sign-off run with ``--record`` on commit 7940d35, in the bench and on both
+netlists, and each fails on release 2.0's RTL in the event-driven simulator.
 
 .. list-table::
    :header-rows: 1
@@ -368,8 +370,7 @@ covers none of these rows.
      - low
      - A class that is granted in the current cycle is left out of the
        starvation drop, so each operation drops ready once.
-     - tag_port run, ready cases of a fill, a walk cache fill and a
-       single-page read
+     - scan_share run, test_fill_drops and test_single_read_drops
    * - DR-24
      - A scan read that compares in the cycle in which a predicate retires
        queues its write-back one cycle later with that predicate's hits, so
@@ -378,7 +379,7 @@ covers none of these rows.
      - medium
      - A read's hits are credited only to slots that are active in both its
        compare cycle and its enqueue cycle.
-     - tag_port run, late clear of the translation cache
+     - scan_share run, test_late_clear_page
    * - DR-25
      - The walk cache locked write takes its clear from the predicates
        active at the locked read, and under load it is written up to about
@@ -388,7 +389,7 @@ covers none of these rows.
      - The locked read keeps, for each way, the slots that matched it, and
        drops a slot from that mask in every cycle in which the slot is free.
        The write clears a way only for a slot that is still active.
-     - tag_port run, late clear of the walk cache
+     - scan_share run, test_late_clear_walk
    * - DR-26
      - A slot that retires while a locked write waits can take a new
        predicate before the write, and would then clear the way for a

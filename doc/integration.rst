@@ -15,12 +15,13 @@ Willowherb-IQE integration
 north. Signals use M1 to M7, and the supply grid uses M8 and M9. The core
 clock runs at 950 MHz (1.052 ns) and the ring clock at 200 MHz.
 
-The figures in these notes are those of release 2.0, from run grade950c
-(layout of commit 3d58ed6, final DEF sha256 5b2a96ff65b54174) and the whole
-sign-off run with ``--record`` on that commit, whose figures the sign-off
-record holds. The pins, the outline and the supply straps are those of
-release 1.0, and the abstract is that of release 1.2. Section 7 gives what
-release 2.0 changes for a top that holds release 1.2, and section 8 what
+The figures in these notes are those of release 2.1, from run tagport
+(layout of commit 32c45d8, final DEF sha256 532c3b5c03e254b6) and the whole
+sign-off run with ``--record`` on commit 7940d35, whose figures the
+sign-off record holds. The pins, the outline and the supply straps are those
+of release 1.0, and the abstract is that of release 1.2. Section 9 gives
+what release 2.1 changes for a top that holds release 2.0, section 7 what
+release 2.0 changed for a top that holds release 1.2, and section 8 what
 release 1.2 changed.
 
 2 Hand-off views
@@ -28,19 +29,19 @@ release 1.2 changed.
 
 ``make views`` writes the views below into build/iqe/views from the final
 database, and ``make gds`` (which ``make views`` also runs) writes the GDS
-into build/iqe/7_gds. None of them is committed. For release 2.0 each view
-of the table is rebuilt from the layout of run grade950c, and the abstract
+into build/iqe/7_gds. None of them is committed. For release 2.1 each view
+of the table is rebuilt from the layout of run tagport, and the abstract
 comes out equal to release 1.2's. Each corner is timed in a session of its
 own, with only that corner's Liberty loaded, from copies of the constraints
 without ``set_driving_cell``, so that no input buffer of the block's own
 constraints is counted into the timing models.
 With several corners loaded, a fast model would take the slow corner's
 clock-to-output and hide hold misses at the top. ``make model-corners``
-reads the three models of run grade950c and finds every clock-to-output
+reads the three models of run tagport and finds every clock-to-output
 arc falling from SS to TT to FF (882 arcs of 441 output pins, each read at
 nine points of the range that the corners share). The TT delays are 0.714
-of the SS delays at the median and the FF delays 0.553, from 0.449 to
-0.723.
+of the SS delays at the median and the FF delays 0.552, from 0.453 to
+0.704.
 
 ==================== ============ ============================================
 File                 Target       Contents
@@ -101,8 +102,8 @@ late arrival in an input's -max and an output's -min, the early arrival in
 the other two. Clocks are propagated. The reason for each exception is given
 in constraints/iqe_func.sdc and constraints/iqe_shift.sdc.
 
-The arrivals held in the delays are those of the layout of release 2.0,
-so the constraints of release 1.2 do not apply to it. At SS an AXI input,
+The arrivals held in the delays are those of the layout of release 2.1,
+so the constraints of earlier releases do not apply to it. At SS an AXI input,
 for example, has -max 600 ps plus the late arrival and -min the early
 arrival, and an AXI output -max 600 ps less the early arrival and -min the
 late arrival, negated. The driving cells of the constraints are left out
@@ -129,23 +130,23 @@ among them. The worst slacks read so are listed below.
 =================== ============ ============
 Constraints         Setup (ps)   Hold (ps)
 =================== ============ ============
-iqe_func_ss.sdc     +39.90       +3.23
-iqe_func_tt.sdc     +160.49      +10.79
-iqe_func_ff.sdc     +210.77      +6.65
+iqe_func_ss.sdc     +47.06       +23.79
+iqe_func_tt.sdc     +172.58      +15.98
+iqe_func_ff.sdc     +220.33      +5.90
 =================== ============ ============
 
-The whole sign-off run with ``--record`` on commit 3d58ed6, which extracts
-the parasitics with OpenRCX and keeps the driving cells, reads +51.80 ps of
-setup at SS and hold of +12.6 ps at SS and +7.00 ps at FF. The views' SPEF
-comes from the layout tool's own extractor, as the final stage's does, and
-the final stage reads the same +39.90 ps at SS. On run table2 that
+The whole sign-off run with ``--record`` on commit 7940d35, which
+extracts the parasitics with OpenRCX and keeps the driving cells, reads
++59.52 ps of setup at SS and hold of +23.6 ps at SS and +7.73 ps at FF. The
+views' SPEF comes from the layout tool's own extractor, as the final
+stage's does, and the final stage reads +47.46 ps at SS. On run table2 that
 extractor held 9.1% more wire capacitance than sign-off's, which made the
 views slower than sign-off by a median 2.84 ps on paths that start inside
 the block (the record of the view timing in runs/). Sign-off's worst setup
-path at SS runs from ``rst_n`` to ``u_fetch.axi_arvalid``. How the 11.90 ps
-between the views and sign-off at SS divides between extraction and timer
-was not traced on this layout. The views read hold lower than sign-off at
-SS and FF, +6.65 ps against +7.00 ps at FF.
+path at SS runs from ``u_order_xbar.slot_queue[4][2]`` to
+``u_head_arb.stage_sync``. How the 12.46 ps between the views and sign-off
+at SS divides between extraction and timer was not traced on this layout.
+The views read hold lower than sign-off at FF, +5.90 ps against +7.73 ps.
 
 3 Pins
 ======
@@ -180,8 +181,8 @@ extraction (``make clock-report``).
 =========== ========== =========================== ============
 Clock       Sinks      Insertion delay (ps)        Skew (ps)
 =========== ========== =========================== ============
-clk         6,552      143.6 to 272.3, mean 256.8  128.7
-ring_clk    263        117.8 to 121.0, mean 119.4  3.2
+clk         6,572      136.6 to 266.1, mean 250.7  129.5
+ring_clk    263        101.8 to 104.7, mean 103.2  2.9
 =========== ========== =========================== ============
 
 The sinks of ``clk`` include the clock pins of the twelve macros, which
@@ -196,19 +197,18 @@ port registers are listed below.
 =========== ========== ============= ============================
 Interface   Clock      Registers     Arrivals (ps)
 =========== ========== ============= ============================
-``axi_``    clk        408           240.3 to 263.0
-``xlt_``    clk        192           248.0 to 260.8
-``ring_``   ring_clk   263           117.8 to 121.0
+``axi_``    clk        408           236.0 to 255.5
+``xlt_``    clk        192           242.1 to 265.2
+``ring_``   ring_clk   263           101.8 to 104.7
 =========== ========== ============= ============================
 
 The budgets are 600 ps for the AXI ports and the other core ports, 420 ps for
 the translation pipeline's ports, both against the 1,052 ps core period, and
 2.0 ns for the ring ports against the 5.0 ns ring period. They are release
 1.2's budgets in absolute terms, so the block takes the whole 124 ps of the
-shorter period inside. On run grade950b, whose clock tree run grade950c
-keeps, sign-off measured the skew of ``clk`` over its 1,603 port registers
-at 13.9 ps at SS, against its limit of 52.6 ps, and that of ``ring_clk`` at
-2.1 ps. Hold is judged with zero external delay on every
+shorter period inside. Sign-off measures the skew of ``clk`` over its
+1,604 port registers at 13.6 ps at SS, against its limit of 52.6 ps, and
+that of ``ring_clk`` at 1.8 ps. Hold is judged with zero external delay on every
 port.
 
 5 Timing and power at sign-off
@@ -217,19 +217,20 @@ port.
 The block alone passes sign-off timing in both modes at SS and FF at
 1,052 ps with 5% OCV and the constraints' uncertainty (35 ps setup, 10 ps
 hold). Its worst slacks, drop and power are listed below, from the whole
-sign-off run with ``--record`` on commit 3d58ed6.
+sign-off run with ``--record`` on commit 7940d35.
 
 =================== ============ =================================================
 Figure              Value        Note
 =================== ============ =================================================
-Setup               +51.8 ps     worst over both modes and corners, SS, from
-                                 ``rst_n`` to ``u_fetch.axi_arvalid``
-Hold                +7.00 ps     worst over both modes and corners, FF, from
-                                 ``xlt_req_vpn[13]`` to
-                                 ``u_match.u_lookup.request_vpn[13]``
+Setup               +59.5 ps     worst over both modes and corners, SS, from
+                                 ``u_order_xbar.slot_queue[4][2]`` to
+                                 ``u_head_arb.stage_sync``
+Hold                +7.73 ps     worst over both modes and corners, FF, from
+                                 ``u_decode.g_head[1].vpn_q[19]`` to the scan
+                                 input of ``u_decode.g_head[7].vpn_q[26]``
 Static drop, VDD    1.28%        8.93 mV, with the macros' assumed power
 Static drop, VSS    1.15%        8.05 mV, with the macros' assumed power
-Power               76.43 mW     at TT and 0.7 V, from the bench's activity at
+Power               76.45 mW     at TT and 0.7 V, from the bench's activity at
                                  950 MHz, 39.20 mW of it assumed macro power
 Supply current      109 mA       through each of VDD and VSS, at TT and 0.7 V
 =================== ============ =================================================
@@ -241,11 +242,13 @@ macros, 1.68 mW for each prefetch macro and 0.56 mW for the queue context.
 
 A flat top can read hold inside a block a few picoseconds worse than the
 block alone. The ECO stage repairs hold to its 8 ps margin on the block's
-own extraction, which reads hold 1.2 ps optimistic against sign-off, so the
-block leaves the top 7.0 ps of hold at sign-off. The final stage reads
-+8.17 ps. The worst hold path starts at the ``xlt_req_vpn[13]`` input,
-which sign-off times with zero external delay, so any minimum delay that
-the top gives that input adds to the +7.00 ps.
+own extraction, which reads hold 0.8 ps optimistic against sign-off, so
+the block leaves the top 7.7 ps of hold at sign-off. The final stage reads
++8.49 ps. The worst hold path lies inside the block, on a scan link of the
+decoder's head registers. At SS the worst hold path starts at the
+``xlt_req_asid[7]`` input (+23.6 ps), which sign-off times with zero
+external delay, so any minimum delay that the top gives an input adds to
+its slack.
 
 The macros' timing views are typical only, so paths through them are
 estimates at SS and FF (section 2.1), and so are the drop and the power.
@@ -258,8 +261,8 @@ their clocks by the SoC. ``rst_n`` is also the AXI ARESETn and the
 translation pipeline's reset. A reset of one domain alone leaves the other
 consistent, so either may be asserted alone.
 
-Scan uses nine chains: eight on ``clk`` (817 or 818 flip-flops each) and one
-on ``ring_clk`` (263). Each scan output is driven through a buffer of its
+Scan uses nine chains: eight on ``clk`` (820 flip-flops each) and one on
+``ring_clk`` (263). Each scan output is driven through a buffer of its
 own. Each chain inverts or not as listed by the scan shift simulation
 (``make scan-shift-final``). Shift runs at 100 MHz on both clocks
 with ``scan_en`` high, and ``scan_en`` must be 0 in functional mode.
@@ -367,3 +370,37 @@ Static drop         1.15%        1.15%        VDD
 Power               68.445 mW    68.449 mW    at TT, from the bench's activity
 cell_area_um2       4,956.98     4,972.13     370 cells added, 300 removed
 =================== ============ ============ =================================
+
+9 Release 2.1
+=============
+
+Release 2.1 mends two defects of the tag-port arbiter on a layout rebuilt
+from the changed RTL (run tagport). The clocks, port budgets, pins and
+abstract are those of release 2.0. The changes that the SoC top sees are
+listed below.
+
+=================== ==========================================================
+Item                Change
+=================== ==========================================================
+Lookup ready        a fill, write-back or single-page read that has waited
+                    16 cycles drops ``xlt_req_ready`` once, where it dropped
+                    it twice (a walk cache fill twice, where it dropped it
+                    four times), as the interface specification, section
+                    5.2, states
+Tag contents        no entry is cleared for a predicate that has retired, so
+                    an entry filled behind a predicate's reads stays valid
+                    after that predicate's sync in both caches
+Views               every view of section 2 rebuilt: GDS, both netlists,
+                    SPEF, timing models at SS, TT and FF, and the
+                    constraints of each mode and corner
+Abstract LEF        equal to release 1.2's (``make lef-check``)
+Power               76.45 mW at TT, where release 2.0 drew 76.43 mW
+Scan chains         820 flip-flops on each ``clk`` chain, where release 2.0
+                    had 817 or 818
+=================== ==========================================================
+
+No pin moved, so the top's routing to the block can stay. The top must merge
+the new GDS, rerun its layout versus schematic against the new netlist with
+supplies, read the new timing models and constraints, and redo its IR-drop
+analysis with the figures of section 5. The port protocol is unchanged,
+so a translation pipeline built for release 2.0 needs no change.

@@ -303,7 +303,8 @@ once for each way.
 RTL freeze was declared on the RTL of commit 8e0213f, which the layouts of
 releases 1.0 and 1.1 were built from. The LEAF change of release 1.2 was
 folded into the RTL in commit 40148e6, and release 2.0 is built from that.
-An RTL change needs a reason from a report, a review or a failing test, and
+Release 2.1 changes the tag-port arbiter (commit 32c45d8, design review,
+section 4). An RTL change needs a reason from a report, a review or a failing test, and
 at 950 MHz also what section 11.2 asks.
 
 The outline is derived from the synthesized cell area plus the scan flop

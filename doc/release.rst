@@ -757,3 +757,163 @@ The own checks on the ECO layout gave, among others::
     power_split: PASS 89,470 instances and 35.000 mW of assumed macro power add up to sign-off's 68.449 mW
     check_wirecap: FAIL on 6 of 6 layers
     eco_lef_check: build/eco/iqe/views/iqe.lef equals build/iqe/views/iqe.lef (977 pins, obstructions on 15 layers)
+
+5 Release 2.1
+=============
+
+5.1 Contents
+------------
+
+Release 2.1 holds the RTL and testbench of commit fda1610. It mends two
+defects of release 2.0's tag-port arbiter (design review, section 4): a
+fill, write-back or
+single-page read that had waited 16 cycles dropped lookup ready twice, and a
+write-back or a walk cache locked write could clear an entry for a
+predicate that had already retired. The RTL change is commit 32c45d8. The
+testbench releases both resets at a falling edge (commit e63931e), so that
+sign-off's gate-level check judges its runs. Its scan_share run ends with
+four tag port cases, which fail on release 2.0's RTL and pass on release
+2.1's, and its leaf run with a leaf scan held in each slot in turn, which
+catches a mutant that no earlier run reached. The
+interface specification states fourteen behaviours that it left open and
+corrects one sentence on answers around a core reset. The layout is a new
+run of release 2.0's flow from the changed RTL (run tagport, commit 32c45d8,
+final DEF sha256 532c3b5c03e254b6), and the record of the tag-port change
+(runs/tagport.rst) compares it with release 2.0's. No ECO script or metal
+patch is needed. The deliverables are those of release 2.0, each rebuilt
+from the new layout but the abstract, which equals release 1.2's.
+
+Against release 2.0 the block holds the figures below, both from the whole
+sign-off run with ``--record`` on their layout (commits 3d58ed6 and
+7940d35), with the counts of ``make instance-counts`` and ``make
+check-counts`` and the Vt split of ``make area-by-kind``.
+
+====================================== ======== ============== ==============
+Figure                                 Limit    Release 2.0    Release 2.1
+====================================== ======== ============== ==============
+Worst setup, ps                        0        +51.8          +59.5
+Worst hold, ps                         0        +7.00          +7.73
+cell_area_um2                          .        4,978.7        4,973.9
+Utilization, fill and decap left out   .        57.38%         57.36%
+Instances without fill                 100,000  34,481         34,475
+Hold buffers                           .        748            756
+Repair buffers                         .        545            558
+SLVT share of instances                35%      4.27%          4.23%
+Static drop, VDD                       3%       1.28%          1.28%
+Static drop, VSS                       3%       1.15%          1.15%
+power_mw, TT, workload                 .        76.426         76.450
+bench_scan_cycles                      1,100    1,026          1,029
+====================================== ======== ============== ==============
+
+5.2 What was run
+----------------
+
+The runs behind release 2.1 are listed below in the order in which they
+were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Outcome
+   * - ``make signoff`` from a clone of commit 205242d, stopped during its
+       sign-off run
+     - release 2.0's final DEF (sha256 5b2a96ff65b54174), rebuilt on the
+       machine of the runs below
+   * - Sign-off ``--only gatesim`` and ``--only bench`` on commit e63931e,
+       with the synthesized netlist of release 2.0's RTL
+     - gate-level: 11 of 12 runs of the synthesized netlist pass from every
+       start, the ordering run fails in the RTL's line and cycle, no
+       INITIALDLY warning; bench 15 of 16, bench_scan_cycles 1,029
+   * - Sign-off ``--only bench`` on the RTL of commit 32c45d8
+     - 15 of 16, the same results as on e63931e
+   * - Run tagport, ``make gds`` at eight threads from an empty build folder
+       (commit 32c45d8)
+     - final stage setup +47.5 ps, hold +8.49 ps, 159 global-route edges
+       over the adjusted capacity, no router or antenna violation; the ECO
+       stage added 18 hold cells
+   * - Whole sign-off run on run tagport's layout (commit c1ff7f1)
+     - SIGNOFF FAIL on the record alone (wire_length_um 320,310 against the
+       recorded 313,797), bench, coverage, mutants and gatesim open as
+       listed; setup +59.5 ps, hold +7.73 ps, 76.45 mW, cell_area_um2
+       4,973.9; gatesim 22 of 24
+   * - The tag port cases in the event-driven simulator on the RTL of
+       commits e63931e and 32c45d8, first as a run of their own and then at
+       the end of the scan_share run (commit fda1610)
+     - fail on e63931e with nine error lines (two ready drops for a fill,
+       four for a walk cache fill, two for a single-page read, and the late
+       clears of both caches), pass on 32c45d8
+   * - Sign-off ``--only coverage,mutants`` on a copy of commit a2b76f8
+       without the ordering run
+     - lines 99.6%, branches 97.9%, mutants 26 of 30 and 17 of 20;
+       survivors 0, 6, 8, 23, 95, 98 and 101
+   * - Survivors 0, 6, 8 and 98 switched on in that copy's mutant bench,
+       ordering run past its first failure
+     - 6, 8 and 98 add failures in cases that pass without them; 0 adds
+       none (Surviving mutants, runs/mutants.rst, section 5)
+   * - Toggle coverage on that copy (``make toggle-coverage-waves
+       toggle-coverage-fail``)
+     - 71.65% of the RTL's bits toggled both ways (41,844 of 58,401) over
+       twelve runs, the waveform cross-check agreeing; 7 of 7 bad inputs
+       caught
+   * - Toggle coverage on a copy of commit fda1610 without the ordering run
+     - 72.73% of the RTL's bits toggled both ways (42,477 of 58,401) over
+       eleven runs, the waveform cross-check agreeing; 7 of 7 bad inputs
+       caught
+   * - Whole sign-off run with ``--record`` on commit f9420e9, where the
+       tag port and leaf slots cases were runs of their own
+     - stopped after the design check failed ``bench/runs: 14 runs (at most
+       12)``; nothing was recorded
+   * - Sign-off ``--only bench,design`` on commit fda1610, with the cases
+       in the scan_share and leaf runs
+     - design 14 of 14, bench 15 of 16 (the ordering run), every case
+       reached
+   * - Sign-off ``--only coverage,mutants`` on a copy of commit fda1610
+       without the ordering run
+     - lines 99.6% (1,078 of 1,082), branches 97.9% (476 of 486), mutants
+       27 of 30 and 17 of 20 (1 set aside); mutant 0 caught by the leaf run;
+       survivors 6, 8, 23, 95, 98 and 101
+   * - Whole sign-off run with ``--record`` (commit 7940d35)
+     - SIGNOFF OPEN, 25 checks passed, open bench, coverage, mutants and
+       gatesim (the ordering run alone), 5 not applicable; setup +59.5 ps,
+       hold +7.73 ps, drop 1.28% (VDD) and 1.15% (VSS), 76.45 mW,
+       cell_area_um2 4,973.9; gatesim 22 of 24, faults 4 of 4, lvs 7 of 7,
+       drc 3 of 3; 17 min 16 s
+   * - Own checks of ``make signoff`` with ``make -k`` against that run
+     - all pass but ``make check-wirecap``, ``make toggle-coverage-waves``
+       and ``make gatesim-synth`` (eleven of twelve runs), which fail as
+       listed in signoff/pending, and ``make toggle-coverage-fail``, which
+       did not run
+   * - ``make margin-table`` on run tagport
+     - flow/margins_measured.txt, with the hold of the clock-tree and route
+       stages taken from run grade950b (Layout flow and checks,
+       flow/README.rst, section 2)
+
+5.3 What was not run or is not met
+----------------------------------
+
+The items of section 2 of the README that stand open are not met: the
+ordering run at 1,052 ps, and with it coverage and mutants at sign-off, the
+toggle coverage with every run and ``make gatesim-synth``; the wire
+capacitance correlation; and the release run, which fails while items are
+open. The cycle model of the tag port covers neither tag-port defect and was
+not changed or run again.
+
+5.4 Report lines
+----------------
+
+The ECO stage of run tagport reported::
+
+    before: func_fast  setup   217.50 tns       0.00  hold     2.47 tns       0.00 ps
+    eco: 18 cells added, 0 resized, 0 removed, 0 moved, 36 nets routed again
+    after: func_fast  setup   217.50 tns       0.00  hold     8.49 tns       0.00 ps
+
+The whole sign-off run with ``--record`` on commit 7940d35 gave, among
+others::
+
+    OPEN  bench        15 of 16 items passed, 451 s
+    OPEN  gatesim      22 of 24 items passed, 666 s
+    PASS  faults       4 of 4 items passed, 221 s
+    figures: bench_scan_cycles=1029 synth_cells=28341 ... cell_area_um2=4973.9 wire_length_um=3.2031e+05 power_mw=76.45 period_ns=1.052 setup_slack_ns=0.059521 hold_slack_ns=0.007728 ...
+    SIGNOFF OPEN iqe (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, record

@@ -131,3 +131,43 @@ The ordering run therefore catches both, in cases that pass without a
 mutant. Mutant 8 fails in the four cases of mutant 7 in section 2, for
 which test_fill_cancels_youngest_writeback was written. Neither needs a new
 test, and the bench is locked in any case. Survivors 23, 95 and 101 are those of section 3.
+
+5 Survivors of release 2.1
+==========================
+
+The tag-port change of release 2.1 changed the RTL, so the check drew
+another set of mutants, whose numbers 8, 23, 95, 98 and 101 name the same
+changes as before. A copy of commit a2b76f8 whose design description leaves
+the ordering run out gave 26 of 30 and 17 of 20, with survivors 0 and 6
+new. Each new survivor was switched on in that copy's mutant bench and run
+as ``+test=ordering +seed=3 +period_ns=1.052`` past its first failure, as
+in section 4, and the same was done again for 8 and 98. The results are
+listed below.
+
+====== ================================================ =========================================
+Mutant Change                                           Ordering run, seed 3
+====== ================================================ =========================================
+none   .                                                7 failures, all planned predicate entries
+                                                        not reached
+0      ``!slot_leaf[s]`` stuck at 1 in the walk cache   the same 7 and no other
+       set match, for slot 4 alone
+6      history entry 2's number match stuck at 0 in the the same 7, and fills whose predicate is
+       fill check                                       two entries back in the history hit in
+                                                        both caches where they must miss
+8      ``tc_set[i] == cancel_set`` stuck at 0 in the    the same 7, and the fills offered 16 to
+       write-back queue's kept ways                     25 cycles after the beacon's drop lose
+                                                        their hit
+98     ``age > AGE_LIMIT`` stuck at 1 in the lookup's   the same 7, and a fill nine predicates
+       age count                                        old hits where it must miss
+====== ================================================ =========================================
+
+The ordering run catches 6, 8 and 98. Mutant 0 makes a leaf predicate in
+slot 4 match walk cache entries, which no run reached: the crossbar gives a
+predicate the lowest free slot, and the leaf run's directed cases hold at
+most three predicates while walk entries of a leaf range are valid. The
+leaf run now ends with test_leaf_slots, which holds a leaf scan in each slot
+in turn, with walk entries of its range looked up in every cycle, and
+requires that they keep hitting and stay valid after its sync. With mutant
+0 on it fails in the round of slot 4. On a copy of commit fda1610 without
+the ordering run the check gave 27 of 30 and 17 of 20, with survivors 6, 8,
+23, 95, 98 and 101 and mutant 0 caught by the leaf run.
