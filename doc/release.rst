@@ -189,8 +189,8 @@ were made.
        adjusted capacity, 34,548 instances without fill; in a sign-off run
        of slack, electrical, IR and power the electrical check failed the
        unbuffered ``scan_out[8]``
-   * - Trial of the port hold skew (worktree of run grade950, branch
-       hold-port-skew, not on main)
+   * - Trial of the port hold skew (worktree of run grade950, on a local
+       side branch that was never merged and is not in this repository)
      - final stage setup +47.0 ps, hold +8.12 ps; sign-off setup +62.6 ps,
        hold +6.86 ps; 716 hold and 1,277 repair buffers; not adopted
    * - Run grade950b, the flow of commit 3116858

@@ -52,8 +52,9 @@ registers one tree level earlier: a register whose hold slack at FF from an
 input port was under the stage's 5 ps hold margin before repair, and whose
 worst setup slack at SS was 70 ps or more (the 25 ps margin plus the 22 to
 44 ps that the move costs), was moved to a copy of its leaf driver fed from
-two levels above. The trial ran on a worktree of run grade950 and was kept on the side
-branch hold-port-skew (commit 9ed6e05), not on main. Of 509 candidates, 424 sit behind clock gates (263 under the
+two levels above. The trial ran on a worktree of run grade950, on a local
+side branch (commit 9ed6e05) that was never merged and is not in this
+repository. Of 509 candidates, 424 sit behind clock gates (263 under the
 capture gate of the AXI read data, 96 under the lookup fill gate, 63 under
 the ring gates), where a copy fed from the gate's weak output made whole
 banks about 100 ps later, so those leaves were left alone. 73 registers

@@ -117,8 +117,8 @@ Notes to the table:
     electrical check failed ``scan_out[8]``, which drove its port from a
     flop without a buffer. The layout was not taken further.
 20. Clock tree step that clocks input-port capture registers one tree level
-    earlier, on a worktree of run grade950, kept on branch hold-port-skew
-    and not on main (same record).
+    earlier, on a worktree of run grade950, on a local side branch that was
+    never merged and is not in this repository (same record).
     Sign-off read setup +62.6 ps and hold +6.86 ps. A dot means that the
     figure was not recorded. The step was not adopted.
 21. Both changes of note 19 and a buffer at each scan output (same
