@@ -764,7 +764,8 @@ The own checks on the ECO layout gave, among others::
 5.1 Contents
 ------------
 
-Release 2.1 holds the RTL and testbench of commit fda1610. It mends two
+Release 2.1 is commit 2b57e7b, with the RTL and testbench of commit
+fda1610. It mends two
 defects of release 2.0's tag-port arbiter (design review, section 4): a
 fill, write-back or
 single-page read that had waited 16 cycles dropped lookup ready twice, and a
@@ -889,6 +890,19 @@ were made.
      - flow/margins_measured.txt, with the hold of the clock-tree and route
        stages taken from run grade950b (Layout flow and checks,
        flow/README.rst, section 2)
+   * - CI (``.ci/run``) from a fresh clone of commit 2b57e7b with an empty
+       HOME
+     - passed in 6 min 13 s at eight threads; its sign-off step is SIGNOFF
+       PARTIAL with the bench, coverage and mutants open as listed in
+       signoff/pending, and both equivalence proofs of the flow gave
+       EQUIVALENT (exit 0)
+   * - ``make signoff`` from a fresh clone of commit 2b57e7b
+     - the same final DEF (sha256 532c3b5c03e254b6); SIGNOFF OPEN, 25
+       checks passed, the record 16 of 16, setup +59.5 ps, hold +7.73 ps,
+       cell_area_um2 4,973.9, 76.45 mW; every own check passed but ``make
+       check-wirecap``, ``make toggle-coverage-waves`` and ``make
+       gatesim-synth``, as listed in signoff/pending; 25 min 18 s at eight
+       threads
 
 5.3 What was not run or is not met
 ----------------------------------
