@@ -903,6 +903,11 @@ were made.
        check-wirecap``, ``make toggle-coverage-waves`` and ``make
        gatesim-synth``, as listed in signoff/pending; 25 min 18 s at eight
        threads
+   * - Release run, ``--release`` (commit 2b57e7b)
+     - SIGNOFF FAIL, as it must be while items are open: bench, coverage,
+       mutants and gatesim failed as listed in signoff/pending; 26 checks
+       passed, among them lock 2 of 2, faults 4 of 4 and record 16 of 16;
+       19 min 24 s
 
 5.3 What was not run or is not met
 ----------------------------------
