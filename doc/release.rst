@@ -908,6 +908,10 @@ were made.
        mutants and gatesim failed as listed in signoff/pending; 26 checks
        passed, among them lock 2 of 2, faults 4 of 4 and record 16 of 16;
        19 min 24 s
+   * - CI (``.ci/run``) from a fresh clone of commit cc0643d, which records
+       that release run, with an empty HOME
+     - passed in 6 min 37 s at eight threads, with both equivalence proofs
+       of the flow EQUIVALENT (exit 0)
 
 5.3 What was not run or is not met
 ----------------------------------
