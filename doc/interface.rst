@@ -526,8 +526,11 @@ register that the reset clears. It is low after the first rising edge of
 low. A handshake at an edge that samples ``rst_n`` low does not count on
 either side, because the interconnect and the pipeline are reset at the same
 edge. No output is gated by ``rst_n`` directly, since the port budgets leave
-no time for a path from one port to another. After it every queue is disabled with counts 0, the slots
-are empty, the generation is 0 and the tags are cleared (section 5.1). The
+no time for a path from one port to another.
+
+After a core reset every queue is disabled, with counts 0 and QCTRL 0 (no
+ERROR and ERROR_CODE 0, whatever error had stopped it), the slots are
+empty, the generation is 0 and the tags are cleared (section 5.1). The
 queue context memory keeps its contents. The ring node keeps forwarding
 other nodes' packets, and answers this node's requests as section 3.2 says.
 The staging register of section 3.3 is cleared. The core answers ring
