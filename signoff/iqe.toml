@@ -120,3 +120,12 @@ fails = "bench:run/test=leaf,seed=12"
 name  = "leaf_cap_zero"
 patch = "tests/faults/leaf_cap_zero.patch"
 fails = "bench"
+
+# ---------------------------------------------------------------- error code in reset
+# The reset of the queue's error code taken out of the register block. Only
+# a QCTRL read after a core reset that finds a queue stopped shows it, which
+# the errors run's last test makes.
+[[fault]]
+name  = "error_code_kept_in_reset"
+patch = "tests/faults/error_code_kept_in_reset.patch"
+fails = "bench:run/test=errors,seed=6"
