@@ -171,3 +171,23 @@ requires that they keep hitting and stay valid after its sync. With mutant
 0 on it fails in the round of slot 4. On a copy of commit fda1610 without
 the ordering run the check gave 27 of 30 and 17 of 20, with survivors 6, 8,
 23, 95, 98 and 101 and mutant 0 caught by the leaf run.
+
+6 Error code kept in a core reset
+=================================
+
+With the reset of ``queue_error_code`` taken out of the register block
+(the error flag still reset), a copy of commit 77532e2 passed every bench
+run but the ordering run, whose miss is the one listed for the RTL itself
+(sign-off ``--only bench``: 15 of 16 items passed). No run reset the core
+while a queue held ERROR, so the stale code never reached a QCTRL read.
+The errors run now ends with test_error_at_reset (commit c3d5bb8): four
+queues stop with ILLEGAL, FETCH, COMPLETION and OVERFLOW, the core is
+reset for two cycles and every queue's QCTRL is read, and the same is done
+with the next four queues and a reset of one cycle. With the bench of
+c3d5bb8 the faulty copy fails the errors run with ``QCTRL of queue 0 reads
+code 1 with ERROR clear`` (14 of 16 items passed, the ordering run failing
+as before), and the RTL passes it (15 of 16).
+
+The fault now stands in the sign-off configuration as the planted fault
+``error_code_kept_in_reset`` (tests/faults), which must fail the errors
+run.
